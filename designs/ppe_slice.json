@@ -1,0 +1,50 @@
+{
+  "top": "ppe_slice",
+  "files": [
+    "rtl/ppe_pkg.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "ppe_tb",
+    "instance": "dut.u_slice0",
+    "files": [
+      "rtl/ppe_sync.sv",
+      "rtl/ppe_reset_sync.sv",
+      "rtl/ppe_sram_256x32.sv",
+      "rtl/ppe_tracker.sv",
+      "rtl/ppe_top.sv",
+      "tb/ppe_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=same_line",
+      "+test=open_rows",
+      "+test=rebuild",
+      "+test=backpressure",
+      "+test=faults",
+      "+test=abort",
+      "+test=core_reset",
+      "+test=reg_reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ppe_model.py",
+  "macros": ["fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/slice/setup.tcl",
+    "sdc": ["constraints/ppe_slice_func.sdc", "constraints/ppe_slice_shift.sdc"]
+  },
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

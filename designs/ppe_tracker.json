@@ -1,0 +1,54 @@
+{
+  "top": "ppe_tracker",
+  "files": [
+    "rtl/ppe_pkg.sv",
+    "rtl/ppe_sync.sv",
+    "rtl/ppe_reset_sync.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_sram_256x32.sv",
+    "rtl/ppe_tracker.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "reg_rst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "ppe_tb",
+    "instance": "dut.u_tracker",
+    "files": [
+      "rtl/ppe_slice.sv",
+      "rtl/ppe_top.sv",
+      "tb/ppe_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "plusargs": [
+      "+test=workload",
+      "+test=conflicts",
+      "+test=same_line",
+      "+test=open_rows",
+      "+test=rebuild",
+      "+test=backpressure",
+      "+test=faults",
+      "+test=abort",
+      "+test=core_reset",
+      "+test=reg_reset"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/ppe_model.py",
+  "macros": ["fakeram7_64x256", "fakeram7_256x32"],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/tracker/setup.tcl",
+    "sdc": ["constraints/ppe_tracker_func.sdc", "constraints/ppe_tracker_shift.sdc"]
+  },
+  "goal": {"figure": "logic_cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
