@@ -1,0 +1,15 @@
+TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+
+SYNTH_THREADS ?= 8
+PNR_THREADS ?= 8
+
+# synthesis: settings come in through the environment
+SYNTH = gatesyn $(TOOLS_DIR)synth.tcl
+
+# place and route: stage script, then log file
+PNR = $(TOOLS_DIR)pnr.sh
+
+# equivalence: level folder, RTL top, RTL files
+EQUIV = $(TOOLS_DIR)equiv.sh
+
+TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
