@@ -1,6 +1,5 @@
 #!/bin/bash
-# usage: equiv.sh FOLDER TOP NETLIST STAGES RTL_FILES LIBS CLOCKS
-# The checker refuses paths through links and inputs in its own folder, so it
+# the checker refuses paths through links and inputs in its own folder, so it
 # runs in the resolved folder with its inputs one level below.
 set -euo pipefail
 folder=$(realpath -m "$1")

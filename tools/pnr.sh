@@ -1,5 +1,4 @@
 #!/bin/bash
-# usage: pnr.sh SCRIPT LOG
 set -o pipefail
 script=$1
 log=$2
@@ -12,7 +11,7 @@ if [ $status -ne 0 ]; then
   exit 1
 fi
 
-# An SDC name that matches nothing is only a warning to the tool, so the
+# an SDC name that matches nothing is only a warning to the tool, so the
 # stage fails here instead.
 if grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]' "$log"; then
   echo "constraints name objects that do not exist, see $log"

@@ -9,7 +9,7 @@ SYNTH = gatesyn $(TOOLS_DIR)synth.tcl
 # place and route: stage script, then log file
 PNR = $(TOOLS_DIR)pnr.sh
 
-# equivalence: level folder, RTL top, RTL files
+# equivalence: folder, top, netlist, stages, RTL, libraries, clocks
 EQUIV = $(TOOLS_DIR)equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
