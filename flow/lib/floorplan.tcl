@@ -1,0 +1,63 @@
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-9) * $grid}]
+}
+
+proc port_names {patterns} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$port getName]]} {
+        lappend names [$port getName]
+        break
+      }
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+proc instances_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# sizes the core from the cell area after scan insertion, so that cells and
+# macros fill the given share of it at the given height.
+proc block_outline {utilization die_height margin} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+      set master [$db findMaster $twin]
+    }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } else {
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  foreach lib [$db getLibs] {
+    set site [$lib findSite $::env(KIT_SITE)]
+    if {$site ne "NULL"} {
+      set site_width [expr {double([$site getWidth]) / $dbu}]
+    }
+  }
+  set core_height [expr {$die_height - 2 * $margin}]
+  set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
+  set die_width [expr {$core_width + 2 * $margin}]
+  puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+  initialize_floorplan -site $::env(KIT_SITE) \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+}

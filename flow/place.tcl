@@ -1,0 +1,37 @@
+set flow $::env(FLOW_ROOT)/flow
+set out $::env(FLOW_OUT)
+source $flow/lib/floorplan.tcl
+source $flow/lib/scan.tcl
+source $flow/lib/checks.tcl
+source $flow/lib/report.tcl
+
+read_db $out/floorplan.odb
+source $flow/lib/kit.tcl
+source $flow/lib/constraints.tcl
+source $flow/$::env(FLOW_LEVEL)/setup.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set swapped [swap_scan_flops scan_en]
+puts "scan: $swapped flops swapped to their scan twins"
+
+# wire-length placement first, so that chains can follow the flops' places
+global_placement -density $placement_density
+stitch_scan_chains $scan_chains $scan_first_stages
+check_constraints $out
+
+global_placement -timing_driven -routability_driven -density $placement_density -skip_initial_place
+write_verilog $out/global.v
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+check_macros
+check_supplies
+
+estimate_parasitics -placement
+report_placed $out
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v

@@ -1,0 +1,15 @@
+set utilization 0.53
+set die_height 232.2
+set core_margin 1.08
+set placement_density 0.60
+
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+set scan_chains {
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+  {clk scan_in[2] scan_out[2]}
+  {clk scan_in[3] scan_out[3]}
+}
+set scan_first_stages {}
