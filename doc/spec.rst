@@ -1,0 +1,605 @@
+==========================
+Taiyin-PPE specification
+==========================
+
+Taiyin-PPE is the product-parity engine of the SSD controller. Every 1 KB chunk
+written to NAND is XORed into two accumulators at once: the row accumulator of its
+stripe, across dies, and the column accumulator of its die, across wordline groups.
+Finished row and column parities leave on the result stream and are stored outside
+the engine. When chunks are lost, the engine rebuilds them by alternating row and
+column passes. Each pass recovers every chunk that is the only erasure in its row
+or column, and the passes repeat until they stop making progress.
+
+The engine works on one parity group at a time, an array of 64 rows by 32 columns
+(2,048 chunks). A chunk is 32 beats of 256 bits, and beat ``b`` of a chunk is XORed
+into line ``b`` of each of its accumulators. It is built in ASAP7 for a 1.0 GHz
+core clock as two hardened partitions and a top:
+
+==============  ===========================================  ================  ==============================================================================
+Level           Module and instances                         Cells (estimate)  Contents
+==============  ===========================================  ================  ==============================================================================
+stripe tracker  ``ppe_tracker``, ``u_tracker``               19,000            ingest and lookup, staging buffer, group state, rebuild passes, register block
+slice           ``ppe_slice``, ``u_slice0`` to ``u_slice3``  24,000 each       port queues, four banks of two SRAMs, drains, result FIFO
+top             ``ppe_top``                                  10,000 own        reset and clock, update distribution, result merge, release pipeline
+==============  ===========================================  ================  ==============================================================================
+
+The ports, the register map and every protocol rule are given in the
+*Taiyin-PPE interface*. This specification covers the design behind them.
+
+
+Operation
+=========
+
+Write groups
+------------
+
+Firmware opens a write group with the OPEN_WRITE command. The flash back end then
+sends every chunk it writes to NAND on the ingest stream, beat by beat, with its row,
+column and beat number. Chunks arrive in any order, and beats of up to 8 chunks may
+interleave. Each row count starts at 32 and each column count at 64. When beat 31
+of a chunk is accepted the chunk is complete, and the counts of its row and column
+fall by one. The beat that takes a count to zero also carries the drain of that
+accumulator, which sends its 32 lines to the result stream as the row or column
+parity. The group ends when all 2,048 chunks are complete.
+
+The engine takes one beat a cycle (32 GB/s) when the row and column updates of each
+beat fall in different banks. A beat whose two updates share a bank takes two or
+more cycles.
+
+Rebuilds
+--------
+
+Firmware opens a rebuild with OPEN_REBUILD, marks the lost chunks and any unreadable
+parities in the SETUP mode, and starts the passes with RUN. The row and column
+counts then hold erasures. A row pass takes every row with exactly one erasure
+and a readable row parity. For each such row it takes a row accumulator, finds the
+erased column in the status memory, and requests the 31 surviving data chunks and
+the row parity on the survivor stream. A column pass does the same with the 63
+surviving data chunks and the column parity, in the column accumulator. When the
+last survivor of a target has been XORed in, the accumulator holds the lost chunk
+and is drained to the result stream as a rebuilt chunk. The chunk then becomes
+rebuilt and its row and column counts fall by one.
+
+A survivor request for a chunk rebuilt in an earlier pass of the same rebuild has
+its rebuilt bit set, so the back end fetches it from the buffer manager rather than
+from NAND. A pass starts only after every chunk rebuilt in the previous pass has
+left on the result stream, which the top reports to the tracker with
+``rebuilt_left``.
+
+
+Units
+=====
+
+=================  =======  ================================================================================================
+Unit               Level    Contents
+=================  =======  ================================================================================================
+ingest and lookup  tracker  ingest register, open-chunk table, row tag table, pool allocator, column mapping, chunk checks
+staging buffer     tracker  128-beat FIFO in two 64x256 SRAMs, even entries in one and odd in the other, bypassed when empty
+group state        tracker  status SRAM behind a merging write queue, row and column counts, drain issue
+pass sequencer     tracker  rebuild passes, survivor requests, outstanding survivor count
+register block     tracker  register port in the ``reg_clk`` domain and the handshake into the core domain
+distribution       top      stage F of the update bus, slice decode, taken flags
+result merge       top      chain of two-input round-robin stages, ``rebuilt_left``
+reset and release  top      core reset synchronizer and pipeline, release pipeline
+port queues        slice    a row queue and a column queue, ``PORT_QUEUE_DEPTH`` entries each
+banks              slice    four banks, each with two 64x256 SRAMs and a read-modify-write pipeline
+drain and result   slice    a drain engine per bank, result FIFO, release pulses
+=================  =======  ================================================================================================
+
+
+Ingest and lookup
+-----------------
+
+The ingest register takes each beat from the port. The open-chunk table holds up
+to 8 open chunks in flops, each with the beat it expects next. A beat is accepted
+only as beat 0 of a chunk that is not open or as the expected beat of an open one,
+and the chunk checks of the *Taiyin-PPE interface* (section Protocol faults) drop
+every other beat.
+
+There are 64 accumulators of 1 KB. The 32 column accumulators are fixed, column
+``c`` using accumulator ``32 + c``. The 32 row accumulators form a pool. A row gets
+one through the row tag table (64 entries of valid and pool index) when its first
+beat arrives, and returns it when its parity has been drained.
+
+================  =======================================
+Accumulator bits  Meaning
+================  =======================================
+``a[1:0]``        slice
+``a[3:2]``        bank within the slice
+``a[5:4]``        entry within the bank, 32 lines each
+``a[5] = 0``      row pool, index ``a[4:0]``
+``a[5] = 1``      column accumulator of column ``a[4:0]``
+================  =======================================
+
+Each bank therefore holds two row and two column accumulators. A beat whose row
+accumulator ``p`` and column accumulator ``32 + c`` have ``p[3:0] = c[3:0]`` is a
+bank conflict.
+
+The allocator hands out pool indices round robin, taking the next free index after
+the last one it handed out, so that successive rows fall in different slices and
+then different banks. It skips an index whose bank has a drain pending while an
+index in another bank is free, so a drain never shares its bank with the row being
+filled. When the pool is empty and a drain is pending, the beat that opens a row
+waits for the release. When the pool is empty and no drain is pending, the beat can
+never be served, so it is dropped and flagged POOL_EMPTY rather than stalling
+ingest for good. This is why at most 32 rows may be open at once.
+
+Staging buffer
+--------------
+
+The staging buffer absorbs beats while the update bus is stalled. It is a 128-beat
+FIFO in two 64x256 SRAMs, with even entries in one and odd entries in the other,
+so that one write and one read can proceed every cycle. When it is empty, beats
+bypass it straight to the output register. Its side information is kept compact,
+with each entry holding a small chunk index and the beat number, and a table of
+open chunk descriptors (accumulator ids and tags) that frees an entry when its last
+beat leaves the buffer.
+
+Group state
+-----------
+
+Each chunk has a 4-bit state in the 256x32 status SRAM, eight chunks a word, at
+word ``{row, col[4:3]}`` and nibble ``col[2:0]``. The macro has no write mask and
+eight chunks share a word, so completions of neighbouring columns could overwrite
+each other. State changes therefore go through a small write queue that merges
+writes to one word and forwards pending values to reads. The row counts (6 bits)
+and column counts (7 bits) are kept in flops.
+
+The tracker sends no update to an accumulator between its drain and its release.
+The next group's updates to a column therefore wait for the release of that
+column's previous parity, and a row accumulator returns to the pool only when
+released.
+
+Update bus and distribution
+---------------------------
+
+The tracker output register drives one beat a cycle with a row slot and a column
+slot (see the *Taiyin-PPE interface*, section Update bus). A drain or clear rides on
+the beat that completes its accumulator, as a flag on that slot with its result
+tag, so it needs no bus cycle of its own and follows every update to that
+accumulator.
+
+Stage F registers the beat in the north channel and offers each slot to the slice
+that owns its accumulator. Each slot is taken when its slice's ready is high, and F
+retires the beat when every slot it carries has been taken. A beat is therefore
+held only by the slices it targets. Every ready is registered in a two-entry skid,
+so no combinational path crosses a partition or the die.
+
+Slice queues and dispatch
+-------------------------
+
+Each slice has a row queue and a column queue of ``PORT_QUEUE_DEPTH`` entries. The
+ready of each queue is registered and exact, high when the queue will have a free
+entry in the next cycle. Queue entries load through clock gates. Each cycle the
+head of each queue is issued to its bank. When both heads need one bank, the two
+queues take turns.
+
+Bank pipeline
+-------------
+
+Each bank reads and writes one line a cycle by alternating its two macros. Line
+``b`` of an accumulator lies in macro ``b[0]`` at address ``{entry, b[4:1]}``.
+
+====  =====  =======================================================================================
+Edge  Stage  Action
+====  =====  =======================================================================================
+t     R      read address captured by the line's macro
+t+1   D      macro output captured in the read register
+t+2   X      forwarded value or read register XORed with the update, captured in the result register
+t+3   W      result written to its macro, or to the macro's write buffer if the macro is being read
+====  =====  =======================================================================================
+
+Each read-modify-write needs two macro operations, and a bank has two macros, so it
+keeps one update a cycle only because reads go first and each macro has a one-entry
+write buffer. A result whose macro is read at edge t+3 waits in that macro's buffer
+and is written at the macro's next edge without a read. When a buffer is full and
+another result for the same macro is due while the macro is being read, two rules
+apply:
+
+* If both results are for the same line, the younger replaces the buffered one,
+  which it already contains by forwarding.
+* Otherwise the buffered result is written first, and the bank holds its next read
+  of that macro for one cycle.
+
+A bank sustains one update a cycle with up to four chunks of one row interleaved at
+any beats, and with any number interleaved in step (all at the same beat). Beyond
+that it stalls, and never loses an update.
+
+Forwarding
+----------
+
+Every value whose macro write happens after the read of the same line must reach
+that read's X stage. In the X cycle of a read issued at edge t such a value is in
+one of three places, searched youngest first:
+
+#. the result register, holding the update read at t-1,
+#. the macro's write buffer, holding a result deferred by a read,
+#. the read register itself, because a write that lands on the line at edge t+1,
+   the edge at which the read data is captured, is taken into the read register in
+   place of the macro output.
+
+The third source closes a gap that a buffer alone leaves. Chunks A and B share a
+row, and beats A0, A1, A2, B0 and B1 issue reads at edges 0 to 4. A0's result is due
+at edge 3, but B0 reads macro 0 then, so the result waits in the buffer. At edge 4
+B1 reads macro 1 and the buffer writes A0. B0 compares between edges 4 and 5 with
+data read at edge 3, and without the third source it would miss A0. Since both
+macros can be written at one edge, the rule applies to each macro.
+
+The compare, select and XOR is the longest path of the slice and fits in one
+stage.
+
+Drains and clears
+-----------------
+
+A drain reads the 32 lines of an accumulator in order through the same pipeline,
+forwarding included, sends each line with its tag and beat number to the result
+FIFO and writes zero back. A clear does the same without sending anything. The drain
+engine of a bank starts once the update that carries the drain has been issued,
+and it keeps a mask of the accumulators waiting. Updates have priority over drains
+at a bank. A drain that has waited 256 cycles holds updates to its bank until it
+ends, so every drain finishes. A drain pauses, and never overruns, when the result
+FIFO has no room for the beats in flight.
+
+When the last line of a drain or clear has been written zero, and every drained
+beat is in the result FIFO, the slice pulses ``rel_pulse`` for that accumulator.
+The top delays the pulses of every slice by the same two stages before they reach
+the tracker, which then frees the accumulator.
+
+Result merge
+------------
+
+Each slice sends its result FIFO into a chain of two-input round-robin merge stages
+in the south channel, slice 0 first and slice 3 last, and the last stage drives the
+result pins through the east channel. Every result beat carries its own tag, so
+beats of different chunks may interleave and a paused drain never holds the stream.
+The top pulses ``rebuilt_left`` when beat 31 of a rebuilt chunk is transferred on
+``result_*``.
+
+
+Rebuild passes
+==============
+
+A pass requests survivors only for targets for which it already holds an
+accumulator. A row pass with more than 32 targets waits for released accumulators,
+and a column pass uses the fixed column accumulators.
+
+The tracker counts survivor chunks that have been requested and whose beat 31 has
+not yet arrived. A pass ends, and an ABORT completes, only when this count is zero
+and every accumulator of the pass has been released. A survivor chunk that is not
+outstanding is dropped and flagged NOT_REQUESTED, so a late answer to an aborted
+rebuild never enters the next one. The count is lost in a core reset, and the back
+end must then cancel its outstanding reads before it sends new survivors.
+
+A survivor chunk with the error bit abandons its target. The target's accumulator is
+cleared and released, and the survivor is marked erased, so that a later pass can
+recover both. A failed row or column parity read marks that parity unreadable
+instead, and later passes skip that row or column.
+
+The rebuild stops after a row pass and a column pass in succession have neither
+rebuilt a chunk nor marked a new erasure. Stopping after a single idle pass is not
+enough, because an erasure found in a pass can make a row or column recoverable
+in the next one. For example, with (0,0) the only erasure and the row 0 parity
+unreadable, pass 0 (rows) does nothing. Pass 1 (columns) finds survivor (5,0)
+unreadable and marks it erased. Pass 2 rebuilds (5,0) from row 5, and pass 3
+rebuilds (0,0) from column 0. Because a failed parity read is not an erasure and
+removes its row or column from later passes, passes that only meet unreadable
+parities make no progress, and the rule ends the rebuild. Firmware then reads the
+erasures left and the number of passes in ERASURES.
+
+
+Modes and commands
+==================
+
+The engine is in one of the modes IDLE, WRITE, SETUP, REBUILD, FLUSH and INIT,
+which the STATUS register reports. The commands, the modes that take them and the
+register fields are listed in the *Taiyin-PPE interface*, section Registers.
+
+=====================  ===================  =======  ==================================================
+From                   Event                To       Note
+=====================  ===================  =======  ==================================================
+INIT                   memories cleared     IDLE     after a core reset
+IDLE                   OPEN_WRITE           WRITE
+IDLE                   OPEN_REBUILD         SETUP
+WRITE                  last chunk complete  IDLE     drains still in flight finish afterwards
+SETUP                  RUN                  REBUILD  pass 0 is a row pass
+REBUILD                requests issued      FLUSH    the pass waits for its survivors and releases
+FLUSH                  pass ended           REBUILD  when the stop rule is not met
+FLUSH                  pass ended           IDLE     when the stop rule is met
+WRITE, SETUP, REBUILD  ABORT                FLUSH    every accumulator and the chunk states are cleared
+FLUSH                  abort finished       IDLE     all outstanding survivors arrived and discarded
+=====================  ===================  =======  ==================================================
+
+An ABORT clears every accumulator with a clear on each of the 64 accumulators and
+clears the chunk states. A protocol fault never stops the engine. It is dropped or
+ignored, counted in FAULT_COUNT and flagged in FAULT.
+
+
+Resets and initialization
+=========================
+
+Both reset ports are asynchronous and active low. Functional flops use synchronous
+reset only, because no ASAP7 scan flop has an asynchronous reset. Wide data
+registers (256-bit data and the like) have no reset, and control state is reset.
+
+``rst_n`` is synchronized once by ``ppe_reset_sync`` near the clock entry. It then
+passes one shared pipeline flop and one flop per partition, and each partition
+registers it once more. Every partition therefore leaves reset in the same cycle.
+``reg_rst_n`` goes straight to the tracker and is synchronized there in the
+``reg_clk`` domain.
+
+After a core reset the slices write zero to every line of their 8 macros, all in
+parallel over 64 cycles, and the tracker clears the 256 words of the status SRAM.
+Only then does ``ingest_ready`` rise and the core side take register accesses.
+
+The register handshake carries a level request ``creq`` from the register side
+through ``ppe_sync`` into the core domain. The core side executes the access once
+and holds its acknowledge ``cack`` and read data stable while they travel back
+through ``ppe_sync``. The register side captures the read data when the
+synchronized acknowledge rises. The core side raises ``cack`` only after executing
+the access out of reset, and lowers it only when the synchronized ``creq`` is low.
+A core reset clears neither ``cack`` nor the read data holding register, so a reset
+of either domain alone never completes an access with wrong data. After a register
+side reset no access starts until the synchronized acknowledge is low.
+
+
+Modes of timing and scan
+========================
+
+=====  ====================================  ===========  ====================
+Mode   Clocks                                ``scan_en``  Use
+=====  ====================================  ===========  ====================
+func   ``clk`` 1.0 GHz, ``reg_clk`` 200 MHz  0            functional operation
+shift  both at 100 MHz                       1            scan shift
+=====  ====================================  ===========  ====================
+
+Scan chains never cross a level or a clock domain. The tracker has 5 chains, of
+which chain 4 holds the ``reg_clk`` domain, each slice has 4, and the top's own flops
+have 4, giving the 25 pin pairs of ``scan_in`` and ``scan_out``. Clock gates take
+``scan_en`` as their test enable. Scan flops are swapped in after the floorplan and
+stitched by location after a first global placement, so the RTL ties ``scan_out``
+low. With about 6,000 to 8,000 flops a slice chain holds 1,500 to 2,000 flops, and a
+full load takes at most 20 us at 100 MHz.
+
+
+Latency
+=======
+
+From the ingest register to the macro write, without contention, a beat takes at
+most 12 edges. The budget below spends 8, or 9 if the tracker takes its permitted
+third edge, and leaves the rest as margin.
+
+====  ========================================  =======
+Edge  Register                                  Level
+====  ========================================  =======
+0     ingest register                           tracker
+1     lookup                                    tracker
+2     output register, staging buffer bypassed  tracker
+3     stage F, north channel                    top
+4     queue entry                               slice
+5     R, read address into the macro            slice
+6     D, read register                          slice
+7     X, result register                        slice
+8     W, macro write                            slice
+====  ========================================  =======
+
+
+Clocks
+======
+
+``clk`` enters at the southwest corner and clocks all three levels. ``reg_clk``
+enters on the south edge beside the register port and clocks only the register
+block in the tracker. The two domains meet only in the register handshake.
+
+The requirements allow at most 600 ps of insertion delay and 100 ps of skew across
+every flop of every level. Both are met by one arrival window, in which every flop,
+the top's own included, is clocked between 480 and 560 ps at the slow corner. This
+leaves 40 ps below the insertion limit and 20 ps of the skew limit. Each partition
+builds its own tree with an internal insertion between 200 and 250 ps. The top
+delays each partition's clock pin so that the pin arrival plus that partition's
+measured internal insertion falls in the window. For a partition whose flops range
+from 200 to 250 ps inside, the pin arrival must lie between 280 and 310 ps. The
+same match is checked at the fast corner, where every flop must again lie within
+100 ps of every other.
+
+The trunk runs east from the southwest corner in the south channel and taps up to
+the clock pin in the middle of each partition's south edge. An east-running trunk
+can use only M2, M4 and M6. A repeated M6 wire costs about 50 ps per 100 um at the
+slow corner, so the 580 um run to slice 3 alone would take about 290 ps and leave
+nothing for the root buffers within the 310 ps allowed at that pin. The trunk
+therefore uses double-width M6 with large inverters, and the taps of the nearer
+partitions are delayed to match.
+
+Port timing counts from the mean clock arrival at the port registers, which is the
+reference clock that the engine shares with its neighbours (the SDC's
+``at_mean_arrival`` reference). The insertion delay therefore cancels, and the
+window constrains skew and not port timing. Against the budgets of the
+*Taiyin-PPE interface* (section Port timing) and 30 ps of uncertainty, an ingest
+input leaves 520 ps from the pin to its register, a survivor output 470 ps and a
+result output 570 ps from the register to the pin.
+
+
+Floorplan
+=========
+
+Outline
+-------
+
+The tracker sits at the west end and the four slices follow east in a row, all
+232.2 um tall (860 rows). A 15 um channel separates each pair of neighbours, and a
+10 um east channel lies between slice 3 and the east edge. A 15 um north bus channel
+runs above the row and a 15 um south bus channel below it.
+
+The outline follows from the macro area and the placed cell area at the starting
+utilization, with the macros counted in the utilization. The cell areas are
+estimates taken from a flop count and an average combinational cell and are
+replaced by the synthesized areas at RTL freeze.
+
+=================================  ==========  ==========
+Item                               Tracker     Slice
+=================================  ==========  ==========
+fakeram7_64x256 (33.25 x 46.8 um)  2           8
+fakeram7_256x32 (8.36 x 42.0 um)   1           none
+macro area                         3,463 um2   12,449 um2
+scan flops at 0.365 um2            2,500       6,000
+other cells at 0.09 um2            16,500      18,000
+cell area (estimate)               2,400 um2   3,810 um2
+utilization                        54%         53%
+core area                          10,860 um2  30,680 um2
+core width at 230.0 um             47.2 um     133.4 um
+width with 1.08 um margins         49.3 um     135.5 um
+=================================  ==========  ==========
+
+The row then needs 49.3 + 4 x 135.5 = 591.3 um of partitions, 60 um of channels
+between them and 10 um of east channel, or 661 um, and the outline is set at
+660 by 265 um. The height is the 232.2 um partitions plus the two 15 um bus channels
+and 2.8 um of clearance, which makes the outline 2.5 times as wide as it is tall.
+Every 1,000 scan flops more per slice widens each slice by about 3 um and the
+outline by about 12 um.
+
+The 34 64x256 macros and the 256x32 macro together take 53,258 um2, about 30% of
+the outline.
+
+Macro placement
+---------------
+
+Each slice has its eight macros in two columns of four against its west and east
+edges, with bank ``k`` in row ``k`` counted from the south. The macro pins lie on
+the macro's west edge, so the west column is mirrored to turn them towards the
+logic between the columns. The tracker keeps its two staging macros near its
+northeast corner, where the update bus leaves, and the status SRAM near its west
+edge, beside the ingest pins.
+
+Pins
+----
+
+=====  =============================================================================================================================
+Edge   Top pins
+=====  =============================================================================================================================
+west   ``ingest_*`` and ``survivor_*``, beside the tracker
+east   ``result_*``, along the southern part of the edge beside the east channel, on M4 and M6
+south  ``clk`` and ``rst_n`` at the southwest corner, ``reg_*``, ``reg_clk``, ``reg_rst_n`` and ``scan_*`` within the western 200 um
+north  none
+=====  =============================================================================================================================
+
+The 276 result signals need about 13 um of edge on M4 and 18 um on M6 at two tracks
+apart, more than the 15 um of edge beside the south channel can give alongside
+its own wiring, so they are spread along the east channel.
+
+Each partition has its update and release pins on its north edge, its result pins on
+its south edge and its clock pin in the middle of its south edge. The tracker has
+its ingest and survivor pins on its west edge, its register pins on its south edge
+and its update pins on its north edge near the northeast corner. Data in a slice
+flows north to south.
+
+Channels and routing
+--------------------
+
+Partitions route signals on M1 to M6, and the top on M1 to M7. Since M7 runs
+vertically, buses along the channels use M2, M4 and M6. The north channel carries
+the update bus east and the ready and release returns west. The south channel
+carries the result merge east, the clock trunk, the reset pipeline, scan and the
+register port. The channels between partitions carry no bus.
+
+==============================  ============================  ============================  ===
+Channel                         Signals at the worst section  Tracks (M2 at half, M4, M6)   Use
+==============================  ============================  ============================  ===
+north, 15 um, west end          379                           208 + 312 + 234 = 754         50%
+south, 15 um, below the slices  about 300                     754                           40%
+east, 10 um, vertical           276                           M3 277, M5 208, M7 156 = 641  43%
+==============================  ============================  ============================  ===
+
+The north channel's 379 signals are the 256 data bits and the beat number, the two
+slots' operation, accumulator and tag (38), a valid per slot and slice (8), the
+readies (8) and the release pulses (64). M2 is counted at half because the top's
+cells in the channel use it.
+
+Power grid
+----------
+
+The partition grid uses M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps and an M8 and M9 mesh fed from bump sources given to
+sign-off. The 3% static drop allowed on each rail is shared as 1.5% for the top and
+1.5% within a partition, because the drops of the two levels add.
+
+=======  =================  ===========
+Level    Macros             Macro power
+=======  =================  ===========
+slice    8 x 4 mW           32 mW
+tracker  2 x 4 mW + 1.5 mW  9.5 mW
+engine   34 + 1             137.5 mW
+=======  =================  ===========
+
+These macro figures are assumed, not characterized, and the logic power comes from
+the workload's activity. IR results that rest on them are estimates.
+
+
+Narrowed revision
+=================
+
+The base outline goes into the full-chip trial floorplan, and a narrowed revision
+goes into the final one. The top-level owner takes a strip 20 um wide, full height,
+along the east edge, which makes the outline 640 by 265 um. The partitions are
+reused as signed off, and only the top is floorplanned again. Each of the four
+channels between partitions gives up 5 um, so slice ``k`` moves west by the 5 um of
+every channel to its west.
+
+============================  ================  ==========================================
+Item                          Base              Narrowed
+============================  ================  ==========================================
+outline                       660 x 265 um      640 x 265 um
+channels between partitions   15 um             10 um
+east channel                  10 um             10 um
+north and south bus channels  15 um             15 um
+tracker                       in place          in place
+slice 0, 1, 2, 3              in place          5, 10, 15, 20 um further west
+east pins                     in place          20 um further west, same order and spacing
+west, north and south pins    in place          unchanged
+clock entry                   southwest corner  unchanged
+============================  ================  ==========================================
+
+The bus channels keep their height because they lie between the partitions and the
+die edge, and the north and south edges do not move. Their capacity is the same as
+in the base, so the narrowed top carries the buses as long as the table under
+Channels and routing holds. The channels between partitions carry no bus and lose
+only placement area for the top's cells.
+
+
+Sizes
+=====
+
+``PORT_QUEUE_DEPTH`` in ``ppe_pkg`` is the only sizing parameter. It is planned at 3,
+and any value from 2 to 5 is allowed. Partitions are instantiated without
+parameter overrides. Each queue entry holds 280 bits (data, beat, operation, local
+id and tag), so one step of depth adds or removes 560 flops in a slice, about 700
+cells, and about 2,800 cells in the engine. Each further entry lets a port run one
+more beat ahead of a bank conflict before its ready falls and F holds the other
+slices.
+
+=======  ================  ======  ===========
+Level    Cells (estimate)  Macros  Utilization
+=======  ================  ======  ===========
+tracker  19,000            3       54%
+slice    24,000 each       8       53%
+top      10,000 own        none    channels
+total    125,000           35
+=======  ================  ======  ===========
+
+Cells are counted at the first synthesis and again after placement, and
+``PORT_QUEUE_DEPTH`` is then set to come nearest 24,000 cells a slice.
+
+The SRAM Liberty is typical only. Sign-off derates the macros by 10%, and every
+timing figure that rests on their clock-to-output (0.22 ns) and setup (0.05 ns) is
+an estimate, as are their power figures above.
+
+
+Verification
+============
+
+The top-level testbench is written from this specification and the *Taiyin-PPE
+interface* by someone other than the RTL author, and its expected results come
+from the reference model. Its workload run writes whole groups with up to four
+chunks interleaved beat by beat, in which no beat's two updates share a bank. It
+prints ``FIGURE ingest_beats_per_kcycle N``, with N the beats accepted per 1,000
+cycles over a steady window of 4,096 cycles while the source offers a beat every
+cycle, and N must be 1000. The other runs and the slice unit bench are listed with
+the faults they cover in *Taiyin-PPE design review*.
