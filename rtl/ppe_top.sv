@@ -348,12 +348,16 @@ module ppe_top
   assign result_data = merge_data[3];
   assign {result_kind, result_row, result_col, result_beat} = merge_tag[3];
 
-  // rebuilt chunk has left
+  // rebuilt chunk has left, two stages because the result pins are at the far end from the tracker
+  logic rebuilt_seen;
+
   always_ff @(posedge clk) begin
     if (!top_rst_n) begin
+      rebuilt_seen <= 1'b0;
       rebuilt_left <= 1'b0;
     end else begin
-      rebuilt_left <= result_valid & result_ready & (result_kind == RESULT_REBUILT) & (result_beat == BEAT_W'(BEATS - 1));
+      rebuilt_seen <= result_valid & result_ready & (result_kind == RESULT_REBUILT) & (result_beat == BEAT_W'(BEATS - 1));
+      rebuilt_left <= rebuilt_seen;
     end
   end
 

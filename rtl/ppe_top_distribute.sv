@@ -112,12 +112,11 @@ module ppe_top_distribute
     end
   end
 
-  // main data, loaded as the previous beat retires
+  // main data loads whenever the previous beat retires, without waiting for in_valid, to keep in_valid off the
+  // 300-bit load enable. A load with no beat behind it leaves nothing pending.
   always_ff @(posedge clk) begin
-    if (main_done && spare_valid) begin
-      main_payload <= spare_payload;
-    end else if (main_done && in_take) begin
-      main_payload <= in_payload;
+    if (main_done) begin
+      main_payload <= spare_valid ? spare_payload : in_payload;
     end
   end
 
