@@ -1,0 +1,192 @@
+=========================
+Taiyin-PPE design review
+=========================
+
+The plan was reviewed before design work by working concrete cases through it,
+and a second time after the bank pipeline and the rebuild rules had been detailed.
+Each finding below gives the failing case, its severity, the fix now in the
+*Taiyin-PPE specification* or the reason for none, and the test or run that covers
+it. Severity is high where the case loses or corrupts data, hangs the engine or
+misses a target, and medium where it costs throughput or margin.
+
+Bench runs are runs of the top-level testbench (``+test=NAME``). The slice unit
+bench is ``tests/slice``. None of the runs below has been run yet against the
+complete design.
+
+
+First review, serious findings
+==============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 38 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Chunks arriving die by die open rows 0 to 31 and take the whole pool. Beat 0
+       of row 32 then stalls ingest ahead of the beats that would complete rows 0
+       to 31, and the engine hangs.
+     - high
+     - At most 32 open rows is an interface rule. With the pool empty, an opening
+       beat waits if a drain is pending and is dropped and flagged POOL_EMPTY if
+       none is. A row pass takes its accumulator before requesting survivors.
+     - ``+test=open_rows`` (32 rows complete, a 33rd is flagged), not run yet
+   * - Two chunks of one row interleaved beat by beat read macros 0, 0, 1, 1, and a
+       write due at a macro that is being read blocks the bank. The bank manages 800
+       beats per 1,000 cycles, 571 with four chunks.
+     - medium
+     - Reads go first, and a result whose macro is being read waits in a one-entry
+       write buffer per macro, which forwarding also searches.
+     - ``+test=workload`` must print 1000, slice unit bench (interleave), not run yet
+   * - With ``result_ready`` low at the end of a group, the next group's column
+       updates change lines before the old parity is drained. A drain issued from
+       ingest can also overtake the row's last updates in the staging buffer.
+     - high
+     - The drain rides on the beat that completes its accumulator, and the tracker
+       sends no update to an accumulator between its drain and its release.
+     - ``+test=backpressure``, not run yet
+   * - At one update a cycle both macros of a bank are always busy, so a drain in
+       the bank of the row being filled waits 1,024 cycles, and a paused drain holds
+       a result stream ordered by chunk.
+     - medium
+     - The allocator rotates over banks and skips a bank with a drain pending. A
+       drain that has waited 256 cycles holds its bank's updates until it ends.
+       Result beats carry their own tag, so results interleave.
+     - ``+test=workload``, slice unit bench (drain in a busy bank), not run yet
+   * - Erasures at (0,0), (0,1) and (1,0). The row pass rebuilds (1,0), and the
+       column pass requests (1,0) from NAND while the rebuilt chunk is still held by
+       result backpressure.
+     - high
+     - A pass starts only after every chunk rebuilt in the previous pass has left
+       on the result stream, and such a chunk is requested with the rebuilt bit.
+     - ``+test=rebuild`` (that pattern under backpressure), not run yet
+   * - ``rst_n`` alone at beat 10 of a host chunk. Beats 11 to 31 arrive after the
+       reset, beat 31 completes the chunk, and both parities come out wrong without
+       a flag.
+     - high
+     - An open-chunk table in flops (at most 8 chunks) holds the beat each chunk
+       expects, and any other beat is dropped as OUT_OF_SEQUENCE.
+     - ``+test=core_reset``, not run yet
+   * - A core reset clears the acknowledge and read data after the register side
+       has seen the acknowledge, so zeros complete as a good read. A short register
+       port reset lets the next access complete on a stale acknowledge.
+     - high
+     - The core side changes its acknowledge and read data only in step with the
+       request and keeps them through its own reset. After a register port reset no
+       access starts until the synchronized acknowledge is low.
+     - ``+test=core_reset``, ``+test=reg_reset``, not run yet
+   * - With die 7 lost, survivor (12,20) cannot be read. Ingest has no way to say
+       so, and the pass either never ends or emits a wrong chunk.
+     - high
+     - An error bit on ingest abandons that target and marks the survivor erased.
+       Firmware can mark a parity unreadable, and ABORT ends a group or a rebuild.
+     - ``+test=rebuild`` (unreadable survivor), ``+test=abort``, not run yet
+   * - Only an upper bound of 250 ps is set inside a partition, so the tracker
+       builds about 150 ps and the slices about 240 ps. With pins matched and the
+       spread inside each partition, flops lie up to 140 ps apart, and the top's own
+       flops have no window. A 570 um trunk on repeated M6 alone costs about 290 ps.
+     - high
+     - Every flop lands between 480 and 560 ps at the slow corner, partitions keep
+       200 to 250 ps inside, the top matches pin arrival plus measured insertion at
+       both corners, and the trunk uses double-width M6 with large inverters.
+     - clock insertion and skew script, not run yet
+   * - The macros take 53,258 um2 and a slice about 5,800 scan flops before its
+       write buffers, so at 53% a slice is at least 134 um wide and the row needs
+       642 to 667 um, not 640. The result pins do not fit in the 15 um of east
+       edge beside the south channel.
+     - high
+     - The outline is derived from placed area (about 660 by 265 um), and a 10 um
+       east channel takes the result bus to pins spread along the southern east
+       edge.
+     - floorplan run, not run yet for the top
+
+
+First review, lesser doubts
+===========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 38 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The status SRAM has no write mask and holds eight chunks a word, so two
+       columns completing close together can overwrite each other's state.
+     - high
+     - State changes go through a write queue that merges writes to one word and
+       forwards to reads.
+     - ``+test=workload`` (every parity leaves), ``+test=faults`` (duplicate
+       chunk), not run yet
+   * - The pin-to-pin clock match holds only at the slow corner unless it is also
+       checked at the fast corner.
+     - medium
+     - The arrival window is checked at both corners.
+     - clock insertion and skew script, not run yet
+   * - The narrowed top might have to squeeze the bus channels as well as the
+       channels between partitions.
+     - medium
+     - No change. The bus channels lie between the partitions and the die edge and
+       keep 15 um, because the north and south edges do not move. The track
+       capacity comparison of the narrowed top covers them.
+     - floorplan run of the narrowed top, not run yet
+
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 38 24
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Chunks A and B share a row, and A0, A1, A2, B0 and B1 read at edges 0 to 4.
+       A0 waits in the write buffer at edge 3 and is written at edge 4. B0 compares
+       between edges 4 and 5 with data read at edge 3, finds A0 neither in the
+       buffer nor in the result register, and the update is lost.
+     - high
+     - The value written to each macro at an edge stays visible for one more cycle
+       to a read of that line whose data is captured at that edge. It is taken into
+       the read register in place of the macro output.
+     - slice unit bench (same-line updates at distances 1 to 6, with and without
+       contention), ``+test=same_line``, not run yet
+   * - Five or more chunks of one row interleaved at distinct beats read five lines
+       of one macro in successive cycles, and the one-entry write buffer overflows.
+     - high
+     - A younger result for the buffered line replaces the buffered one. Otherwise
+       the buffered write goes first and the bank holds its read for one cycle. One
+       beat a cycle holds for up to four chunks of a row at any beats and for any
+       number in step, and beyond that the bank stalls without loss.
+     - slice unit bench (five and eight chunks interleaved), ``+test=same_line``,
+       not run yet
+   * - Survivors requested before an ABORT arrive after it. Their beats carry only
+       row, column, beat and kind, so they are taken as data for the next rebuild.
+     - high
+     - The tracker counts outstanding survivor chunks, and an ABORT or a pass end
+       completes only when all have arrived. An unrequested survivor is dropped and
+       flagged NOT_REQUESTED. After a core reset the back end cancels its
+       outstanding reads.
+     - ``+test=abort``, ``+test=faults`` (unrequested survivor), ``+test=core_reset``,
+       not run yet
+   * - (0,0) is the only erasure and the row 0 parity is unreadable. The column
+       pass finds survivor (5,0) unreadable and marks it erased, rebuilds nothing,
+       and the rebuild stops although row 5 and then column 0 could recover both.
+     - high
+     - The rebuild stops only after a row pass and a column pass in succession have
+       neither rebuilt a chunk nor marked a new erasure. A failed parity read marks
+       that parity unreadable, so the passes still end.
+     - ``+test=rebuild`` (that case), not run yet
+   * - With every flop clocked 480 to 560 ps after ``clk`` at the pin, a survivor
+       output referred to the clock at the port leaves no time within its 500 ps
+       budget.
+     - high
+     - No design change. The port budgets count from the mean clock arrival at the
+       port registers, which is the reference clock shared with the neighbours, so
+       the insertion delay cancels and the window bounds only skew.
+     - sign-off port budget and skew checks, not run yet
