@@ -412,7 +412,7 @@ Resets
 ``rst_n`` and ``reg_rst_n`` are asserted asynchronously and are taken into their
 domains through a two-flop synchronizer, after which the logic is reset
 synchronously. Each must stay asserted for at least three cycles of its clock.
-The core reset reaches every partition in the same cycle, at most six ``clk`` edges
+The core reset reaches every partition in the same cycle, at most seven ``clk`` edges
 after ``rst_n`` falls, and is released the same way after it rises. The engine then
 clears every accumulator line and the status memory (INIT). The tracker's 256
 status words set the length of INIT.
@@ -420,7 +420,7 @@ status words set the length of INIT.
 No port accepts a transfer while the logic behind it is in reset.
 ``ingest_ready``, ``survivor_valid`` and ``result_valid`` are low from the moment
 the core reset takes effect until INIT has finished. ``reg_ack`` is low from at
-most three ``reg_clk`` edges after ``reg_rst_n`` falls until the register side has
+most four ``reg_clk`` edges after ``reg_rst_n`` falls until the register side has
 left reset.
 
 ========================================  ============================================================================================================================
