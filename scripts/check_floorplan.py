@@ -47,10 +47,17 @@ SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./])meta(_reg)?(\[\d+\])?$")
 
 
 class Report:
-    def __init__(self):
-        self.results = []
+    def __init__(self, level, pending):
+        self.level, self.pending, self.results = level, pending, []
 
     def add(self, name, passed, text):
+        key = f"floorplan/{self.level}/{name}"
+        if key in self.pending and passed:
+            passed, text = False, f"{text}; passes, so its row in the pending list must be removed"
+        elif key in self.pending:
+            self.results.append((name, True))
+            print(f"OPEN  {name}: {text} (pending: {self.pending[key]})")
+            return
         self.results.append((name, passed))
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
 
@@ -264,9 +271,12 @@ def check_keepouts(report, placed, masters, halo):
 
 
 # routing layers
-def check_layers(report, placed, target, supply_layer, settings):
+def check_layers(report, placed, target, supply_layer, settings, supply_pins_needed):
     top = layer_number(target)
     problems = []
+    uses = {pin.use for pin in placed.pins.values()}
+    if supply_pins_needed and not {"POWER", "GROUND"} <= uses:
+        problems.append("the layout has no power or no ground pin")
     for pin in placed.pins.values():
         for layer in pin.layers:
             limit = layer_number(supply_layer) if pin.use in ("POWER", "GROUND") else top
@@ -438,6 +448,16 @@ def read_settings(paths):
     return settings
 
 
+def read_pending(path):
+    rows = {}
+    if Path(path).is_file():
+        for line in Path(path).read_text().splitlines():
+            words = line.split(None, 1)
+            if words and not words[0].startswith("#") and words[0].startswith("floorplan/"):
+                rows[words[0]] = words[1].strip() if len(words) > 1 else ""
+    return rows
+
+
 def check_partition_scan(report, placed, chains):
     wire = Connectivity(placed, {})
     problems = []
@@ -466,9 +486,11 @@ def main():
     parser.add_argument("--revision", choices=("base", "narrowed"), default="base")
     parser.add_argument("--halo", type=float, help="keep-out around macros in um, if the settings give none")
     parser.add_argument("--only", nargs="+", help="run only these checks")
+    parser.add_argument("--pending", default=str(Path(__file__).resolve().parents[1] / "signoff" / "pending"),
+                        help="pending list; rows keyed floorplan/LEVEL/CHECK hold known misses")
     arguments = parser.parse_args()
     targets = TARGETS[arguments.level]
-    report = Report()
+    report = Report(arguments.level, read_pending(arguments.pending))
 
     try:
         placed = read_def(arguments.placed)
@@ -506,7 +528,8 @@ def main():
         checks.append(("macros", lambda report: macro_check(report, placed, masters, sites)))
         checks.append(("keepouts", keepouts))
     checks.append(("pin_sides", lambda report: check_pin_sides(report, placed, targets["pins"])))
-    checks.append(("layers", lambda report: check_layers(report, placed, targets["top_layer"], targets["supply_layer"], settings)))
+    checks.append(("layers", lambda report: check_layers(report, placed, targets["top_layer"], targets["supply_layer"], settings,
+                                                         arguments.level != "top")))
     checks.append(("scan", lambda report: check_scan(report, placed, masters, targets["chains"])))
     checks.append(("slvt", lambda report: check_slvt(report, placed, masters)))
 

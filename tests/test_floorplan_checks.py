@@ -11,8 +11,8 @@ SLICE = ["--settings", str(CASES / "slice_settings.tcl")]
 TOP = ["--settings", str(CASES / "top_settings.tcl"), "--lef", str(CASES / "ppe_slice.lef"), str(CASES / "ppe_tracker.lef")]
 
 
-def run(level, placed, *extra):
-    result = subprocess.run([sys.executable, str(SCRIPT), level, "--placed", str(CASES / placed), *extra],
+def run(level, placed, *extra, pending=CASES / "no_pending_list"):
+    result = subprocess.run([sys.executable, str(SCRIPT), level, "--placed", str(CASES / placed), "--pending", str(pending), *extra],
                             capture_output=True, text=True, timeout=120)
     return result.returncode, result.stdout + result.stderr
 
@@ -20,7 +20,7 @@ def run(level, placed, *extra):
 def test_cases_match_their_generator(tmp_path):
     subprocess.run([sys.executable, str(CASES / "make_cases.py"), str(tmp_path)], check=True, timeout=60)
     made = sorted(path.name for path in tmp_path.iterdir())
-    assert made == sorted(path.name for path in CASES.iterdir() if path.suffix in (".def", ".lef", ".tcl"))
+    assert made == sorted(path.name for path in CASES.iterdir() if path.suffix in (".def", ".lef", ".tcl") or path.name == "pending")
     for name in made:
         assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
 
@@ -71,3 +71,10 @@ def test_missing_inputs_fail():
     assert code == 1 and "no flow settings files were given" in output
     code, output = run("slice", "slice_good.def", *SLICE, "--only", "no_such_check")
     assert code == 1 and "no such check" in output
+
+
+def test_pending_rows():
+    code, output = run("slice", "slice_keepout.def", *SLICE, "--only", "keepouts", pending=CASES / "pending")
+    assert code == 0 and "OPEN  keepouts" in output, output
+    code, output = run("slice", "slice_good.def", *SLICE, "--only", "keepouts", pending=CASES / "pending")
+    assert code == 1 and "must be removed" in output, output
