@@ -23,6 +23,9 @@ global_placement -timing_driven -routability_driven -density $placement_density 
 write_verilog $out/global.v
 
 estimate_parasitics -placement
+if {$port_buffers} {
+  buffer_ports
+}
 repair_design
 detailed_placement
 check_placement -verbose

@@ -43,8 +43,7 @@ set_io_pin_constraint -group -order -pin_names [port_names {res_data*}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
-set halo 3.0
 tapcell -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \
-  -distance 25 -halo_width_x $halo -halo_width_y 2.0
+  -distance 25 -halo_width_x $halo -halo_width_y $halo
 
 source $::env(FLOW_ROOT)/flow/lib/block_grid.tcl

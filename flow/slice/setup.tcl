@@ -1,6 +1,8 @@
 set utilization 0.53
 set die_height 232.2
 set core_margin 1.08
+set halo 3.0
+set port_buffers 1
 set placement_density 0.60
 
 set signal_layers M2-M6

@@ -1,0 +1,45 @@
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+set tracker [instances_of ppe_tracker]
+set slices [instances_of ppe_slice]
+if {[llength $tracker] != 1 || [llength $slices] != 4} {
+  error "expected one tracker and four slices"
+}
+set tracker_width [expr {[[$tracker getMaster] getWidth] / double($dbu)}]
+set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
+set partition_height [expr {[[$tracker getMaster] getHeight] / double($dbu)}]
+
+# The tracker stands at the west core edge, so its own port buffers serve
+# the ingest and survivor ports. The bus channels lie north and south of the row.
+set die_width [expr {$core_margin + $tracker_width + 4 * ($partition_channel + $slice_width) + $east_channel}]
+set die_height [expr {2 * $bus_channel + $partition_height}]
+puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
+initialize_floorplan -site $::env(KIT_SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+source $::env(KIT_TRACKS)
+
+set x $core_margin
+foreach partition [concat $tracker $slices] {
+  place_macro -macro_name [$partition getName] -location [list $x $bus_channel] -orientation R0
+  $partition setPlacementStatus FIRM
+  set x [expr {$x + [[$partition getMaster] getWidth] / double($dbu) + $partition_channel}]
+}
+
+# ports on the west, east and south edges only
+set partition_top [expr {$bus_channel + $partition_height}]
+set_io_pin_constraint -region left:$bus_channel-$partition_top -pin_names [port_names {ingest_* survivor_*}]
+set_io_pin_constraint -region right:$bus_channel-[expr {$die_height / 2}] -pin_names [port_names {result_*}]
+set_io_pin_constraint -region bottom:10-200 -pin_names [port_names {reg_* scan_*}]
+set_io_pin_constraint -group -order -pin_names [port_names {ingest_data*}]
+set_io_pin_constraint -group -order -pin_names [port_names {result_data*}]
+place_pin -pin_name clk -layer M5 -location {4.0 0} -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location {6.0 0} -force_to_die_boundary
+place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
+
+# rows only in the bus channels, since the gaps between partitions are too narrow for taps
+tapcell -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \
+  -distance 25 -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+
+source $::env(FLOW_ROOT)/flow/top/grid.tcl

@@ -1,0 +1,18 @@
+set bus_channel 15.0
+set partition_channel 15.0
+set east_channel 10.0
+set core_margin 1.08
+set halo 1.08
+set port_buffers 0
+set placement_density 0.50
+
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+set scan_chains {
+  {clk scan_in[21] scan_out[21]}
+  {clk scan_in[22] scan_out[22]}
+  {clk scan_in[23] scan_out[23]}
+  {clk scan_in[24] scan_out[24]}
+}
+set scan_first_stages {*.meta*}

@@ -1,0 +1,18 @@
+set utilization 0.54
+set die_height 232.2
+set core_margin 1.08
+set halo 3.0
+set port_buffers 1
+set placement_density 0.60
+
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+set scan_chains {
+  {clk scan_in[0] scan_out[0]}
+  {clk scan_in[1] scan_out[1]}
+  {clk scan_in[2] scan_out[2]}
+  {clk scan_in[3] scan_out[3]}
+  {reg_clk scan_in[4] scan_out[4]}
+}
+set scan_first_stages {*.meta*}
