@@ -20,10 +20,10 @@ foreach module $::env(SYNTH_BLACKBOXES) {
   lappend blackboxes -blackbox $module
 }
 read_rtl -top $top {*}$blackboxes {*}$::env(SYNTH_FILES)
-read_sdc $::env(SYNTH_SDC)
+read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -stages $out/stages
 report_results
 report_results > $out/results.rpt
 report_cell_usage -flat > $out/cells.rpt
-write_netlist -flat $out/$top.v
+write_netlist -flat $::env(SYNTH_NETLIST)
