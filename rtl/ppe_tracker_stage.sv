@@ -1,0 +1,295 @@
+module ppe_tracker_stage
+  import ppe_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  input  logic                init,
+
+  // beats from the lookup
+  input  logic                in_valid,
+  input  logic [DATA_W-1:0]   in_data,
+  input  logic [BEAT_W-1:0]   in_beat,
+  input  logic [18:0]         in_info,
+  input  logic [1:0]          in_row_op,
+  input  logic [1:0]          in_col_op,
+  input  logic [3:0]          in_index,
+  input  logic                in_final,
+  input  logic                in_alloc,
+  output logic                stall,
+  output logic                info_free,
+  output logic [3:0]          info_free_index,
+  output logic                empty,
+
+  // accumulator clears after an abort
+  input  logic                clear_start,
+  output logic                clear_done,
+  input  logic [31:0]         row_pending,
+  input  logic [31:0]         col_pending,
+  output logic                clear_mark,
+  output logic [4:0]          clear_index,
+
+  output logic                upd_valid,
+  input  logic                upd_ready,
+  output logic [DATA_W-1:0]   upd_data,
+  output logic [BEAT_W-1:0]   upd_beat,
+  output logic                upd_row_en,
+  output logic [1:0]          upd_row_op,
+  output logic [ACC_W-1:0]    upd_row_acc,
+  output logic [TAG_W-1:0]    upd_row_tag,
+  output logic                upd_col_en,
+  output logic [1:0]          upd_col_op,
+  output logic [ACC_W-1:0]    upd_col_acc,
+  output logic [TAG_W-1:0]    upd_col_tag
+);
+
+  localparam logic [1:0] OP_NONE = 2'd3;
+  localparam int SLOT_W = 1 + 2 + ACC_W + TAG_W;
+  localparam int OUT_W = BEAT_W + 2 * SLOT_W;
+
+  // chunk information table
+  logic [15:0]        entry_valid;
+  logic [18:0]        entry_info [16];
+  logic [BEAT_W-1:0]  entry_beat [16];
+  logic [1:0]         entry_row_op [16];
+  logic [1:0]         entry_col_op [16];
+
+  // buffer side information, data in the macros
+  logic [3:0]         side_index [128];
+  logic [127:0]       side_final;
+  logic [7:0]         write_pointer;
+  logic [7:0]         read_pointer;
+  logic [7:0]         take_pointer;
+  logic [7:0]         occupancy;
+  logic [7:0]         held;
+  logic               buffer_empty;
+  logic               read_issue;
+  logic               buffer_write;
+
+  logic [DATA_W-1:0]  macro_rdata [2];
+  logic [DATA_W-1:0]  head_data;
+  logic [3:0]         head_index;
+  logic               head_final;
+  logic [18:0]        head_info;
+  logic [1:0]         head_row_op;
+  logic [1:0]         head_col_op;
+  logic               head_ready;
+  logic               head_skip;
+  logic               head_depart;
+
+  logic               out_free;
+  logic               bypass;
+  logic               in_skip;
+  logic               bypass_depart;
+  logic               load_head;
+  logic               load_bypass;
+  logic               load_clear;
+  logic               out_load;
+  logic               data_load;
+  logic [OUT_W-1:0]   out_fields;
+  logic [OUT_W-1:0]   head_fields;
+  logic [OUT_W-1:0]   bypass_fields;
+  logic [OUT_W-1:0]   clear_fields;
+  logic               data_clock;
+
+  logic               clearing;
+
+  function automatic logic [SLOT_W-1:0] slot(input logic [1:0] op, input logic [ACC_W-1:0] acc,
+                                             input logic [TAG_W-1:0] tag);
+    if (op == OP_NONE) begin
+      return '0;
+    end
+    return {1'b1, op, acc, tag};
+  endfunction
+
+  // info layout: rebuild, row slot used, column slot used, pool index, row, column
+  function automatic logic [OUT_W-1:0] resolve(input logic [18:0] info, input logic [1:0] row_op,
+                                               input logic [1:0] col_op, input logic [BEAT_W-1:0] beat);
+    logic              rebuild;
+    logic [4:0]        pool_index;
+    logic [ROW_W-1:0]  row;
+    logic [COL_W-1:0]  col;
+    logic [TAG_W-1:0]  row_tag;
+    logic [TAG_W-1:0]  col_tag;
+    rebuild = info[18];
+    pool_index = info[15:11];
+    row = info[10:5];
+    col = info[4:0];
+    row_tag = rebuild ? {RESULT_REBUILT, row, col} : {RESULT_ROW_PARITY, row, 5'd0};
+    col_tag = rebuild ? {RESULT_REBUILT, row, col} : {RESULT_COL_PARITY, 6'd0, col};
+    return {beat, slot(row_op, {1'b0, pool_index}, row_tag), slot(col_op, {1'b1, col}, col_tag)};
+  endfunction
+
+  // buffer pointers
+  assign occupancy = write_pointer - take_pointer;
+  assign held = read_pointer - take_pointer;
+  assign buffer_empty = write_pointer == take_pointer;
+  assign read_issue = read_pointer != write_pointer && held < 8'd2;
+  assign stall = !buffer_empty && (occupancy == 8'd128 || (read_issue && read_pointer[0] == write_pointer[0]));
+
+  // head of the buffer
+  assign head_ready = held != 8'd0;
+  assign head_index = side_index[take_pointer[6:0]];
+  assign head_final = side_final[take_pointer[6:0]];
+  assign head_info = entry_info[head_index];
+  assign head_row_op = head_final ? entry_row_op[head_index] : (head_info[17] ? OP_UPDATE : OP_NONE);
+  assign head_col_op = head_final ? entry_col_op[head_index] : (head_info[16] ? OP_UPDATE : OP_NONE);
+  assign head_skip = head_row_op == OP_NONE && head_col_op == OP_NONE;
+  assign head_data = macro_rdata[take_pointer[0]];
+  assign head_fields = resolve(head_info, head_row_op, head_col_op, entry_beat[head_index]);
+
+  // output register sources
+  assign out_free = !upd_valid || upd_ready;
+  assign in_skip = in_row_op == OP_NONE && in_col_op == OP_NONE;
+  assign bypass = buffer_empty && (out_free || in_skip);
+  assign bypass_depart = in_valid && bypass;
+  assign buffer_write = in_valid && !bypass;
+  assign head_depart = head_ready && (out_free || head_skip);
+  assign load_head = head_depart && !head_skip;
+  assign load_bypass = bypass_depart && !in_skip;
+  assign load_clear = clearing && buffer_empty && !in_valid && out_free &&
+                      !row_pending[clear_index] && !col_pending[clear_index];
+  assign out_load = load_head || load_bypass || load_clear;
+  assign data_load = load_head || load_bypass;
+  assign bypass_fields = resolve(in_info, in_row_op, in_col_op, in_beat);
+  assign clear_fields = {5'd0, 1'b1, OP_CLEAR, {1'b0, clear_index}, 13'd0,
+                         1'b1, OP_CLEAR, {1'b1, clear_index}, 13'd0};
+  assign out_fields = load_head ? head_fields : (load_bypass ? bypass_fields : clear_fields);
+  assign clear_mark = load_clear;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      upd_valid <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      take_pointer <= '0;
+    end else begin
+      if (out_load) begin
+        upd_valid <= 1'b1;
+      end else if (upd_ready) begin
+        upd_valid <= 1'b0;
+      end
+      if (buffer_write) begin
+        write_pointer <= write_pointer + 8'd1;
+      end
+      if (read_issue) begin
+        read_pointer <= read_pointer + 8'd1;
+      end
+      if (head_depart) begin
+        take_pointer <= take_pointer + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      {upd_beat, upd_row_en, upd_row_op, upd_row_acc, upd_row_tag,
+       upd_col_en, upd_col_op, upd_col_acc, upd_col_tag} <= out_fields;
+    end
+  end
+
+  ppe_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_load),
+    .test_enable (scan_en),
+    .gclk        (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    upd_data <= load_head ? head_data : in_data;
+  end
+
+  // staging macros, even entries in macro 0
+  for (genvar bank = 0; bank < 2; bank++) begin : g_macro
+    logic        macro_read;
+    logic        macro_write;
+    logic [5:0]  macro_address;
+
+    assign macro_read = read_issue && read_pointer[0] == bank[0];
+    assign macro_write = buffer_write && write_pointer[0] == bank[0];
+    assign macro_address = macro_write ? write_pointer[6:1] : read_pointer[6:1];
+
+    ppe_sram_64x256 u_sram (
+      .clk   (clk),
+      .ce    (macro_read || macro_write),
+      .we    (macro_write),
+      .addr  (macro_address),
+      .wdata (in_data),
+      .rdata (macro_rdata[bank])
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_write) begin
+      side_index[write_pointer[6:0]] <= in_index;
+      side_final[write_pointer[6:0]] <= in_final;
+    end
+  end
+
+  // chunk information entries
+  always_comb begin
+    info_free = 1'b0;
+    info_free_index = '0;
+    for (int entry = 15; entry >= 0; entry--) begin
+      if (!entry_valid[entry]) begin
+        info_free = 1'b1;
+        info_free_index = 4'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || init) begin
+      entry_valid <= '0;
+    end else begin
+      for (int entry = 0; entry < 16; entry++) begin
+        if (in_valid && in_alloc && in_index == 4'(entry)) begin
+          entry_valid[entry] <= !(bypass_depart && in_final);
+        end else if (bypass_depart && in_final && in_index == 4'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end else if (head_depart && head_final && head_index == 4'(entry)) begin
+          entry_valid[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      if (in_valid && in_alloc && in_index == 4'(entry)) begin
+        entry_info[entry] <= in_info;
+        entry_beat[entry] <= bypass_depart ? 5'd1 : 5'd0;
+      end else if ((bypass_depart && in_index == 4'(entry)) || (head_depart && head_index == 4'(entry))) begin
+        entry_beat[entry] <= entry_beat[entry] + 5'd1;
+      end
+      if (buffer_write && in_final && in_index == 4'(entry)) begin
+        entry_row_op[entry] <= in_row_op;
+        entry_col_op[entry] <= in_col_op;
+      end
+    end
+  end
+
+  // clear beats for every accumulator pair
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clearing <= 1'b0;
+      clear_index <= '0;
+      clear_done <= 1'b0;
+    end else begin
+      clear_done <= 1'b0;
+      if (clear_start) begin
+        clearing <= 1'b1;
+        clear_index <= '0;
+      end else if (load_clear) begin
+        clear_index <= clear_index + 5'd1;
+        if (clear_index == 5'd31) begin
+          clearing <= 1'b0;
+          clear_done <= 1'b1;
+        end
+      end
+    end
+  end
+
+  assign empty = buffer_empty && !upd_valid && !clearing;
+
+endmodule

@@ -1,0 +1,240 @@
+module ppe_tracker_status
+  import ppe_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic         clear_start,
+  output logic         clear_busy,
+
+  // lookup reads, word used in the cycle after the grant
+  input  logic         look_request,
+  input  logic [7:0]   look_address,
+  output logic         look_grant,
+  input  logic [7:0]   look_word_address,
+  output logic [31:0]  look_word,
+
+  // sequencer reads
+  input  logic         seq_request,
+  input  logic [7:0]   seq_address,
+  output logic         seq_grant,
+  input  logic [7:0]   seq_word_address,
+  output logic [31:0]  seq_word,
+
+  // nibble writes, the lookup first
+  output logic         queue_room,
+  input  logic         look_write,
+  input  logic [7:0]   look_write_address,
+  input  logic [2:0]   look_write_nibble,
+  input  logic [3:0]   look_write_value,
+  input  logic         seq_write,
+  input  logic [7:0]   seq_write_address,
+  input  logic [2:0]   seq_write_nibble,
+  input  logic [3:0]   seq_write_value,
+  output logic         seq_write_ready
+);
+
+  localparam int DEPTH = 4;
+
+  logic [DEPTH-1:0]  entry_valid;
+  logic [7:0]        entry_address [DEPTH];
+  logic [31:0]       entry_data [DEPTH];
+  logic [7:0]        entry_mask [DEPTH];
+
+  logic              merge_phase;
+  logic [1:0]        merge_entry;
+  logic [7:0]        clear_address;
+
+  logic              sram_enable;
+  logic              sram_write;
+  logic [7:0]        sram_address;
+  logic [31:0]       sram_wdata;
+  logic [31:0]       sram_rdata;
+
+  logic              queue_full;
+  logic              retire_read;
+  logic [1:0]        retire_entry;
+  logic [31:0]       retire_mask;
+
+  logic              write_valid;
+  logic [7:0]        write_address;
+  logic [2:0]        write_nibble;
+  logic [3:0]        write_value;
+  logic [DEPTH-1:0]  write_match;
+  logic              write_merges;
+  logic [1:0]        write_slot;
+  logic              free_found;
+  logic [1:0]        free_slot;
+
+  function automatic logic [31:0] nibble_mask(input logic [7:0] mask);
+    logic [31:0] result;
+    for (int nibble = 0; nibble < 8; nibble++) begin
+      result[nibble*4 +: 4] = {4{mask[nibble]}};
+    end
+    return result;
+  endfunction
+
+  // pending writes laid over a word read from the macro
+  function automatic logic [31:0] overlay(input logic [31:0] word, input logic [7:0] address,
+                                          input logic [DEPTH-1:0] valid,
+                                          input logic [7:0] addresses [DEPTH],
+                                          input logic [31:0] data [DEPTH],
+                                          input logic [7:0] masks [DEPTH]);
+    logic [31:0] result;
+    logic [31:0] mask;
+    result = word;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      mask = nibble_mask(masks[entry]);
+      if (valid[entry] && addresses[entry] == address) begin
+        result = (result & ~mask) | (data[entry] & mask);
+      end
+    end
+    return result;
+  endfunction
+
+  assign look_word = overlay(sram_rdata, look_word_address, entry_valid, entry_address, entry_data, entry_mask);
+  assign seq_word = overlay(sram_rdata, seq_word_address, entry_valid, entry_address, entry_data, entry_mask);
+
+  // port arbitration
+  assign queue_full = &entry_valid;
+  assign queue_room = !queue_full;
+
+  always_comb begin
+    retire_entry = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (entry_valid[entry]) begin
+        retire_entry = 2'(entry);
+      end
+    end
+  end
+
+  always_comb begin
+    look_grant = 1'b0;
+    seq_grant = 1'b0;
+    retire_read = 1'b0;
+    if (!clear_busy && !merge_phase) begin
+      if (queue_full) begin
+        retire_read = 1'b1;
+      end else if (look_request) begin
+        look_grant = 1'b1;
+      end else if (|entry_valid) begin
+        retire_read = 1'b1;
+      end else if (seq_request) begin
+        seq_grant = 1'b1;
+      end
+    end
+  end
+
+  assign retire_mask = nibble_mask(entry_mask[merge_entry]);
+
+  always_comb begin
+    sram_enable = 1'b1;
+    sram_write = 1'b0;
+    sram_address = clear_address;
+    sram_wdata = '0;
+    if (clear_busy) begin
+      sram_write = 1'b1;
+    end else if (merge_phase) begin
+      sram_write = 1'b1;
+      sram_address = entry_address[merge_entry];
+      sram_wdata = (sram_rdata & ~retire_mask) | (entry_data[merge_entry] & retire_mask);
+    end else if (retire_read) begin
+      sram_address = entry_address[retire_entry];
+    end else if (look_grant) begin
+      sram_address = look_address;
+    end else if (seq_grant) begin
+      sram_address = seq_address;
+    end else begin
+      sram_enable = 1'b0;
+    end
+  end
+
+  ppe_sram_256x32 u_sram (
+    .clk   (clk),
+    .ce    (sram_enable),
+    .we    (sram_write),
+    .addr  (sram_address),
+    .wdata (sram_wdata),
+    .rdata (sram_rdata)
+  );
+
+  // nibble write into the queue, merging with a waiting entry of the same word
+  assign seq_write_ready = !look_write && !queue_full && !clear_busy;
+  assign write_valid = look_write || (seq_write && seq_write_ready);
+  assign write_address = look_write ? look_write_address : seq_write_address;
+  assign write_nibble = look_write ? look_write_nibble : seq_write_nibble;
+  assign write_value = look_write ? look_write_value : seq_write_value;
+
+  always_comb begin
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      write_match[entry] = entry_valid[entry] && entry_address[entry] == write_address &&
+                           !(merge_phase && merge_entry == 2'(entry));
+    end
+  end
+
+  always_comb begin
+    write_merges = 1'b0;
+    write_slot = '0;
+    free_found = 1'b0;
+    free_slot = '0;
+    for (int entry = DEPTH - 1; entry >= 0; entry--) begin
+      if (write_match[entry]) begin
+        write_merges = 1'b1;
+        write_slot = 2'(entry);
+      end
+      if (!entry_valid[entry]) begin
+        free_found = 1'b1;
+        free_slot = 2'(entry);
+      end
+    end
+    if (!write_merges) begin
+      write_slot = free_slot;
+    end
+  end
+
+  // queue state and clearing
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      merge_phase <= 1'b0;
+      merge_entry <= '0;
+      clear_busy <= 1'b1;
+      clear_address <= '0;
+    end else if (clear_start) begin
+      entry_valid <= '0;
+      merge_phase <= 1'b0;
+      clear_busy <= 1'b1;
+      clear_address <= '0;
+    end else begin
+      if (clear_busy) begin
+        clear_address <= clear_address + 8'd1;
+        if (clear_address == 8'hff) begin
+          clear_busy <= 1'b0;
+        end
+      end
+      merge_phase <= retire_read;
+      if (retire_read) begin
+        merge_entry <= retire_entry;
+      end
+      if (merge_phase) begin
+        entry_valid[merge_entry] <= 1'b0;
+      end
+      if (write_valid && (write_merges || free_found)) begin
+        entry_valid[write_slot] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      if (!write_merges) begin
+        entry_address[write_slot] <= write_address;
+        entry_mask[write_slot] <= 8'd1 << write_nibble;
+      end else begin
+        entry_mask[write_slot][write_nibble] <= 1'b1;
+      end
+      entry_data[write_slot][write_nibble*4 +: 4] <= write_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,499 @@
+`timescale 1ns / 1ps
+
+module tb_tracker;
+  import ppe_pkg::*;
+  import tracker_tb_pkg::*;
+
+  localparam logic [5:0] CTRL = 6'h00;
+  localparam logic [5:0] STATUS = 6'h01;
+  localparam logic [5:0] FAULT = 6'h02;
+  localparam logic [5:0] FAULT_COUNT = 6'h03;
+  localparam logic [5:0] POOL_FREE = 6'h04;
+  localparam logic [5:0] ERASURES = 6'h05;
+  localparam logic [5:0] MARK_CHUNK = 6'h06;
+  localparam logic [5:0] MARK_ROW_PARITY = 6'h07;
+  localparam logic [5:0] MARK_COL_PARITY = 6'h08;
+
+  logic                clk = 1'b0;
+  logic                reg_clk = 1'b0;
+  logic                rst_n = 1'b0;
+  logic                reg_rst_n = 1'b0;
+  logic                scan_en = 1'b0;
+  logic [4:0]          scan_out;
+
+  logic                ingest_valid;
+  logic                ingest_ready;
+  logic [DATA_W-1:0]   ingest_data;
+  logic [ROW_W-1:0]    ingest_row;
+  logic [COL_W-1:0]    ingest_col;
+  logic [BEAT_W-1:0]   ingest_beat;
+  logic [1:0]          ingest_kind;
+  logic                ingest_error;
+  logic                survivor_valid;
+  logic                survivor_ready;
+  logic [REQ_W-1:0]    survivor_req;
+  logic                reg_req = 1'b0;
+  logic                reg_we = 1'b0;
+  logic [5:0]          reg_addr = '0;
+  logic [31:0]         reg_wdata = '0;
+  logic                reg_ack;
+  logic [31:0]         reg_rdata;
+  logic                upd_valid;
+  logic                upd_ready;
+  logic [DATA_W-1:0]   upd_data;
+  logic [BEAT_W-1:0]   upd_beat;
+  logic                upd_row_en;
+  logic [1:0]          upd_row_op;
+  logic [ACC_W-1:0]    upd_row_acc;
+  logic [TAG_W-1:0]    upd_row_tag;
+  logic                upd_col_en;
+  logic [1:0]          upd_col_op;
+  logic [ACC_W-1:0]    upd_col_acc;
+  logic [TAG_W-1:0]    upd_col_tag;
+  logic [ACCS-1:0]     rel_pulse;
+  logic                rebuilt_left;
+
+  int interleave = 4;
+  int source_ready = 100;
+  int update_ready = 100;
+  int release_delay = 60;
+  int left_delay = 20;
+  int failures = 0;
+  longint cycle = 0;
+
+  always #0.5 clk = !clk;
+  always #2.5 reg_clk = !reg_clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  ppe_tracker u_tracker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .reg_clk        (reg_clk),
+    .reg_rst_n      (reg_rst_n),
+    .scan_en        (scan_en),
+    .scan_in        (5'd0),
+    .scan_out       (scan_out),
+    .ingest_valid   (ingest_valid),
+    .ingest_ready   (ingest_ready),
+    .ingest_data    (ingest_data),
+    .ingest_row     (ingest_row),
+    .ingest_col     (ingest_col),
+    .ingest_beat    (ingest_beat),
+    .ingest_kind    (ingest_kind),
+    .ingest_error   (ingest_error),
+    .survivor_valid (survivor_valid),
+    .survivor_ready (survivor_ready),
+    .survivor_req   (survivor_req),
+    .reg_req        (reg_req),
+    .reg_we         (reg_we),
+    .reg_addr       (reg_addr),
+    .reg_wdata      (reg_wdata),
+    .reg_ack        (reg_ack),
+    .reg_rdata      (reg_rdata),
+    .upd_valid      (upd_valid),
+    .upd_ready      (upd_ready),
+    .upd_data       (upd_data),
+    .upd_beat       (upd_beat),
+    .upd_row_en     (upd_row_en),
+    .upd_row_op     (upd_row_op),
+    .upd_row_acc    (upd_row_acc),
+    .upd_row_tag    (upd_row_tag),
+    .upd_col_en     (upd_col_en),
+    .upd_col_op     (upd_col_op),
+    .upd_col_acc    (upd_col_acc),
+    .upd_col_tag    (upd_col_tag),
+    .rel_pulse      (rel_pulse),
+    .rebuilt_left   (rebuilt_left)
+  );
+
+  tracker_back_end u_back_end (
+    .clk            (clk),
+    .interleave     (interleave),
+    .ready_percent  (source_ready),
+    .ingest_valid   (ingest_valid),
+    .ingest_ready   (ingest_ready),
+    .ingest_data    (ingest_data),
+    .ingest_row     (ingest_row),
+    .ingest_col     (ingest_col),
+    .ingest_beat    (ingest_beat),
+    .ingest_kind    (ingest_kind),
+    .ingest_error   (ingest_error),
+    .survivor_valid (survivor_valid),
+    .survivor_ready (survivor_ready),
+    .survivor_req   (survivor_req)
+  );
+
+  tracker_slice_stub u_slices (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .ready_percent (update_ready),
+    .release_delay (release_delay),
+    .left_delay    (left_delay),
+    .upd_valid     (upd_valid),
+    .upd_ready     (upd_ready),
+    .upd_data      (upd_data),
+    .upd_beat      (upd_beat),
+    .upd_row_en    (upd_row_en),
+    .upd_row_op    (upd_row_op),
+    .upd_row_acc   (upd_row_acc),
+    .upd_row_tag   (upd_row_tag),
+    .upd_col_en    (upd_col_en),
+    .upd_col_op    (upd_col_op),
+    .upd_col_acc   (upd_col_acc),
+    .upd_col_tag   (upd_col_tag),
+    .rel_pulse     (rel_pulse),
+    .rebuilt_left  (rebuilt_left)
+  );
+
+  // rebuilt chunks become readable to the back end
+  always @(posedge clk) begin
+    while (u_slices.rebuilt_row.size() != 0) begin
+      u_back_end.rebuilt[u_slices.rebuilt_row.pop_front()][u_slices.rebuilt_col.pop_front()] = 1'b1;
+    end
+  end
+
+  task automatic check(input bit condition, input string message);
+    if (!condition) begin
+      $error("%s", message);
+      failures++;
+    end
+  endtask
+
+  // four-phase register access in the reg_clk domain
+  task automatic reg_access(input bit write, input logic [5:0] address, input logic [31:0] data,
+                            output logic [31:0] result);
+    int wait_cycles;
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_we = write;
+    reg_addr = address;
+    reg_wdata = data;
+    wait_cycles = 0;
+    do begin
+      @(posedge reg_clk);
+      wait_cycles++;
+    end while (!reg_ack && wait_cycles < 2000);
+    check(reg_ack, $sformatf("no acknowledge for address %0h", address));
+    result = reg_rdata;
+    #0.2;
+    reg_req = 1'b0;
+    do begin
+      @(posedge reg_clk);
+      wait_cycles++;
+    end while (reg_ack && wait_cycles < 4000);
+    check(!reg_ack, "acknowledge stuck high");
+  endtask
+
+  task automatic reg_write(input logic [5:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    reg_access(1'b1, address, data, unused);
+  endtask
+
+  task automatic reg_read(input logic [5:0] address, output logic [31:0] data);
+    reg_access(1'b0, address, '0, data);
+  endtask
+
+  task automatic wait_mode(input int mode, input int limit);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      reg_read(STATUS, status);
+      polls++;
+    end while (int'(status[2:0]) != mode && polls < limit);
+    check(int'(status[2:0]) == mode, $sformatf("mode %0d, expected %0d", status[2:0], mode));
+  endtask
+
+  task automatic wait_source_idle();
+    while (u_back_end.busy()) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic expect_register(input logic [5:0] address, input logic [31:0] mask, input logic [31:0] value,
+                                 input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    check((data & mask) == value, $sformatf("%s reads %0h, expected %0h", name, data & mask, value));
+  endtask
+
+  // scenarios
+  task automatic reset_both();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic write_group();
+    int row_results;
+    int col_results;
+    longint start_cycle;
+    longint start_beats;
+    row_results = u_slices.row_parities;
+    col_results = u_slices.col_parities;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    start_cycle = cycle;
+    start_beats = u_back_end.accepted;
+    for (int row = 0; row < 64; row++) begin
+      for (int col = 0; col < 32; col++) begin
+        u_back_end.push(0, row, col);
+        if (row == 30 && col == 5) begin
+          u_back_end.push(0, 30, 0);
+        end
+      end
+      if (row == 12) begin
+        u_back_end.push(0, 10, 3);
+        u_back_end.push(0, 20, 5, 7, 7);
+        u_back_end.push(1, 1, 1, 0, 0);
+      end
+    end
+    wait_source_idle();
+    $display("FIGURE tracker_beats_per_kcycle %0d",
+             (u_back_end.accepted - start_beats) * 1000 / (cycle - start_cycle));
+    wait_mode(0, 200);
+    repeat (release_delay + 1000) @(posedge clk);
+    check(u_slices.row_parities - row_results == 64, "row parity count");
+    check(u_slices.col_parities - col_results == 32, "column parity count");
+    expect_register(FAULT, 32'h3ff, 32'h00f, "FAULT after the write group");
+    expect_register(FAULT_COUNT, 32'hffff, 32'd66, "FAULT_COUNT after the write group");
+    expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after the write group");
+    reg_write(FAULT, 32'h3ff);
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after clearing");
+  endtask
+
+  // die by die: 32 open rows complete, a 33rd row opening finds the pool empty and is dropped
+  task automatic wide_group();
+    int row_results;
+    int col_results;
+    row_results = u_slices.row_parities;
+    col_results = u_slices.col_parities;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 33; row++) begin
+      u_back_end.push(0, row, 0);
+    end
+    for (int col = 1; col < 32; col++) begin
+      for (int row = 0; row < 32; row++) begin
+        u_back_end.push(0, row, col);
+      end
+    end
+    for (int row = 32; row < 64; row++) begin
+      for (int col = 0; col < 32; col++) begin
+        u_back_end.push(0, row, col);
+      end
+    end
+    wait_source_idle();
+    wait_mode(0, 2000);
+    repeat (release_delay + 1000) @(posedge clk);
+    check(u_slices.row_parities - row_results == 64, "row parity count");
+    check(u_slices.col_parities - col_results == 32, "column parity count");
+    expect_register(FAULT, 32'h3ff, 32'h011, "FAULT after the wide group");
+    expect_register(FAULT_COUNT, 32'hffff, 32'd32, "FAULT_COUNT after the wide group");
+    expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after the wide group");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  task automatic aborted_group();
+    int clears [ACCS];
+    for (int acc = 0; acc < ACCS; acc++) begin
+      clears[acc] = u_slices.clears[acc];
+    end
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 8; row++) begin
+      for (int col = 0; col < 32; col++) begin
+        u_back_end.push(0, row, col);
+      end
+    end
+    repeat (3000) @(posedge clk);
+    reg_write(CTRL, 32'd4);
+    wait_source_idle();
+    wait_mode(0, 200);
+    for (int acc = 0; acc < ACCS; acc++) begin
+      check(u_slices.clears[acc] - clears[acc] == 1, $sformatf("accumulator %0d cleared %0d times", acc,
+                                                              u_slices.clears[acc] - clears[acc]));
+    end
+    repeat (100) @(posedge clk);
+    expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after the abort");
+    expect_register(FAULT, 32'h3ff, 32'h002, "FAULT after the abort");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  task automatic rebuild(input int expected_passes, input int expected_rebuilds);
+    int rebuilds;
+    rebuilds = u_slices.rebuilds;
+    reg_write(CTRL, 32'd3);
+    wait_mode(0, 2000);
+    wait_source_idle();
+    repeat (200) @(posedge clk);
+    check(u_slices.rebuilds - rebuilds == expected_rebuilds,
+          $sformatf("%0d chunks rebuilt, expected %0d", u_slices.rebuilds - rebuilds, expected_rebuilds));
+    expect_register(ERASURES, 32'h00ff0fff, (32'(expected_passes) << 16), "ERASURES after the rebuild");
+    expect_register(STATUS, 32'h1f, 32'h18, "STATUS after the rebuild");
+  endtask
+
+  task automatic open_rebuild();
+    u_back_end.forget();
+    reg_write(CTRL, 32'd2);
+    wait_mode(2, 100);
+  endtask
+
+  task automatic mark_chunk(input int row, input int col);
+    reg_write(MARK_CHUNK, 32'(row) | (32'(col) << 6));
+    u_back_end.erased[row][col] = 1'b1;
+  endtask
+
+  // rebuild across passes: (0,0) erased with row 0 parity unreadable, survivor (5,0) unreadable
+  task automatic rebuild_unreadable();
+    open_rebuild();
+    mark_chunk(0, 0);
+    reg_write(MARK_ROW_PARITY, 32'd0);
+    u_back_end.row_parity_marked[0] = 1'b1;
+    u_back_end.unreadable[5][0] = 1'b1;
+    expect_register(ERASURES, 32'hfff, 32'd1, "ERASURES after marking");
+    rebuild(4, 2);
+    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the unreadable survivor");
+    check(u_back_end.rebuilt_requests == 1, "rebuilt chunk requested once with its flag");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // a chunk rebuilt in one pass is a survivor of the next
+  task automatic rebuild_chain();
+    int old_left;
+    old_left = left_delay;
+    left_delay = 400;
+    open_rebuild();
+    mark_chunk(0, 0);
+    mark_chunk(0, 1);
+    mark_chunk(1, 0);
+    mark_chunk(1, 0);
+    expect_register(ERASURES, 32'hfff, 32'd3, "ERASURES after marking");
+    rebuild(2, 3);
+    left_delay = old_left;
+  endtask
+
+  // protocol faults outside a group
+  task automatic idle_faults();
+    reg_write(CTRL, 32'd3);
+    reg_write(6'h20, 32'd1);
+    reg_write(MARK_CHUNK, 32'd0);
+    u_back_end.push(0, 3, 3, 0, 1);
+    wait_source_idle();
+    repeat (20) @(posedge clk);
+    expect_register(FAULT, 32'h3ff, 32'h222, "FAULT after idle faults");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // register port reset alone, with a read waiting for its acknowledge
+  task automatic register_reset();
+    logic [31:0] data;
+    @(posedge reg_clk);
+    #0.2;
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = POOL_FREE;
+    @(posedge reg_clk);
+    #0.2;
+    reg_rst_n = 1'b0;
+    repeat (3) begin
+      @(posedge reg_clk);
+      check(!reg_ack, "acknowledge during the register port reset");
+    end
+    #0.2;
+    reg_req = 1'b0;
+    reg_rst_n = 1'b1;
+    reg_read(POOL_FREE, data);
+    check(data == 32'd32, "first read after the register port reset");
+  endtask
+
+  // core reset alone in mid-chunk, with a read in flight
+  task automatic core_reset();
+    logic [31:0] data;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    u_back_end.push(0, 0, 0);
+    u_back_end.push(0, 0, 1);
+    repeat (30) @(posedge clk);
+    fork
+      begin
+        reg_read(STATUS, data);
+      end
+      begin
+        repeat (3) @(posedge clk);
+        #0.2;
+        rst_n = 1'b0;
+        repeat (10) @(posedge clk);
+        #0.2;
+        rst_n = 1'b1;
+        for (int wait_cycle = 0; wait_cycle < 256; wait_cycle++) begin
+          @(posedge clk);
+          check(!ingest_ready, "ingest ready before the status clear ended");
+        end
+      end
+    join
+    check(data[3:0] == 4'h8, $sformatf("read across the core reset gave %0h", data));
+    wait_source_idle();
+    expect_register(FAULT, 32'h3ff, 32'h002, "FAULT after the core reset");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  initial begin
+    logic [31:0] data;
+    reset_both();
+    fork
+      begin
+        reg_read(STATUS, data);
+        check(data[4:0] == 5'h08, $sformatf("first STATUS %0h", data));
+      end
+      begin
+        for (int wait_cycle = 0; wait_cycle < 256; wait_cycle++) begin
+          @(posedge clk);
+          check(!ingest_ready, "ingest ready before the status clear ended");
+        end
+      end
+    join
+    expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after reset");
+
+    idle_faults();
+    write_group();
+    update_ready = 50;
+    release_delay = 1500;
+    wide_group();
+    write_group();
+    release_delay = 60;
+    update_ready = 70;
+    source_ready = 60;
+    interleave = 8;
+    aborted_group();
+    rebuild_unreadable();
+    rebuild_chain();
+    register_reset();
+    core_reset();
+    update_ready = 100;
+    interleave = 4;
+
+    $display("results: %0d row parities, %0d column parities, %0d rebuilt, %0d updates, %0d survivor requests",
+             u_slices.row_parities, u_slices.col_parities, u_slices.rebuilds, u_slices.updates,
+             u_back_end.requests);
+    failures += u_slices.errors + u_back_end.errors;
+    if (failures != 0) begin
+      $fatal(1, "tracker bench failed: %0d errors", failures);
+    end
+    $display("tracker bench passed");
+    $finish;
+  end
+
+  initial begin
+    #5ms;
+    $fatal(1, "tracker bench timed out");
+  end
+
+endmodule
