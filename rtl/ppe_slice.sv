@@ -322,8 +322,6 @@ module ppe_slice
     end
   end
 
-  assign result_pop = res_valid && res_ready;
-
   ppe_slice_result #(
     .DEPTH (RESULT_DEPTH)
   ) u_result (
@@ -336,7 +334,8 @@ module ppe_slice
     .res_valid (res_valid),
     .res_ready (res_ready),
     .res_data  (res_data),
-    .res_tag   (res_tag)
+    .res_tag   (res_tag),
+    .pop       (result_pop)
   );
 
   // release

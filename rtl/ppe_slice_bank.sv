@@ -78,7 +78,7 @@ module ppe_slice_bank
   logic [5:0]        pending_address [2];
   logic [1:0]        write_result;
   logic [1:0]        write_buffer;
-  logic [1:0]        buffer_load;
+  logic [1:0]        buffer_keep;
 
   assign w_address = {w_entry, w_line[4:1]};
 
@@ -101,7 +101,7 @@ module ppe_slice_bank
     // reads go first
     assign write_result[m] = pick_result[m] && !read_here[m];
     assign write_buffer[m] = pick_buffer[m] && !read_here[m];
-    assign buffer_load[m] = due[m] && (read_here[m] || (buffer_valid[m] && !same_line[m]));
+    assign buffer_keep[m] = (due[m] && buffer_valid[m] && !same_line[m]) || (read_here[m] && (due[m] || buffer_valid[m]));
 
     assign macro_ce[m] = clear_all || read_here[m] || pending[m];
     assign macro_we[m] = clear_all || (pending[m] && !read_here[m]);
@@ -129,10 +129,10 @@ module ppe_slice_bank
       .rdata (macro_rdata[m])
     );
 
-    // write buffer
+    // Every due result is loaded, so the gate enable does not wait for dispatch. Only buffer_valid tells whether it is kept.
     ppe_clock_gate u_buffer_gate (
       .clk         (clk),
-      .enable      (buffer_load[m]),
+      .enable      (due[m]),
       .test_enable (scan_en),
       .gclk        (buffer_clock[m])
     );
@@ -155,7 +155,7 @@ module ppe_slice_bank
       if (!rst_n) begin
         buffer_valid[m] <= 1'b0;
       end else begin
-        buffer_valid[m] <= buffer_load[m] || (buffer_valid[m] && read_here[m]);
+        buffer_valid[m] <= buffer_keep[m];
       end
     end
   end

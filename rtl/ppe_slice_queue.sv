@@ -38,9 +38,10 @@ module ppe_slice_queue
   logic [POINTER_W-1:0]   read_pointer;
   logic [COUNT_W-1:0]     count;
   logic [COUNT_W-1:0]     count_next;
+  logic                   ready;
   logic                   push;
 
-  assign push = push_valid & push_ready;
+  assign push = push_valid & ready;
 
   // entries
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -74,11 +75,23 @@ module ppe_slice_queue
 
   // head
   assign head_valid = count != '0;
-  assign head_data = entry_data[read_pointer];
-  assign head_beat = entry_beat[read_pointer];
-  assign head_op = entry_op[read_pointer];
-  assign head_acc = entry_acc[read_pointer];
-  assign head_tag = entry_tag[read_pointer];
+
+  always_comb begin
+    head_data = '0;
+    head_beat = '0;
+    head_op = '0;
+    head_acc = '0;
+    head_tag = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (read_pointer == POINTER_W'(i)) begin
+        head_data = entry_data[i];
+        head_beat = entry_beat[i];
+        head_op = entry_op[i];
+        head_acc = entry_acc[i];
+        head_tag = entry_tag[i];
+      end
+    end
+  end
 
   // pointers and count
   always_comb begin
@@ -96,6 +109,7 @@ module ppe_slice_queue
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
+      ready <= 1'b0;
       push_ready <= 1'b0;
     end else begin
       if (push) begin
@@ -105,6 +119,9 @@ module ppe_slice_queue
         read_pointer <= (read_pointer == POINTER_W'(DEPTH - 1)) ? '0 : read_pointer + 1'b1;
       end
       count <= count_next;
+      ready <= open && count_next != COUNT_W'(DEPTH);
+
+      // The port has its own flop, because the top spends most of the cycle on the ready.
       push_ready <= open && count_next != COUNT_W'(DEPTH);
     end
   end

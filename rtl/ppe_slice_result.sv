@@ -14,7 +14,8 @@ module ppe_slice_result
   output logic                 res_valid,
   input  logic                 res_ready,
   output logic [DATA_W-1:0]    res_data,
-  output logic [RES_TAG_W-1:0] res_tag
+  output logic [RES_TAG_W-1:0] res_tag,
+  output logic                 pop
 );
 
   // the output register is one of the DEPTH places
@@ -29,6 +30,7 @@ module ppe_slice_result
   logic [POINTER_W-1:0] read_pointer;
   logic [COUNT_W-1:0]   count;
 
+  logic                 valid;
   logic                 take;
   logic                 from_spare;
   logic                 bypass;
@@ -36,7 +38,8 @@ module ppe_slice_result
   logic                 output_load;
   logic                 output_clock;
 
-  assign take = !res_valid || res_ready;
+  assign take = !valid || res_ready;
+  assign pop = valid && res_ready;
   assign from_spare = take && count != '0;
   assign bypass = take && count == '0 && push;
   assign to_spare = push && !bypass;
@@ -71,19 +74,36 @@ module ppe_slice_result
     .gclk        (output_clock)
   );
 
+  logic [DATA_W-1:0]    head_data;
+  logic [RES_TAG_W-1:0] head_tag;
+
+  always_comb begin
+    head_data = push_data;
+    head_tag = push_tag;
+    for (int i = 0; i < SPARE; i++) begin
+      if (count != '0 && read_pointer == POINTER_W'(i)) begin
+        head_data = spare_data[i];
+        head_tag = spare_tag[i];
+      end
+    end
+  end
+
   always_ff @(posedge output_clock) begin
-    res_data <= from_spare ? spare_data[read_pointer] : push_data;
-    res_tag <= from_spare ? spare_tag[read_pointer] : push_tag;
+    res_data <= head_data;
+    res_tag <= head_tag;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      valid <= 1'b0;
       res_valid <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       count <= '0;
     end else begin
+      // The port has its own flop, because the top spends most of the cycle on res_valid.
       if (take) begin
+        valid <= output_load;
         res_valid <= output_load;
       end
       if (to_spare) begin
