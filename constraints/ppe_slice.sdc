@@ -53,9 +53,10 @@ set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan, the top's budget plus up to 600 um of top route (about 400 ps)
+set scan_port_budget [expr {$scan_budget + 400}]
 set_input_delay {*}$core -max 400 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 3400 [get_ports scan_in*]
+set_input_delay {*}$core -max $scan_port_budget [get_ports scan_in*]
 set_input_delay {*}$core -min 0 [get_ports scan_in*]
-set_output_delay {*}$core -max 3400 [get_ports scan_out*]
+set_output_delay {*}$core -max $scan_port_budget [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]

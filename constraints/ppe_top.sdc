@@ -54,13 +54,13 @@ set core_chains_in [delete_from_list [get_ports scan_in*] $register_chain_in]
 set core_chains_out [delete_from_list [get_ports scan_out*] $register_chain_out]
 set_input_delay {*}$core -max 0 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 3000 $core_chains_in
+set_input_delay {*}$core -max $scan_budget $core_chains_in
 set_input_delay {*}$core -min 0 $core_chains_in
-set_output_delay {*}$core -max 3000 $core_chains_out
+set_output_delay {*}$core -max $scan_budget $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
-set_input_delay {*}$register_port -max 3000 $register_chain_in
+set_input_delay {*}$register_port -max $scan_budget $register_chain_in
 set_input_delay {*}$register_port -min 0 $register_chain_in
-set_output_delay {*}$register_port -max 3000 $register_chain_out
+set_output_delay {*}$register_port -max $scan_budget $register_chain_out
 set_output_delay {*}$register_port -min 0 $register_chain_out
 
 # resets

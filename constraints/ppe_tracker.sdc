@@ -67,19 +67,20 @@ set_input_delay {*}$core -max 300 [get_ports rst_n]
 set_input_delay {*}$core -min 0 [get_ports rst_n]
 
 # scan, the top's budget plus up to 200 um of top route (about 200 ps), chain 4 on reg_clk
+set scan_port_budget [expr {$scan_budget + 200}]
 set register_chain_in [get_ports {scan_in[4]}]
 set register_chain_out [get_ports {scan_out[4]}]
 set core_chains_in [delete_from_list [get_ports scan_in*] $register_chain_in]
 set core_chains_out [delete_from_list [get_ports scan_out*] $register_chain_out]
 set_input_delay {*}$core -max 200 [get_ports scan_en]
 set_input_delay {*}$core -min 0 [get_ports scan_en]
-set_input_delay {*}$core -max 3200 $core_chains_in
+set_input_delay {*}$core -max $scan_port_budget $core_chains_in
 set_input_delay {*}$core -min 0 $core_chains_in
-set_output_delay {*}$core -max 3200 $core_chains_out
+set_output_delay {*}$core -max $scan_port_budget $core_chains_out
 set_output_delay {*}$core -min 0 $core_chains_out
-set_input_delay {*}$register_port -max 3200 $register_chain_in
+set_input_delay {*}$register_port -max $scan_port_budget $register_chain_in
 set_input_delay {*}$register_port -min 0 $register_chain_in
-set_output_delay {*}$register_port -max 3200 $register_chain_out
+set_output_delay {*}$register_port -max $scan_port_budget $register_chain_out
 set_output_delay {*}$register_port -min 0 $register_chain_out
 
 # reg_rst_n is asynchronous and enters the reg_clk reset synchronizer. Bound it to one reg_clk
