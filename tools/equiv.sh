@@ -27,12 +27,11 @@ python3 - "$netlist" "$folder/in/net.v" "$top" <<'PY'
 import re, sys
 source, target, top = sys.argv[1:]
 text = open(source).read()
-text = re.sub(r'\n\s*output \[\d+:0\] scan_out;', '', text)
-text = re.sub(r'\n\s*assign scan_out\[\d+\] = [^;]+;', '', text)
-text = re.sub(r'(module ' + re.escape(top) + r' \([^;]*?)\s*scan_out,', r'\1', text, count=1, flags=re.S)
-text = re.sub(r',\s*scan_out\)', ')', text, count=1)
-if 'scan_out' in text:
-    sys.exit('scan_out still in the netlist copy')
+header = re.search(r'module ' + re.escape(top) + r' \((.*?)\);', text, re.S)
+ports = [port.strip() for port in header.group(1).split(',') if port.strip() != 'scan_out']
+text = text[:header.start(1)] + ',\n    '.join(ports) + text[header.end(1):]
+text = re.sub(r'\boutput (\[\d+:0\] )?scan_out;', r'wire \1scan_out_removed;', text)
+text = re.sub(r'\bscan_out\b', 'scan_out_removed', text)
 open(target, 'w').write(text)
 PY
 
