@@ -87,7 +87,7 @@ module ppe_slice_bank
     assign due[m] = w_valid && w_line[0] == 1'(m);
     assign same_line[m] = buffer_address[m] == w_address;
 
-    // A full buffer and a due result for another line cannot both wait, so reads of this macro are held for a cycle.
+    // a full buffer and a due result for another line cannot both wait, so reads of this macro are held for a cycle
     assign macro_free[m] = !(buffer_valid[m] && due[m] && !same_line[m]);
 
     // write candidate, independent of the read issue
@@ -129,7 +129,7 @@ module ppe_slice_bank
       .rdata (macro_rdata[m])
     );
 
-    // Every due result is loaded, so the gate enable does not wait for dispatch. Only buffer_valid tells whether it is kept.
+    // every due result is loaded so that the gate enable does not wait for dispatch, and buffer_valid says whether it is kept
     ppe_clock_gate u_buffer_gate (
       .clk         (clk),
       .enable      (due[m]),
@@ -183,8 +183,8 @@ module ppe_slice_bank
   assign r_macro = r_line[0];
   assign r_address = {r_entry, r_line[4:1]};
 
-  // A value written at the edge that captures the read data would be missed by the read, so it is taken in its place.
-  // If that write is deferred instead, the value stays in the write buffer, which forwarding checks first.
+  // the read misses a value written at the edge that captures its data, so that value is taken instead
+  // (if the write is deferred, the value stays in the write buffer, which forwarding checks first)
   assign through = pending[r_macro] && pending_address[r_macro] == r_address;
 
   always_ff @(posedge clk) begin

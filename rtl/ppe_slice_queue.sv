@@ -121,7 +121,7 @@ module ppe_slice_queue
       count <= count_next;
       ready <= open && count_next != COUNT_W'(DEPTH);
 
-      // The port has its own flop, because the top spends most of the cycle on the ready.
+      // the port has its own flop because the top spends most of the cycle on the ready
       push_ready <= open && count_next != COUNT_W'(DEPTH);
     end
   end

@@ -101,7 +101,7 @@ module ppe_slice_result
       read_pointer <= '0;
       count <= '0;
     end else begin
-      // The port has its own flop, because the top spends most of the cycle on res_valid.
+      // the port has its own flop because the top spends most of the cycle on res_valid
       if (take) begin
         valid <= output_load;
         res_valid <= output_load;

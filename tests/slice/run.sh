@@ -20,7 +20,7 @@ $root/rtl/ppe_slice.sv
 $root/tests/slice/ppe_slice_tb.sv
 LIST
 
-verilator --binary --timing -j 4 -CFLAGS -O1 --output-split 20000 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
+verilator --binary --timing -j 4 -CFLAGS -O1 --output-split 20000 --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --top-module ppe_slice_tb -Mdir "$build/obj" -o ppe_slice_tb \
   -f "$build/files.f" "$cell_model" > "$build/verilator.log" 2>&1 \
   || { tail -20 "$build/verilator.log"; echo "BENCH FAIL (build)"; exit 1; }
@@ -28,7 +28,7 @@ verilator --binary --timing -j 4 -CFLAGS -O1 --output-split 20000 -Wno-fatal -Wn
 failed=0
 for test in $tests; do
   log="$build/$test.log"
-  timeout 60 "$build/obj/ppe_slice_tb" "+test=$test" "+seed=${SEED:-1}" > "$log" 2>&1 || true
+  timeout 60 "$build/obj/ppe_slice_tb" "+test=$test" "+seed=${SEED:-1}" +verilator+rand+reset+2 > "$log" 2>&1 || true
   if [ "$(grep -v '^- ' "$log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "ERROR\|BENCH FAIL" "$log"; then
     echo "pass $test $(grep FIGURE "$log" | tr '\n' ' ')"
   else
