@@ -31,6 +31,7 @@ detailed_placement
 check_placement -verbose
 check_macros
 check_supplies
+check_port_tree scan_en 64
 
 estimate_parasitics -placement
 report_placed $out

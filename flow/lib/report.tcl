@@ -38,3 +38,44 @@ proc check_constraints {out} {
   }
   puts "constraints: no unconstrained endpoint"
 }
+
+proc buffer_tree {net depth} {
+  upvar #0 tree tree
+  set fanout 0
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    incr fanout
+    set inst [$pin getInst]
+    if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      dict incr tree buffers
+      if {$depth + 1 > [dict get $tree depth]} {
+        dict set tree depth [expr {$depth + 1}]
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          buffer_tree [$output getNet] [expr {$depth + 1}]
+        }
+      }
+    } else {
+      dict incr tree sinks
+    }
+  }
+  if {$fanout > [dict get $tree fanout]} {
+    dict set tree fanout $fanout
+  }
+}
+
+# a high-fanout port must reach its loads through a buffer tree
+proc check_port_tree {port max_fanout} {
+  global tree
+  set tree {buffers 0 sinks 0 depth 0 fanout 0}
+  buffer_tree [[[ord::get_db_block] findBTerm $port] getNet] 0
+  dict with tree {
+    puts "$port: $buffers buffers in $depth levels, $sinks loads, largest fanout $fanout"
+    if {$fanout > $max_fanout} {
+      fail "$port drives $fanout loads from one net"
+    }
+  }
+}
