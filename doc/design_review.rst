@@ -10,8 +10,9 @@ it. Severity is high where the case loses or corrupts data, hangs the engine or
 misses a target, and medium where it costs throughput or margin.
 
 Bench runs are runs of the top-level testbench (``+test=NAME``). The slice unit
-bench is ``tests/slice``. None of the runs below has been run yet against the
-complete design.
+bench ``tests/slice`` names its runs the same way. The slice unit bench runs marked
+as passed below have passed on the slice alone, and every other run is marked not
+run yet.
 
 
 First review, serious findings
@@ -39,7 +40,8 @@ First review, serious findings
      - medium
      - Reads go first, and a result whose macro is being read waits in a one-entry
        write buffer per macro, which forwarding also searches.
-     - ``+test=workload`` must print 1000, slice unit bench (interleave), not run yet
+     - ``+test=workload`` must print 1000, not run yet. Slice unit bench run
+       ``interleave`` passed.
    * - With ``result_ready`` low at the end of a group, the next group's column
        updates change lines before the old parity is drained. A drain issued from
        ingest can also overtake the row's last updates in the staging buffer.
@@ -51,10 +53,12 @@ First review, serious findings
        the bank of the row being filled waits 1,024 cycles, and a paused drain holds
        a result stream ordered by chunk.
      - medium
-     - The allocator rotates over banks and skips a bank with a drain pending. A
-       drain that has waited 256 cycles holds its bank's updates until it ends.
-       Result beats carry their own tag, so results interleave.
-     - ``+test=workload``, slice unit bench (drain in a busy bank), not run yet
+     - The allocator rotates over banks and skips a bank with a drain pending.
+       Once a drain has been active for 256 cycles, updates to its bank are held
+       until its last line is issued. Result beats carry their own tag, so results
+       interleave.
+     - ``+test=workload``, not run yet. Slice unit bench run ``starve`` (drain in a
+       busy bank) passed.
    * - Erasures at (0,0), (0,1) and (1,0). The row pass rebuilds (1,0), and the
        column pass requests (1,0) from NAND while the rebuilt chunk is still held by
        result backpressure.
@@ -151,20 +155,26 @@ Second review
        between edges 4 and 5 with data read at edge 3, finds A0 neither in the
        buffer nor in the result register, and the update is lost.
      - high
-     - The value written to each macro at an edge stays visible for one more cycle
-       to a read of that line whose data is captured at that edge. It is taken into
-       the read register in place of the macro output.
-     - slice unit bench (same-line updates at distances 1 to 6, with and without
-       contention), ``+test=same_line``, not run yet
+     - When a read's data is captured, the write candidate of that macro is taken
+       into the read register in place of the macro output if it is for the same
+       line. The candidate is either written at that edge or stays in the write
+       buffer, which forwarding searches before the read register.
+     - Slice unit bench run ``distance`` (same-line updates at distances 1 to 6,
+       with and without contention, and this case) passed. ``+test=same_line``,
+       not run yet.
    * - Five or more chunks of one row interleaved at distinct beats read five lines
        of one macro in successive cycles, and the one-entry write buffer overflows.
-     - high
+     - high, open part medium
      - A younger result for the buffered line replaces the buffered one. Otherwise
-       the buffered write goes first and the bank holds its read for one cycle. One
-       beat a cycle holds for up to four chunks of a row at any beats and for any
-       number in step, and beyond that the bank stalls without loss.
-     - slice unit bench (five and eight chunks interleaved), ``+test=same_line``,
-       not run yet
+       the buffered result is written and the macro takes no read in that cycle, so
+       the bank stalls and no update is lost. One beat a cycle holds in steady state
+       for up to four chunks of a row at any beats and for any number in step.
+       Open: with five or more chunks of one row at distinct beats the sustained
+       rate can fall below one beat a cycle (five chunks at a beat offset of 2
+       settle at 5 beats every 8 cycles).
+     - Slice unit bench run ``interleave`` (two to four chunks at offsets 0 to 2,
+       eight in step, five and eight at distinct beats) passed. ``+test=same_line``,
+       not run yet.
    * - Survivors requested before an ABORT arrive after it. Their beats carry only
        row, column, beat and kind, so they are taken as data for the next rebuild.
      - high

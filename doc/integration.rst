@@ -34,20 +34,22 @@ build folder of its level (``build/tracker``, ``build/slice``, ``build/top`` and
 ``build/top_narrowed`` for the narrowed top). ``make handoff`` builds all of them.
 None is kept in the repository.
 
-=======  =========================================================  ====================================================
+=======  =========================================================  ======================================================================
 View     Files                                                      Content
-=======  =========================================================  ====================================================
+=======  =========================================================  ======================================================================
 GDS      ``final.gds``                                              merged layout, partitions included at the top
 LEF      ``ppe_tracker.lef``, ``ppe_slice.lef``, ``ppe_top.lef``    abstract with pins, blockages and supply pins
 Liberty  ``ppe_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``  timing views at the three corners, one corner a file
 netlist  ``final.v``                                                routed netlist with the scan chains stitched
 SPEF     ``<corner>.spef``                                          parasitics of the routed level, one file a corner
-SDC      ``constraints/ppe_<level>_func.sdc``, ``_shift.sdc``       constraints of each mode, as committed
-=======  =========================================================  ====================================================
+SDC      ``constraints/ppe_<level>_func.sdc``, ``_shift.sdc``       constraints of each mode, as committed, each reading ``ppe_<level>.sdc``
+=======  =========================================================  ======================================================================
 
 The slow corner is SS at 0.63 V and 100 C, and the fast corner FF. The SDC of the
 partitions and of the top refers to ports and leaf pins only, so it applies to the
-hardened views unchanged.
+hardened views unchanged. The shared part takes its clock reference
+(``at_mean_arrival``) from the SDC helpers of the installed sign-off command, which
+must be present wherever the SDC is read.
 
 
 Pins
@@ -68,7 +70,8 @@ north  none
 The full port list, the protocols and the port budgets are given in the
 *Taiyin-PPE interface*. The budgets count from the mean clock arrival at the
 engine's port registers, and the chip's timing of the neighbours must use the
-same reference.
+same reference. They assume that every input is driven by a cell as strong as
+``BUFx4_ASAP7_75t_R`` and that every output drives at most 10 fF.
 
 
 Clocks and resets
@@ -122,7 +125,8 @@ they are used:
   at every corner, so all timing on macro paths is an estimate.
 * The macro power is assumed at 4 mW a 64x256 macro and 1.5 mW for the 256x32
   macro, so the IR drop results are estimates.
-* The cell counts and the outline derivation in the *Taiyin-PPE specification*
-  rest on estimated cell areas until the outline is fixed at RTL freeze.
+* The outline derivation in the *Taiyin-PPE specification* rests on estimated
+  cell areas until the outline is fixed at RTL freeze. The cell counts of the
+  first synthesis are taken before scan insertion.
 
 No level has been signed off yet, and no hand-off view has been built.

@@ -106,9 +106,11 @@ beat that breaks a rule is still transferred, then dropped as listed under
 Ingest stalls (``ingest_ready`` low) during reset and the initial clear, on bank
 conflicts, behind result backpressure, while the first beat of a row waits for a
 row accumulator that a pending drain will free, and while a column update of a
-new group waits for that column's previous parity to leave. A stall never loses a
+new group waits for that column's previous parity to leave. It can also stall when
+five or more chunks of one row interleave at distinct beats. A stall never loses a
 beat. In a write group whose beats never put their row and column update in one
-bank, the engine takes one beat every cycle.
+bank, and in which at most four chunks of a row interleave, the engine takes one
+beat every cycle in steady state.
 
 
 Survivor requests
@@ -448,17 +450,22 @@ which the engine shares with its neighbours, so the engine's clock insertion del
 does not shorten a budget. The clock arrival window inside the engine bounds skew,
 not port timing.
 
-====================================================  ===  =======  ========  ========
-Ports                                                 Dir  Clock    Max (ps)  Min (ps)
-====================================================  ===  =======  ========  ========
-``ingest_*``, ``survivor_ready``, ``result_ready``    in   clk      450       0
-``survivor_valid``, ``survivor_req``                  out  clk      500       0
-``result_*`` outputs                                  out  clk      400       0
-``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  in   reg_clk  2500      0
-``reg_ack``, ``reg_rdata``                            out  reg_clk  2500      0
-====================================================  ===  =======  ========  ========
+====================================================  ======  =======  ========  ========
+Ports                                                 Dir     Clock    Max (ps)  Min (ps)
+====================================================  ======  =======  ========  ========
+``ingest_*``, ``survivor_ready``, ``result_ready``    in      clk      450       0
+``ingest_ready``                                      out     clk      500       0
+``survivor_valid``, ``survivor_req``                  out     clk      500       0
+``result_*`` outputs                                  out     clk      400       0
+``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``  in      reg_clk  2500      0
+``reg_ack``, ``reg_rdata``                            out     reg_clk  2500      0
+``scan_in``, ``scan_out``, func mode                  in/out  clk      300       0
+``scan_in``, ``scan_out``, shift mode                 in/out  clk      3000      0
+====================================================  ======  =======  ========  ========
 
-Scan ports are timed in the shift mode only, with both clocks at 100 MHz.
+Scan chain 4 is timed against ``reg_clk`` with the same figures. The budgets of
+``ingest_ready`` and of the scan ports are the engine's own, because the chip's
+targets give none for them.
 
 
 Partition ports
@@ -524,22 +531,22 @@ and the slice's ready are high, and F retires the beat once every slot that it
 carries has been taken, at the same or different edges. A beat reaches the slice
 queue register two edges after the tracker output register.
 
-=================  ===  =====  ============================================================
+=================  ===  =====  ===================================================================================
 Slice port         Dir  Width  Meaning
-=================  ===  =====  ============================================================
+=================  ===  =====  ===================================================================================
 ``upd_data``       in   256    beat data, shared by all slices
 ``upd_beat``       in   5      line number, shared
 ``upd_row_valid``  in   1      F holds a row slot for this slice that has not been taken
 ``upd_row_op``     in   2      operation
 ``upd_row_acc``    in   4      local id ``a[5:2]``
 ``upd_row_tag``    in   13     result tag
-``upd_row_ready``  out  1      registered, high when the row queue will have room
+``upd_row_ready``  out  1      registered, high when the row queue will hold fewer than ``PORT_QUEUE_DEPTH`` entries
 ``upd_col_valid``  in   1      F holds a column slot for this slice that has not been taken
 ``upd_col_op``     in   2      operation
 ``upd_col_acc``    in   4      local id ``a[5:2]``
 ``upd_col_tag``    in   13     result tag
-``upd_col_ready``  out  1      registered, high when the column queue will have room
-=================  ===  =====  ============================================================
+``upd_col_ready``  out  1      registered, as ``upd_row_ready`` for the column queue
+=================  ===  =====  ===================================================================================
 
 
 Result
@@ -562,13 +569,13 @@ Slice port     Dir  Width  Meaning
 Release and rebuilt chunks
 --------------------------
 
-=====================  ===  =====  =========================================================================================
+=====================  ===  =====  ==================================================================================================
 Port                   Dir  Width  Meaning
-=====================  ===  =====  =========================================================================================
+=====================  ===  =====  ==================================================================================================
 slice ``rel_pulse``    out  16     bit ``i`` pulses for one cycle when local accumulator ``i`` has finished a drain or clear
 tracker ``rel_pulse``  in   64     bit ``a`` pulses for one cycle when accumulator ``a`` is released
-``rebuilt_left``       in   1      pulses for one cycle when beat 31 of a rebuilt chunk is transferred on ``result_*``
-=====================  ===  =====  =========================================================================================
+``rebuilt_left``       in   1      high for one cycle from the second edge after beat 31 of a rebuilt chunk leaves on ``result_*``
+=====================  ===  =====  ==================================================================================================
 
 A slice pulses ``rel_pulse`` once all 32 lines are zero and, for a drain, every
 beat is in its result FIFO. The top delays the pulses of every slice by the same

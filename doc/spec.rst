@@ -15,13 +15,13 @@ The engine works on one parity group at a time, an array of 64 rows by 32 column
 into line ``b`` of each of its accumulators. It is built in ASAP7 for a 1.0 GHz
 core clock as two hardened partitions and a top:
 
-==============  ===========================================  ================  ==============================================================================
-Level           Module and instances                         Cells (estimate)  Contents
-==============  ===========================================  ================  ==============================================================================
-stripe tracker  ``ppe_tracker``, ``u_tracker``               19,000            ingest and lookup, staging buffer, group state, rebuild passes, register block
-slice           ``ppe_slice``, ``u_slice0`` to ``u_slice3``  24,000 each       port queues, four banks of two SRAMs, drains, result FIFO
-top             ``ppe_top``                                  10,000 own        reset and clock, update distribution, result merge, release pipeline
-==============  ===========================================  ================  ==============================================================================
+==============  ===========================================  ==============================================================================
+Level           Module and instances                         Contents
+==============  ===========================================  ==============================================================================
+stripe tracker  ``ppe_tracker``, ``u_tracker``               ingest and lookup, staging buffer, group state, rebuild passes, register block
+slice           ``ppe_slice``, ``u_slice0`` to ``u_slice3``  port queues, four banks of two SRAMs, drains, result FIFO
+top             ``ppe_top``                                  reset and clock, update distribution, result merge, release pipeline
+==============  ===========================================  ==============================================================================
 
 The ports, the register map and every protocol rule are given in the
 *Taiyin-PPE interface*. This specification covers the design behind them.
@@ -78,8 +78,8 @@ staging buffer     tracker  128-beat FIFO in two 64x256 SRAMs, even entries in o
 group state        tracker  status SRAM behind a merging write queue, row and column counts, drain issue
 pass sequencer     tracker  rebuild passes, survivor requests, outstanding survivor count
 register block     tracker  register port in the ``reg_clk`` domain and the handshake into the core domain
-distribution       top      stage F of the update bus, slice decode, taken flags
-result merge       top      chain of two-input round-robin stages, ``rebuilt_left``
+distribution       top      stage F of the update bus, slice decode, pending flags
+result merge       top      chain of three two-input round-robin stages, ``rebuilt_left``
 reset and release  top      core reset synchronizer and pipeline, release pipeline
 port queues        slice    a row queue and a column queue, ``PORT_QUEUE_DEPTH`` entries each
 banks              slice    four banks, each with two 64x256 SRAMs and a read-modify-write pipeline
@@ -159,101 +159,126 @@ the beat that completes its accumulator, as a flag on that slot with its result
 tag, so it needs no bus cycle of its own and follows every update to that
 accumulator.
 
-Stage F registers the beat in the north channel and offers each slot to the slice
-that owns its accumulator. Each slot is taken when its slice's ready is high, and F
-retires the beat when every slot it carries has been taken. A beat is therefore
-held only by the slices it targets. Every ready is registered in a two-entry skid,
-so no combinational path crosses a partition or the die.
-
-Slice queues and dispatch
--------------------------
-
-Each slice has a row queue and a column queue of ``PORT_QUEUE_DEPTH`` entries. The
-ready of each queue is registered and exact, high when the queue will have a free
-entry in the next cycle. Queue entries load through clock gates. Each cycle the
-head of each queue is issued to its bank. When both heads need one bank, the two
-queues take turns.
+Stage F lies in the north channel and holds a beat in its main register, with one
+skid entry behind it. The target slice of each slot is decoded from ``acc[1:0]``
+before the register, and F keeps a pending flag for each slot and slice. A flag
+clears at the edge at which that slice's ready is high. The beat retires when no
+flag is left, so it is held only by the slices it targets. The main register loads
+at every retire without waiting for ``upd_valid``, to keep the valid out of the
+300-bit load enable, and a load with no beat behind it sets no flag. A beat that
+arrives while the main register is held goes to the skid entry, and ``upd_ready``
+is a flop that is low while that entry is in use. The slice readies steer only F's
+own flops, so no combinational path runs from one partition to another.
 
 Bank pipeline
 -------------
 
-Each bank reads and writes one line a cycle by alternating its two macros. Line
-``b`` of an accumulator lies in macro ``b[0]`` at address ``{entry, b[4:1]}``.
+Each slice has four banks, fed by a row queue and a column queue of
+``PORT_QUEUE_DEPTH`` entries each. Queue entries load through clock gates. Each bank
+has two macros, each of which does one read or one write a cycle, and an update
+passes these stages:
 
-====  =====  =======================================================================================
+====  =====  ===============================================================================
 Edge  Stage  Action
-====  =====  =======================================================================================
+====  =====  ===============================================================================
 t     R      read address captured by the line's macro
-t+1   D      macro output captured in the read register
-t+2   X      forwarded value or read register XORed with the update, captured in the result register
-t+3   W      result written to its macro, or to the macro's write buffer if the macro is being read
-====  =====  =======================================================================================
+t+1   D      macro output, or that macro's write candidate, captured in the read register
+t+2   X      youngest value of the line XORed with the update, captured in the result register
+t+3   W      result due at its macro, written or placed in the macro's write buffer
+====  =====  ===============================================================================
 
-Each read-modify-write needs two macro operations, and a bank has two macros, so it
-keeps one update a cycle only because reads go first and each macro has a one-entry
-write buffer. A result whose macro is read at edge t+3 waits in that macro's buffer
-and is written at the macro's next edge without a read. When a buffer is full and
-another result for the same macro is due while the macro is being read, two rules
-apply:
+A read-modify-write needs two macro operations, so a bank keeps one update a cycle
+only because reads go first and each macro has a one-entry write buffer. The slice
+keeps these rules.
 
-* If both results are for the same line, the younger replaces the buffered one,
-  which it already contains by forwarding.
-* Otherwise the buffered result is written first, and the bank holds its next read
-  of that macro for one cycle.
+#. Line ``b`` of local accumulator ``{entry, bank}`` lies in macro ``b[0]`` of its
+   bank at address ``{entry, b[4:1]}``.
+#. In every cycle the head of the row queue and the head of the column queue are
+   each offered to bank ``acc[1:0]``. A head waits while its bank is held by a
+   drain (rule 6) or while its line's macro takes no read (rule 5). When both heads
+   can go to one bank, only one goes, and the priority changes at every such
+   conflict. A drain or clear line is issued to a bank only in a cycle in which the
+   bank receives no update.
+#. At D, when the macro's write candidate (rule 4) has the address being read, the
+   candidate's value is captured in place of the macro output. The candidate is
+   either written at that edge or stays in the write buffer. At X the youngest
+   source is used, searched from the result register through that macro's write
+   buffer to the read register. Drain and clear lines carry a zero flag, and a
+   source with the flag forwards zero and is written as zero.
+#. Reads go first. The write candidate of a macro is the due result when the write
+   buffer is empty or holds the same line, and the buffered result otherwise. When
+   the macro is not read, the candidate is written, and a due result that is not
+   written enters the buffer. When the macro is read, the due result enters the
+   buffer and replaces an entry for the same line, which it already contains by
+   forwarding.
+#. When the buffer holds one line and a result for another line of that macro is
+   due, the macro takes no read in that cycle. The buffer is written and the due
+   result takes its place.
+#. A drain or clear is recorded when the update that completes its accumulator is
+   issued. Each bank runs one drain or clear at a time, the lowest pending entry
+   first, and reads lines 0 to 31 in order through the same stages. A drained line
+   needs a place in the result FIFO, which has 4 places counted together with the
+   beats in flight, and a round-robin grant among the banks, so a slice issues at
+   most one drained line a cycle. A clear line needs neither. Beats of one drain
+   leave in line order. Once a drain or clear has been active for 256 cycles,
+   updates to its bank are held until its last line has been issued.
+#. The accumulator's ``rel_pulse`` bit is high for the one cycle that follows the
+   zero writes of lines 30 and 31 to their macros. Every drained beat is then in
+   the result FIFO. The bank's next drain starts at the following edge.
+#. Each queue ready is a flop, high when the queue will hold fewer than
+   ``PORT_QUEUE_DEPTH`` entries after the edge. It falls at the first edge at which
+   the slice's ``rst_n`` pin is low. After reset the slice writes zero to the 64
+   addresses of its 8 macros in parallel, and the readies rise about 67 cycles
+   after ``rst_n`` rises.
 
-A bank sustains one update a cycle with up to four chunks of one row interleaved at
-any beats, and with any number interleaved in step (all at the same beat). Beyond
-that it stalls, and never loses an update.
+A bank keeps one update a cycle in steady state with up to four chunks of one row
+interleaved at any beats, and with any number of chunks in step (all at the same
+beat). A change in the number of chunks can cost a few cycles, and four chunks at a
+beat offset of 2 (each chunk starting two beats after the previous one) took 131
+cycles for 128 beats. With five or more chunks of one row at distinct beats, five
+or more reads in a row can fall on different lines of one macro, as they do at an
+even offset. The bank then stalls by rule 5 and loses no update, but the rate falls
+below one beat a cycle, and five chunks at offset 2 settle at 5 beats every 8
+cycles. A chunk whose row and column updates share a bank takes 2 cycles a beat.
 
 Forwarding
 ----------
 
-Every value whose macro write happens after the read of the same line must reach
-that read's X stage. In the X cycle of a read issued at edge t such a value is in
-one of three places, searched youngest first:
+Every value whose macro write lands after the read of the same line must reach that
+read's X stage. A read at edge t sees every write up to edge t-1, and the macro is
+busy with the read at t. The value due at edge t+1 is the write candidate, which the
+read register takes by rule 3. Values that arrive later are in the write buffer or
+the result register during X.
 
-#. the result register, holding the update read at t-1,
-#. the macro's write buffer, holding a result deferred by a read,
-#. the read register itself, because a write that lands on the line at edge t+1,
-   the edge at which the read data is captured, is taken into the read register in
-   place of the macro output.
+A write buffer alone leaves a gap. Chunks A and B share a row, and beats A0, A1, A2,
+B0 and B1 issue reads at edges 0 to 4. A0 is due at edge 3, but B0 reads macro 0
+then, so A0 enters the buffer. At edge 4 B1 reads macro 1 and the buffer writes A0.
+B0 is compared between edges 4 and 5 with data read at edge 3, and only the read
+register still holds A0. Both macros can be written at one edge, so the rule
+applies to each macro.
 
-The third source closes a gap that a buffer alone leaves. Chunks A and B share a
-row, and beats A0, A1, A2, B0 and B1 issue reads at edges 0 to 4. A0's result is due
-at edge 3, but B0 reads macro 0 then, so the result waits in the buffer. At edge 4
-B1 reads macro 1 and the buffer writes A0. B0 compares between edges 4 and 5 with
-data read at edge 3, and without the third source it would miss A0. Since both
-macros can be written at one edge, the rule applies to each macro.
+At the first synthesis the forwarding compare, select and XOR takes 10 logic
+levels. The longest slice path, 17 levels, runs from the line in the result register
+through the stall check of rule 5 and dispatch to another bank's macro address.
 
-The compare, select and XOR is the longest path of the slice and fits in one
-stage.
+Result merge and release
+------------------------
 
-Drains and clears
------------------
+The result FIFOs of the slices feed a chain of three two-input round-robin merge
+stages in the south channel. The first stage merges slice 0 with slice 1, the
+second adds slice 2, and the third adds slice 3 and drives ``result_*`` from its
+register through the east channel. Each stage has a head register and one spare
+entry behind clock gates, and registered readies. A stage alternates when both
+inputs wait, so under full load slices 0 to 3 get 1/8, 1/8, 1/4 and 1/2 of the
+stream. Every result beat carries its own tag, so beats of different results
+interleave and a paused drain never holds the stream.
 
-A drain reads the 32 lines of an accumulator in order through the same pipeline,
-forwarding included, sends each line with its tag and beat number to the result
-FIFO and writes zero back. A clear does the same without sending anything. The drain
-engine of a bank starts once the update that carries the drain has been issued,
-and it keeps a mask of the accumulators waiting. Updates have priority over drains
-at a bank. A drain that has waited 256 cycles holds updates to its bank until it
-ends, so every drain finishes. A drain pauses, and never overruns, when the result
-FIFO has no room for the beats in flight.
+``rebuilt_left`` is registered twice, because the result pins lie at the far end of
+the die from the tracker. It is high at the tracker for one cycle, from the second
+edge after beat 31 of a rebuilt chunk is transferred on ``result_*``.
 
-When the last line of a drain or clear has been written zero, and every drained
-beat is in the result FIFO, the slice pulses ``rel_pulse`` for that accumulator.
-The top delays the pulses of every slice by the same two stages before they reach
-the tracker, which then frees the accumulator.
-
-Result merge
-------------
-
-Each slice sends its result FIFO into a chain of two-input round-robin merge stages
-in the south channel, slice 0 first and slice 3 last, and the last stage drives the
-result pins through the east channel. Every result beat carries its own tag, so
-beats of different chunks may interleave and a paused drain never holds the stream.
-The top pulses ``rebuilt_left`` when beat 31 of a rebuilt chunk is transferred on
-``result_*``.
+The top registers the ``rel_pulse`` bits of every slice twice on their way to the
+tracker, which then frees the accumulator.
 
 
 Rebuild passes
@@ -321,9 +346,11 @@ Both reset ports are asynchronous and active low. Functional flops use synchrono
 reset only, because no ASAP7 scan flop has an asynchronous reset. Wide data
 registers (256-bit data and the like) have no reset, and control state is reset.
 
-``rst_n`` is synchronized once by ``ppe_reset_sync`` near the clock entry. It then
-passes one shared pipeline flop and one flop per partition, and each partition
-registers it once more. Every partition therefore leaves reset in the same cycle.
+``rst_n`` is synchronized by ``ppe_reset_sync`` near the clock entry. Its two flops
+are plain, so assertion also waits for two edges. The reset then passes one shared
+flop and one flop for each partition pin and for the top's own logic. Each partition
+registers it once more behind its pin, and the top's own logic takes one more local
+flop, so every level enters and leaves reset in the same cycle.
 ``reg_rst_n`` goes straight to the tracker and is synchronized there in the
 ``reg_clk`` domain.
 
@@ -350,15 +377,20 @@ Mode   Clocks                                ``scan_en``  Use
 =====  ====================================  ===========  ====================
 func   ``clk`` 1.0 GHz, ``reg_clk`` 200 MHz  0            functional operation
 shift  both at 100 MHz                       1            scan shift
+flow   as func                               free         layout of both modes
 =====  ====================================  ===========  ====================
+
+The flow mode exists only for layout. It leaves ``scan_en`` free so that one run
+repairs the functional and the shift paths together, and sign-off times func and
+shift.
 
 Scan chains never cross a level or a clock domain. The tracker has 5 chains, of
 which chain 4 holds the ``reg_clk`` domain, each slice has 4, and the top's own flops
 have 4, giving the 25 pin pairs of ``scan_in`` and ``scan_out``. Clock gates take
 ``scan_en`` as their test enable. Scan flops are swapped in after the floorplan and
 stitched by location after a first global placement, so the RTL ties ``scan_out``
-low. With about 6,000 to 8,000 flops a slice chain holds 1,500 to 2,000 flops, and a
-full load takes at most 20 us at 100 MHz.
+low. The slice has 8,527 registers at the first synthesis, so a slice chain holds
+about 2,130 flops and a full load takes about 21 us at 100 MHz.
 
 
 Latency
@@ -366,21 +398,26 @@ Latency
 
 From the ingest register to the macro write, without contention, a beat takes at
 most 12 edges. The budget below spends 8, or 9 if the tracker takes its permitted
-third edge, and leaves the rest as margin.
+third edge, and leaves the rest as margin. The edges of the top and the slice are
+as built, and those of the tracker as planned.
 
-====  ========================================  =======
-Edge  Register                                  Level
-====  ========================================  =======
-0     ingest register                           tracker
-1     lookup                                    tracker
-2     output register, staging buffer bypassed  tracker
-3     stage F, north channel                    top
-4     queue entry                               slice
-5     R, read address into the macro            slice
-6     D, read register                          slice
-7     X, result register                        slice
-8     W, macro write                            slice
-====  ========================================  =======
+====  ========================================  =======  ========
+Edge  Register                                  Level    Source
+====  ========================================  =======  ========
+0     ingest register                           tracker  planned
+1     lookup                                    tracker  planned
+2     output register, staging buffer bypassed  tracker  planned
+3     stage F main register, north channel      top      as built
+4     port queue entry                          slice    as built
+5     R, read address into the macro            slice    as built
+6     D, read register                          slice    as built
+7     X, result register                        slice    as built
+8     W, macro write                            slice    as built
+====  ========================================  =======  ========
+
+A result that meets a read of its macro at edge 8 waits in the write buffer and is
+written at a later edge, but forwarding already gives it to every younger read of
+the line.
 
 
 Clocks
@@ -414,8 +451,48 @@ reference clock that the engine shares with its neighbours (the SDC's
 ``at_mean_arrival`` reference). The insertion delay therefore cancels, and the
 window constrains skew and not port timing. Against the budgets of the
 *Taiyin-PPE interface* (section Port timing) and 30 ps of uncertainty, an ingest
-input leaves 520 ps from the pin to its register, a survivor output 470 ps and a
-result output 570 ps from the register to the pin.
+input leaves 520 ps from the pin to its register, a survivor output or
+``ingest_ready`` 470 ps and a result output 570 ps from the register to the pin.
+
+
+Port budgets
+============
+
+The partition ports are timed against the same mean-arrival reference as the top's
+ports, and each budget below is the delay outside the level that owns the port.
+Every partition port meets a top flop within about 300 um of route, which costs
+about 200 ps at the slow corner. A top flop has a clock-to-output of about 60 ps and
+a setup of about 30 ps. The first two rows are top ports for which the chip's
+targets give no budget, so their figures are the engine's own.
+
+=====================================================================  ===========  ========================================================================
+Ports                                                                  Budget (ps)  Derivation
+=====================================================================  ===========  ========================================================================
+top ``ingest_ready`` output                                            500          equal to the survivor outputs
+top ``scan_in`` and ``scan_out``                                       300, 3,000   30% of the core clock period in func and in shift
+slice ``upd_*``, ``res_ready`` and ``rst_n`` inputs                    300          60 clock-to-output and 200 of route, with 40 of margin
+tracker ``upd_ready``, ``rel_pulse``, ``rebuilt_left``, ``rst_n``      300          as above
+slice ``res_data``, ``res_tag`` and ``rel_pulse`` outputs              350          200 of route, about 110 of top select logic and 30 of setup
+tracker ``upd_*`` outputs                                              350          as above
+slice ``upd_row_ready``, ``upd_col_ready`` and ``res_valid`` outputs   650          up to 420 of top logic, 30 of setup and 200 of route
+tracker ``ingest_*`` and ``survivor_ready`` inputs                     480          top budget of 450 and 30 for the top's port buffer
+tracker ``ingest_ready`` and ``survivor_*`` outputs                    530          top budget of 500 and 30 for the top's port buffer
+tracker register port, both directions                                 2,550        top budget of 2,500 and 50 of route in the south channel
+tracker ``scan_in`` and ``scan_out``                                   top + 200    about 200 um of top route
+slice ``scan_in`` and ``scan_out``                                     top + 400    about 600 um of top route
+tracker ``scan_en``                                                    200          about 200 um of top route
+slice ``scan_en``                                                      400          about 600 um of top route
+=====================================================================  ===========  ========================================================================
+
+The readies and ``res_valid`` of a slice steer the load enables of 300 to 550 top
+flops, which took up to 420 ps at the first synthesis. Their budget leaves 320 ps
+inside the slice from a flop to the pin, so each of them has a flop of its own.
+
+Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry
+10 fF at the top and 4 fF at a partition. The crossings between ``clk`` and
+``reg_clk`` are bounded by a maximum delay of one ``clk`` cycle, and each
+asynchronous reset by one cycle of its own clock up to its synchronizer, with hold
+dropped in both cases. There are no multicycle paths and no clock groups.
 
 
 Floorplan
@@ -575,17 +652,21 @@ cells, and about 2,800 cells in the engine. Each further entry lets a port run o
 more beat ahead of a bank conflict before its ready falls and F holds the other
 slices.
 
-=======  ================  ======  ===========
-Level    Cells (estimate)  Macros  Utilization
-=======  ================  ======  ===========
-tracker  19,000            3       54%
-slice    24,000 each       8       53%
-top      10,000 own        none    channels
-total    125,000           35
-=======  ================  ======  ===========
+=======  ================  =======================  =========  ======  ===========
+Level    Cells (estimate)  Cells (first synthesis)  Registers  Macros  Utilization
+=======  ================  =======================  =========  ======  ===========
+tracker  19,000            not counted yet                     3       54%
+slice    24,000 each       24,686 each              8,527      8       53%
+top      10,000 own        7,808 own                2,411      none    channels
+total    125,000                                               35
+=======  ================  =======================  =========  ======  ===========
 
-Cells are counted at the first synthesis and again after placement, and
-``PORT_QUEUE_DEPTH`` is then set to come nearest 24,000 cells a slice.
+The first synthesis counts are measured at the slow corner before scan insertion,
+the slice at a ``PORT_QUEUE_DEPTH`` of 3 and the top with the partitions as black
+boxes. The slice comes within 3% of its estimate, and ``PORT_QUEUE_DEPTH`` is 3 as
+built. The outline under Floorplan assumes 6,000 scan flops a slice, and the 2,500
+more registers of the first synthesis would widen each slice by about 7.5 um and
+the outline by about 30 um at the rate given there.
 
 The SRAM Liberty is typical only. Sign-off derates the macros by 10%, and every
 timing figure that rests on their clock-to-output (0.22 ns) and setup (0.05 ns) is
