@@ -1,7 +1,7 @@
 package ppe_pkg;
 
   // sizing
-  localparam int PORT_QUEUE_DEPTH = 3;
+  localparam int PORT_QUEUE_DEPTH = 2;
 
   // array and data
   localparam int DATA_W = 256;
