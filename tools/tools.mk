@@ -13,3 +13,5 @@ PNR = $(TOOLS_DIR)pnr.sh
 EQUIV = $(TOOLS_DIR)equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+# options that only this place and route tool takes
+export PNR_HOOKS := $(abspath $(TOOLS_DIR)pnr_hooks.tcl)
