@@ -6,6 +6,7 @@ include tools/tools.mk
 include flow/kit.mk
 
 BUILD ?= build
+EQUIV_STAGE ?= place
 SDC_HELPERS := /opt/signoff
 export FLOW_ROOT := $(CURDIR)
 export PNR_THREADS
@@ -76,6 +77,14 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@$$($(1)_ENV) $(PNR) flow/place.tcl $$($(1)_DIR)/place.log
 	@cat $$($(1)_DIR)/place_summary.txt
 
+$$($(1)_DIR)/cts.sig: $$($(1)_DIR)/place.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS))
+
+$$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
+	@echo "clock tree of $$($(1)_TOP)"
+	@$$($(1)_ENV) $(PNR) flow/cts.tcl $$($(1)_DIR)/cts.log
+	@cat $$($(1)_DIR)/cts_summary.txt
+
 $$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/place.odb FORCE
 	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/abstract.tcl $(FLOW_LIB),)
 
@@ -83,10 +92,11 @@ $$($(1)_DIR)/$$($(1)_TOP).lef $$($(1)_DIR)/$$($(1)_TOP)_slow.lib &: $$($(1)_DIR)
 	@echo "abstract of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/abstract.tcl $$($(1)_DIR)/abstract.log
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract $(1)-equiv $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-abstract $(1)-equiv $(1)-picture
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
+$(1)-cts: $$($(1)_DIR)/cts.odb
 $(1)-abstract: $$($(1)_DIR)/$$($(1)_TOP).lef
 
 $(1)-picture: $$($(1)_DIR)/place.odb
@@ -95,9 +105,9 @@ $(1)-picture: $$($(1)_DIR)/place.odb
 	openroad -no_init -exit scripts/pictures/layout.tcl > $$($(1)_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/picture.log; exit 1; }
 
-$(1)-equiv: $$($(1)_DIR)/place.odb
-	@echo "equivalence of $$($(1)_TOP)"
-	@$(EQUIV) $$($(1)_DIR)/equiv $$($(1)_TOP) $$($(1)_DIR)/place.v $$($(1)_DIR)/synth/stages \
+$(1)-equiv: $$($(1)_DIR)/$(EQUIV_STAGE).odb
+	@echo "equivalence of $$($(1)_TOP) after $(EQUIV_STAGE)"
+	@$(EQUIV) $$($(1)_DIR)/equiv $$($(1)_TOP) $$($(1)_DIR)/$(EQUIV_STAGE).v $$($(1)_DIR)/synth/stages \
 	  '$$($(1)_RTL)' '$(KIT_SLOW_LIBS)' '$$($(1)_CLOCKS)'
 endef
 

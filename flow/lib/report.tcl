@@ -1,4 +1,4 @@
-proc report_placed {out} {
+proc report_placed {out {stage place}} {
   set block [ord::get_db_block]
   set cells 0
   set slvt 0
@@ -13,7 +13,7 @@ proc report_placed {out} {
     }
   }
   set share [expr {$cells ? 100.0 * $slvt / $cells : 0}]
-  set summary [open $out/place_summary.txt w]
+  set summary [open $out/${stage}_summary.txt w]
   puts $summary [format "cells %d" $cells]
   puts $summary [format "slvt_cells %d" $slvt]
   puts $summary [format "slvt_pct %.1f" $share]
@@ -23,9 +23,9 @@ proc report_placed {out} {
   report_design_area
   report_wns
   report_tns
-  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/place_setup.rpt
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/place_electrical.rpt
-  puts [format "placed: %d cells, %.1f%% SLVT" $cells $share]
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $out/${stage}_setup.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/${stage}_electrical.rpt
+  puts [format "%s: %d cells, %.1f%% SLVT" $stage $cells $share]
 }
 
 proc check_constraints {out} {
@@ -77,5 +77,30 @@ proc check_port_tree {port max_fanout} {
     if {$fanout > $max_fanout} {
       fail "$port drives $fanout loads from one net"
     }
+  }
+}
+
+# Insertion is judged without derates, as the clock budget gives it, so the
+# derates are taken off for the count and read again with the constraints.
+proc check_insertion {clock limits} {
+  lassign $limits low high
+  unset_timing_derate
+  set earliest 1e30
+  set latest -1e30
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || [clock_root [$inst findITerm CLK]] ne $clock} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/CLK"]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set earliest [expr {min($earliest, $early)}]
+    set latest [expr {max($latest, $late)}]
+  }
+  source $::env(FLOW_ROOT)/flow/lib/constraints.tcl
+  puts [format "clock: registers on %s clocked %.1f to %.1f ps after its pin, window %s to %s ps" \
+    $clock $earliest $latest $low $high]
+  if {$earliest < $low || $latest > $high} {
+    fail "clock insertion outside its window"
   }
 }

@@ -52,8 +52,9 @@ proc swap_scan_flops {enable_port} {
   return $count
 }
 
-# follows a clock pin back through clock gates and buffers to its port.
-proc clock_root {iterm} {
+# follows a clock pin back through buffers, and clock gates unless told not
+# to, to its port
+proc clock_root {iterm {through_gates 1}} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
     foreach port [$net getBTerms] {
@@ -72,7 +73,8 @@ proc clock_root {iterm} {
     }
     set next "NULL"
     foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {CLK A}} {
+      set name [[$pin getMTerm] getName]
+      if {[$pin isInputSignal] && ($name eq "A" || ($name eq "CLK" && $through_gates))} {
         set next [$pin getNet]
       }
     }
