@@ -410,6 +410,7 @@ module ppe_tracker
   ppe_tracker_control u_control (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .creq             (creq),
     .request_write    (request_write),
     .request_address  (request_address),
@@ -447,6 +448,7 @@ module ppe_tracker
 
   ppe_tracker_regport u_regport (
     .reg_clk         (reg_clk),
+    .scan_en         (scan_en),
     .reg_rst_n       (reg_rst_n),
     .reg_req         (reg_req),
     .reg_we          (reg_we),

@@ -3,6 +3,7 @@ module ppe_tracker_control
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // register requests held in the reg_clk domain
   input  logic                creq,
@@ -85,6 +86,8 @@ module ppe_tracker_control
   logic [15:0]  fault_count;
   logic         busy;
   logic         creq_sync;
+  logic         answer;
+  logic         read_clock;
 
   logic         execute;
   logic         writing;
@@ -165,16 +168,25 @@ module ppe_tracker_control
   end
 
   // acknowledge and read data follow the request only, never the core reset
+  assign answer = creq_sync && ((execute && !mark_chunk) || (busy && mark_done));
+
   always_ff @(posedge clk) begin
     if (!creq_sync) begin
       cack <= 1'b0;
-    end else if (execute && !mark_chunk) begin
+    end else if (answer) begin
       cack <= 1'b1;
-      read_data <= request_write ? '0 : register_value;
-    end else if (busy && mark_done) begin
-      cack <= 1'b1;
-      read_data <= '0;
     end
+  end
+
+  ppe_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (answer),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_data <= request_write ? '0 : register_value;
   end
 
   always_ff @(posedge clk) begin

@@ -71,17 +71,7 @@ module ppe_tracker_ingest
     end
   end
 
-  // beat fields
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head_fields <= spare_valid ? spare_fields : in_fields;
-    end
-    if (spare_load) begin
-      spare_fields <= in_fields;
-    end
-  end
-
-  // beat data behind clock gates
+  // beats behind clock gates
   ppe_clock_gate u_head_gate (
     .clk         (clk),
     .enable      (head_load),
@@ -98,10 +88,12 @@ module ppe_tracker_ingest
 
   always_ff @(posedge head_clock) begin
     head_data <= spare_valid ? spare_data : ingest_data;
+    head_fields <= spare_valid ? spare_fields : in_fields;
   end
 
   always_ff @(posedge spare_clock) begin
     spare_data <= ingest_data;
+    spare_fields <= in_fields;
   end
 
 endmodule

@@ -211,6 +211,7 @@ module ppe_tracker_lookup
   logic               survivor_mark;
   logic               survivor_abandon;
   logic [6:0]         arrived_now;
+  logic [6:0]         arrived_next;
   logic [5:0]         other_now;
   logic               survivor_last;
   logic               survivor_update;
@@ -298,23 +299,9 @@ module ppe_tracker_lookup
 
   always_ff @(posedge clk) begin
     b_nibble_saved <= nibble;
-    if (head_take) begin
-      b_row <= key_row;
-      b_col <= key_col;
-      b_beat <= head_beat;
-      b_kind <= head_kind;
-      b_error <= head_error;
-      b_match <= match;
-      b_tag_valid <= tag_valid;
-      b_tag_index <= tag_index;
-      b_rebuild_active <= rebuild_active;
-      b_rebuild_select <= 32'd1 << rebuild_index;
-      b_row_select <= 64'd1 << key_row;
-      b_col_select <= 32'd1 << key_col;
-    end
   end
 
-  ppe_clock_gate u_data_gate (
+  ppe_clock_gate u_register_gate (
     .clk         (clk),
     .enable      (head_take),
     .test_enable (scan_en),
@@ -323,6 +310,18 @@ module ppe_tracker_lookup
 
   always_ff @(posedge b_clock) begin
     b_data <= head_data;
+    b_row <= key_row;
+    b_col <= key_col;
+    b_beat <= head_beat;
+    b_kind <= head_kind;
+    b_error <= head_error;
+    b_match <= match;
+    b_tag_valid <= tag_valid;
+    b_tag_index <= tag_index;
+    b_rebuild_active <= rebuild_active;
+    b_rebuild_select <= 32'd1 << rebuild_index;
+    b_row_select <= 64'd1 << key_row;
+    b_col_select <= 32'd1 << key_col;
   end
 
   // open chunk entry of this beat
@@ -430,6 +429,7 @@ module ppe_tracker_lookup
   assign survivor_error = (survivor_accept && b_error && (opening || !entry_failed)) || lost;
   assign survivor_mark = survivor_error && !flushing;
   assign survivor_abandon = survivor_mark && survivor_active;
+  assign arrived_next = arrived_now + 7'd1;
   assign survivor_last = column_pass ? arrived_now == 7'd63 : arrived_now == 7'd31;
   assign survivor_update = survivor_accept && survivor_active && !survivor_error;
   assign survivor_done = survivor_update && beat_last && survivor_last;
@@ -445,7 +445,7 @@ module ppe_tracker_lookup
   assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && row_draining;
   assign stall_col = mode_write && kind_host && |(col_pending & b_col_select);
   assign stall_info = beat_first && !info_free;
-  assign stall_queue = !queue_room && (beat_first || beat_last || b_error);
+  assign stall_queue = !queue_room && (kind_host ? beat_last : (beat_first || beat_last || b_error));
   assign b_stall = !taking || stage_stall || stall_pool || stall_col || stall_info || stall_queue;
   assign b_fire = b_valid && !b_stall;
 
@@ -488,14 +488,37 @@ module ppe_tracker_lookup
     end
   end
 
+  for (genvar entry = 0; entry < TABLE; entry++) begin : g_table
+    logic              key_clock;
+    logic [1:0]        kind;
+    logic [ROW_W-1:0]  row;
+    logic [COL_W-1:0]  col;
+    logic [3:0]        index;
+
+    ppe_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (b_fire && table_alloc && table_free == 3'(entry)),
+      .test_enable (scan_en),
+      .gclk        (key_clock)
+    );
+
+    always_ff @(posedge key_clock) begin
+      kind <= b_kind;
+      row <= b_row;
+      col <= b_col;
+      index <= beat_index;
+    end
+
+    assign table_kind[entry] = kind;
+    assign table_row[entry] = row;
+    assign table_col[entry] = col;
+    assign table_index[entry] = index;
+  end
+
   always_ff @(posedge clk) begin
     if (b_fire && table_alloc) begin
-      table_kind[table_free] <= b_kind;
-      table_row[table_free] <= b_row;
-      table_col[table_free] <= b_col;
       table_expected[table_free] <= 5'd1;
       table_tracked[table_free] <= beat_valid && !beat_final;
-      table_index[table_free] <= beat_index;
       table_failed[table_free] <= b_error;
     end
     for (int entry = 0; entry < TABLE; entry++) begin
@@ -556,23 +579,49 @@ module ppe_tracker_lookup
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start && !column_pass) begin
-      row_tag[start_row] <= start_index;
+  for (genvar row = 0; row < ROWS; row++) begin : g_row_tag
+    logic        tag_clock;
+    logic [4:0]  tag;
+
+    ppe_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      ((start && !column_pass && start_row == 6'(row)) || (b_fire && write_alloc && b_row_select[row])),
+      .test_enable (scan_en),
+      .gclk        (tag_clock)
+    );
+
+    always_ff @(posedge tag_clock) begin
+      tag <= start ? start_index : offer_index;
     end
-    if (b_fire && write_alloc) begin
-      row_tag[b_row] <= offer_index;
+
+    assign row_tag[row] = tag;
+  end
+
+  for (genvar index = 0; index < 32; index++) begin : g_other
+    logic        other_clock;
+    logic [5:0]  value;
+
+    ppe_clock_gate u_other_gate (
+      .clk         (clk),
+      .enable      (start && start_index == 5'(index)),
+      .test_enable (scan_en),
+      .gclk        (other_clock)
+    );
+
+    always_ff @(posedge other_clock) begin
+      value <= start_other;
     end
+
+    assign other[index] = value;
   end
 
   always_ff @(posedge clk) begin
     if (start) begin
       arrived[start_index] <= '0;
-      other[start_index] <= start_other;
     end
     for (int index = 0; index < 32; index++) begin
       if (b_fire && survivor_count && b_rebuild_select[index]) begin
-        arrived[index] <= arrived[index] + 7'd1;
+        arrived[index] <= arrived_next;
       end
     end
   end
@@ -687,10 +736,18 @@ module ppe_tracker_lookup
     end
   end
 
-  // events
-  assign survivor_retired = b_fire && ((survivor_accept && beat_last) || lost);
-  assign rebuilt = b_fire && survivor_done;
-  assign new_erasure = b_fire && survivor_mark && kind_chunk;
+  // events for the sequencer, a cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      survivor_retired <= 1'b0;
+      rebuilt <= 1'b0;
+      new_erasure <= 1'b0;
+    end else begin
+      survivor_retired <= b_fire && ((survivor_accept && beat_last) || lost);
+      rebuilt <= b_fire && survivor_done;
+      new_erasure <= b_fire && survivor_mark && kind_chunk;
+    end
+  end
 
   always_comb begin
     fault_event = '0;

@@ -387,6 +387,7 @@ module ppe_tracker_pass
     end
   end
 
+  // a plain enable here keeps the launch early, as the request pins leave little time
   always_ff @(posedge clk) begin
     if (send_chunk) begin
       survivor_req <= {sequence_number, passes[5:0], target_col, target_row, column_pass,

@@ -1,6 +1,7 @@
 module ppe_tracker_regport (
   input  logic         reg_clk,
   input  logic         reg_rst_n,
+  input  logic         scan_en,
 
   input  logic         reg_req,
   input  logic         reg_we,
@@ -21,6 +22,9 @@ module ppe_tracker_regport (
   logic  ack_sync;
   logic  ack_held;
   logic  begin_access;
+  logic  capture;
+  logic  request_clock;
+  logic  read_clock;
 
   ppe_reset_sync u_reset_sync (
     .clk       (reg_clk),
@@ -37,8 +41,10 @@ module ppe_tracker_regport (
   // a new access starts only once the core has dropped its acknowledge
   assign begin_access = reg_req && !creq && !ack_held && !ack_sync;
 
+  // the raw reset also clears the handshake, so the acknowledge drops at the first
+  // edge of a reset rather than after the synchronizer
   always_ff @(posedge reg_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !reg_rst_n) begin
       creq <= 1'b0;
       ack_held <= 1'b0;
     end else begin
@@ -47,7 +53,7 @@ module ppe_tracker_regport (
       end else if (creq && ack_held && !reg_req) begin
         creq <= 1'b0;
       end
-      if (creq && !ack_held && ack_sync) begin
+      if (capture) begin
         ack_held <= 1'b1;
       end else if (!creq && ack_held && !ack_sync) begin
         ack_held <= 1'b0;
@@ -55,18 +61,32 @@ module ppe_tracker_regport (
     end
   end
 
-  always_ff @(posedge reg_clk) begin
-    if (begin_access) begin
-      request_write <= reg_we;
-      request_address <= reg_addr;
-      request_data <= reg_wdata;
-    end
-    if (creq && !ack_held && ack_sync) begin
-      reg_rdata <= read_data;
-    end
+  assign capture = creq && !ack_held && ack_sync;
+
+  ppe_clock_gate u_request_gate (
+    .clk         (reg_clk),
+    .enable      (begin_access),
+    .test_enable (scan_en),
+    .gclk        (request_clock)
+  );
+
+  ppe_clock_gate u_read_gate (
+    .clk         (reg_clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gclk        (read_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_write <= reg_we;
+    request_address <= reg_addr;
+    request_data <= reg_wdata;
   end
 
-  // the raw reset drops the acknowledge at once, before its synchronizer has caught up
-  assign reg_ack = ack_held && reg_rst_n;
+  always_ff @(posedge read_clock) begin
+    reg_rdata <= read_data;
+  end
+
+  assign reg_ack = ack_held;
 
 endmodule

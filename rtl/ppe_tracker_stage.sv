@@ -61,18 +61,31 @@ module ppe_tracker_stage
   logic [7:0]         read_pointer;
   logic [7:0]         take_pointer;
   logic [7:0]         occupancy;
-  logic [7:0]         held;
+  logic [7:0]         occupancy_up;
+  logic [7:0]         occupancy_down;
+  logic [7:0]         unread;
+  logic [1:0]         held;
   logic               buffer_empty;
   logic               read_issue;
   logic               buffer_write;
 
+  // entries read ahead, resolved when their read is issued
+  logic [3:0]         read_index;
+  logic               read_final;
+  logic [18:0]        read_info;
+  logic [1:0]         read_row_op;
+  logic [1:0]         read_col_op;
+  logic [BEAT_W-1:0]  read_beat;
+  logic [3:0]         held_index [2];
+  logic [1:0]         held_final;
+  logic [1:0]         held_skip;
+  logic [OUT_W-1:0]   held_fields [2];
+
   logic [DATA_W-1:0]  macro_rdata [2];
+  logic               head;
   logic [DATA_W-1:0]  head_data;
   logic [3:0]         head_index;
   logic               head_final;
-  logic [18:0]        head_info;
-  logic [1:0]         head_row_op;
-  logic [1:0]         head_col_op;
   logic               head_ready;
   logic               head_skip;
   logic               head_depart;
@@ -87,10 +100,10 @@ module ppe_tracker_stage
   logic               out_load;
   logic               data_load;
   logic [OUT_W-1:0]   out_fields;
-  logic [OUT_W-1:0]   head_fields;
   logic [OUT_W-1:0]   bypass_fields;
   logic [OUT_W-1:0]   clear_fields;
   logic               data_clock;
+  logic               field_clock;
 
   logic               clearing;
 
@@ -120,23 +133,58 @@ module ppe_tracker_stage
     return {beat, slot(row_op, {1'b0, pool_index}, row_tag), slot(col_op, {1'b1, col}, col_tag)};
   endfunction
 
-  // buffer pointers
-  assign occupancy = write_pointer - take_pointer;
-  assign held = read_pointer - take_pointer;
-  assign buffer_empty = write_pointer == take_pointer;
-  assign read_issue = read_pointer != write_pointer && held < 8'd2;
+  // buffer pointers and counts
+  assign buffer_empty = occupancy == '0;
+  assign occupancy_up = occupancy + 8'd1;
+  assign occupancy_down = occupancy - 8'd1;
+  assign read_issue = unread != '0 && held != 2'd2;
   assign stall = !buffer_empty && (occupancy == 8'd128 || (read_issue && read_pointer[0] == write_pointer[0]));
 
+  // side information of the entry being read
+  assign read_index = side_index[read_pointer[6:0]];
+  assign read_final = side_final[read_pointer[6:0]];
+  assign read_info = entry_info[read_index];
+  assign read_row_op = read_final ? entry_row_op[read_index] : (read_info[17] ? OP_UPDATE : OP_NONE);
+  assign read_col_op = read_final ? entry_col_op[read_index] : (read_info[16] ? OP_UPDATE : OP_NONE);
+
+  // the other macro may still hold an earlier beat of the same chunk
+  assign read_beat = entry_beat[read_index] +
+                     BEAT_W'(held != '0 && held_index[!read_pointer[0]] == read_index);
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_held
+    logic              held_clock;
+    logic [3:0]        index;
+    logic              final_beat;
+    logic              skip;
+    logic [OUT_W-1:0]  fields;
+
+    ppe_clock_gate u_held_gate (
+      .clk         (clk),
+      .enable      (read_issue && read_pointer[0] == bank[0]),
+      .test_enable (scan_en),
+      .gclk        (held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      index <= read_index;
+      final_beat <= read_final;
+      skip <= read_row_op == OP_NONE && read_col_op == OP_NONE;
+      fields <= resolve(read_info, read_row_op, read_col_op, read_beat);
+    end
+
+    assign held_index[bank] = index;
+    assign held_final[bank] = final_beat;
+    assign held_skip[bank] = skip;
+    assign held_fields[bank] = fields;
+  end
+
   // head of the buffer
-  assign head_ready = held != 8'd0;
-  assign head_index = side_index[take_pointer[6:0]];
-  assign head_final = side_final[take_pointer[6:0]];
-  assign head_info = entry_info[head_index];
-  assign head_row_op = head_final ? entry_row_op[head_index] : (head_info[17] ? OP_UPDATE : OP_NONE);
-  assign head_col_op = head_final ? entry_col_op[head_index] : (head_info[16] ? OP_UPDATE : OP_NONE);
-  assign head_skip = head_row_op == OP_NONE && head_col_op == OP_NONE;
-  assign head_data = macro_rdata[take_pointer[0]];
-  assign head_fields = resolve(head_info, head_row_op, head_col_op, entry_beat[head_index]);
+  assign head = take_pointer[0];
+  assign head_ready = held != '0;
+  assign head_index = held_index[head];
+  assign head_final = held_final[head];
+  assign head_skip = held_skip[head];
+  assign head_data = macro_rdata[head];
 
   // output register sources
   assign out_free = !upd_valid || upd_ready;
@@ -154,7 +202,7 @@ module ppe_tracker_stage
   assign bypass_fields = resolve(in_info, in_row_op, in_col_op, in_beat);
   assign clear_fields = {5'd0, 1'b1, OP_CLEAR, {1'b0, clear_index}, 13'd0,
                          1'b1, OP_CLEAR, {1'b1, clear_index}, 13'd0};
-  assign out_fields = load_head ? head_fields : (load_bypass ? bypass_fields : clear_fields);
+  assign out_fields = load_head ? held_fields[head] : (load_bypass ? bypass_fields : clear_fields);
   assign clear_mark = load_clear;
 
   always_ff @(posedge clk) begin
@@ -163,7 +211,25 @@ module ppe_tracker_stage
       write_pointer <= '0;
       read_pointer <= '0;
       take_pointer <= '0;
+      occupancy <= '0;
+      unread <= '0;
+      held <= '0;
     end else begin
+      if (buffer_write && !head_depart) begin
+        occupancy <= occupancy_up;
+      end else if (!buffer_write && head_depart) begin
+        occupancy <= occupancy_down;
+      end
+      if (buffer_write && !read_issue) begin
+        unread <= unread + 8'd1;
+      end else if (!buffer_write && read_issue) begin
+        unread <= unread - 8'd1;
+      end
+      if (read_issue && !head_depart) begin
+        held <= held + 2'd1;
+      end else if (!read_issue && head_depart) begin
+        held <= held - 2'd1;
+      end
       if (out_load) begin
         upd_valid <= 1'b1;
       end else if (upd_ready) begin
@@ -181,11 +247,16 @@ module ppe_tracker_stage
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      {upd_beat, upd_row_en, upd_row_op, upd_row_acc, upd_row_tag,
-       upd_col_en, upd_col_op, upd_col_acc, upd_col_tag} <= out_fields;
-    end
+  ppe_clock_gate u_field_gate (
+    .clk         (clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gclk        (field_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
+    {upd_beat, upd_row_en, upd_row_op, upd_row_acc, upd_row_tag,
+     upd_col_en, upd_col_op, upd_col_acc, upd_col_tag} <= out_fields;
   end
 
   ppe_clock_gate u_data_gate (
@@ -219,11 +290,25 @@ module ppe_tracker_stage
     );
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_write) begin
-      side_index[write_pointer[6:0]] <= in_index;
-      side_final[write_pointer[6:0]] <= in_final;
+  for (genvar entry = 0; entry < 128; entry++) begin : g_side
+    logic        side_clock;
+    logic [3:0]  index;
+    logic        final_beat;
+
+    ppe_clock_gate u_side_gate (
+      .clk         (clk),
+      .enable      (buffer_write && write_pointer[6:0] == 7'(entry)),
+      .test_enable (scan_en),
+      .gclk        (side_clock)
+    );
+
+    always_ff @(posedge side_clock) begin
+      index <= in_index;
+      final_beat <= in_final;
     end
+
+    assign side_index[entry] = index;
+    assign side_final[entry] = final_beat;
   end
 
   // chunk information entries
@@ -254,10 +339,28 @@ module ppe_tracker_stage
     end
   end
 
+  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+    logic        info_clock;
+
+    ppe_clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (in_valid && in_alloc && in_index == 4'(entry)),
+      .test_enable (scan_en),
+      .gclk        (info_clock)
+    );
+
+    logic [18:0] info;
+
+    always_ff @(posedge info_clock) begin
+      info <= in_info;
+    end
+
+    assign entry_info[entry] = info;
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
       if (in_valid && in_alloc && in_index == 4'(entry)) begin
-        entry_info[entry] <= in_info;
         entry_beat[entry] <= bypass_depart ? 5'd1 : 5'd0;
       end else if ((bypass_depart && in_index == 4'(entry)) || (head_depart && head_index == 4'(entry))) begin
         entry_beat[entry] <= entry_beat[entry] + 5'd1;

@@ -52,7 +52,16 @@ module ppe_tracker_status
   logic [31:0]       sram_rdata;
 
   logic              queue_full;
+  logic [2:0]        free_entries;
+  logic              late_valid;
+  logic [7:0]        late_address;
+  logic [2:0]        late_nibble;
+  logic [3:0]        late_value;
   logic              retire_read;
+  logic              retire_write;
+  logic              merge_fresh;
+  logic [31:0]       retire_word;
+  logic [31:0]       retire_base;
   logic [1:0]        retire_entry;
   logic [31:0]       retire_mask;
 
@@ -92,12 +101,43 @@ module ppe_tracker_status
     return result;
   endfunction
 
-  assign look_word = overlay(sram_rdata, look_word_address, entry_valid, entry_address, entry_data, entry_mask);
-  assign seq_word = overlay(sram_rdata, seq_word_address, entry_valid, entry_address, entry_data, entry_mask);
+  // the lookup write waits a cycle before it merges, and is laid over last
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear_start) begin
+      late_valid <= 1'b0;
+    end else begin
+      late_valid <= look_write;
+    end
+    late_address <= look_write_address;
+    late_nibble <= look_write_nibble;
+    late_value <= look_write_value;
+  end
+
+  function automatic logic [31:0] overlay_late(input logic [31:0] word, input logic [7:0] address);
+    logic [31:0] result;
+    result = word;
+    if (late_valid && late_address == address) begin
+      result[late_nibble*4 +: 4] = late_value;
+    end
+    return result;
+  endfunction
+
+  assign look_word = overlay_late(overlay(sram_rdata, look_word_address, entry_valid, entry_address, entry_data,
+                                          entry_mask), look_word_address);
+  assign seq_word = overlay_late(overlay(sram_rdata, seq_word_address, entry_valid, entry_address, entry_data,
+                                         entry_mask), seq_word_address);
 
   // port arbitration
   assign queue_full = &entry_valid;
-  assign queue_room = !queue_full;
+
+  always_comb begin
+    free_entries = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      free_entries = free_entries + 3'(!entry_valid[entry]);
+    end
+  end
+
+  assign queue_room = free_entries > 3'(late_valid);
 
   always_comb begin
     retire_entry = '0;
@@ -108,12 +148,16 @@ module ppe_tracker_status
     end
   end
 
+  // a lookup read goes ahead of a waiting merge write unless the queue is full
   always_comb begin
     look_grant = 1'b0;
     seq_grant = 1'b0;
     retire_read = 1'b0;
-    if (!clear_busy && !merge_phase) begin
-      if (queue_full) begin
+    retire_write = 1'b0;
+    if (!clear_busy) begin
+      if (merge_phase && (queue_full || !look_request)) begin
+        retire_write = 1'b1;
+      end else if (queue_full) begin
         retire_read = 1'b1;
       end else if (look_request) begin
         look_grant = 1'b1;
@@ -126,6 +170,13 @@ module ppe_tracker_status
   end
 
   assign retire_mask = nibble_mask(entry_mask[merge_entry]);
+  assign retire_base = merge_fresh ? sram_rdata : retire_word;
+
+  always_ff @(posedge clk) begin
+    if (merge_fresh) begin
+      retire_word <= sram_rdata;
+    end
+  end
 
   always_comb begin
     sram_enable = 1'b1;
@@ -134,10 +185,10 @@ module ppe_tracker_status
     sram_wdata = '0;
     if (clear_busy) begin
       sram_write = 1'b1;
-    end else if (merge_phase) begin
+    end else if (retire_write) begin
       sram_write = 1'b1;
       sram_address = entry_address[merge_entry];
-      sram_wdata = (sram_rdata & ~retire_mask) | (entry_data[merge_entry] & retire_mask);
+      sram_wdata = (retire_base & ~retire_mask) | (entry_data[merge_entry] & retire_mask);
     end else if (retire_read) begin
       sram_address = entry_address[retire_entry];
     end else if (look_grant) begin
@@ -159,11 +210,11 @@ module ppe_tracker_status
   );
 
   // nibble write into the queue, merging with a waiting entry of the same word
-  assign seq_write_ready = !look_write && !queue_full && !clear_busy;
-  assign write_valid = look_write || (seq_write && seq_write_ready);
-  assign write_address = look_write ? look_write_address : seq_write_address;
-  assign write_nibble = look_write ? look_write_nibble : seq_write_nibble;
-  assign write_value = look_write ? look_write_value : seq_write_value;
+  assign seq_write_ready = !late_valid && !queue_full && !clear_busy;
+  assign write_valid = late_valid || (seq_write && seq_write_ready);
+  assign write_address = late_valid ? late_address : seq_write_address;
+  assign write_nibble = late_valid ? late_nibble : seq_write_nibble;
+  assign write_value = late_valid ? late_value : seq_write_value;
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -197,12 +248,14 @@ module ppe_tracker_status
     if (!rst_n) begin
       entry_valid <= '0;
       merge_phase <= 1'b0;
+      merge_fresh <= 1'b0;
       merge_entry <= '0;
       clear_busy <= 1'b1;
       clear_address <= '0;
     end else if (clear_start) begin
       entry_valid <= '0;
       merge_phase <= 1'b0;
+      merge_fresh <= 1'b0;
       clear_busy <= 1'b1;
       clear_address <= '0;
     end else begin
@@ -212,11 +265,14 @@ module ppe_tracker_status
           clear_busy <= 1'b0;
         end
       end
-      merge_phase <= retire_read;
+      merge_fresh <= retire_read;
       if (retire_read) begin
+        merge_phase <= 1'b1;
         merge_entry <= retire_entry;
+      end else if (retire_write) begin
+        merge_phase <= 1'b0;
       end
-      if (merge_phase) begin
+      if (retire_write) begin
         entry_valid[merge_entry] <= 1'b0;
       end
       if (write_valid && (write_merges || free_found)) begin
