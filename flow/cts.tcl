@@ -21,7 +21,9 @@ estimate_parasitics -placement
 report_clock_latency > $out/cts_latency.rpt
 report_clock_skew > $out/cts_skew.rpt
 
-repair_timing -setup -hold -hold_margin 0.02
+repair_timing -setup -hold -hold_margin $hold_margin
+even_clock_tree $skew_limit
+center_insertion clk $insertion_limits $root_delays
 detailed_placement
 check_placement -verbose
 check_macros

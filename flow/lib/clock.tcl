@@ -2,6 +2,8 @@
 proc tree_options {skew} {
   return {}
 }
+proc even_clock_tree {skew} {
+}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -70,5 +72,44 @@ proc attach_memory_clocks {detached master_name} {
     $copy setPlacementStatus PLACED
     puts [format "clock: [[$pin getInst] getName] buffered beside [$driver getName], its register %.1f um away" \
       [expr {$best_distance / double($dbu)}]]
+  }
+}
+
+# A tree whose spread fits its window but starts early gets one delay cell
+# at its root, the first of the candidates that brings it inside.
+proc center_insertion {clock limits candidates} {
+  lassign $limits low high
+  lassign [insertion_range $clock] earliest latest
+  if {$earliest >= $low || $latest - $earliest > $high - $low} {
+    return
+  }
+  set block [ord::get_db_block]
+  set port [$block findBTerm $clock]
+  set source [$port getNet]
+  set loads [lmap pin [$source getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+  lassign [[lindex $loads 0] getAvgXY] - x y
+  foreach master_name $candidates {
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${clock}_root_delay"]
+    set net [odb::dbNet_create $block "${clock}_root_delay"]
+    $net setSigType CLOCK
+    foreach pin $loads {
+      $pin connect $net
+    }
+    [$delay findITerm A] connect $source
+    [$delay findITerm Y] connect $net
+    $delay setLocation $x $y
+    $delay setPlacementStatus PLACED
+    global_connect
+    estimate_parasitics -placement
+    lassign [insertion_range $clock] earliest latest
+    if {$earliest >= $low && $latest <= $high} {
+      puts [format "clock: $master_name at the root of $clock moves it to %.1f to %.1f ps" $earliest $latest]
+      return
+    }
+    foreach pin $loads {
+      $pin connect $source
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
   }
 }

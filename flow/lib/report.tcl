@@ -19,6 +19,7 @@ proc report_placed {out {stage place}} {
   puts $summary [format "slvt_pct %.1f" $share]
   puts $summary [format "wns_ns %.4f" [expr {[sta::worst_slack -max] / 1000.0}]]
   puts $summary [format "tns_ns %.4f" [expr {[sta::total_negative_slack -max] / 1000.0}]]
+  puts $summary [format "hold_wns_ns %.4f" [expr {[sta::worst_slack -min] / 1000.0}]]
   close $summary
   report_design_area
   report_wns
@@ -82,8 +83,7 @@ proc check_port_tree {port max_fanout} {
 
 # Insertion is judged without derates, as the clock budget gives it, so the
 # derates are taken off for the count and read again with the constraints.
-proc check_insertion {clock limits} {
-  lassign $limits low high
+proc insertion_range {clock} {
   unset_timing_derate
   set earliest 1e30
   set latest -1e30
@@ -94,12 +94,25 @@ proc check_insertion {clock limits} {
     set pin [get_pins "[$inst getName]/CLK"]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    set earliest [expr {min($earliest, $early)}]
-    set latest [expr {max($latest, $late)}]
+    if {$early < $earliest} {
+      set earliest $early
+      set first [$inst getName]
+    }
+    if {$late > $latest} {
+      set latest $late
+      set last [$inst getName]
+    }
   }
   source $::env(FLOW_ROOT)/flow/lib/constraints.tcl
+  return [list $earliest $latest $first $last]
+}
+
+proc check_insertion {clock limits} {
+  lassign $limits low high
+  lassign [insertion_range $clock] earliest latest first last
   puts [format "clock: registers on %s clocked %.1f to %.1f ps after its pin, window %s to %s ps" \
     $clock $earliest $latest $low $high]
+  puts "clock: earliest $first, latest $last"
   if {$earliest < $low || $latest > $high} {
     fail "clock insertion outside its window"
   }
