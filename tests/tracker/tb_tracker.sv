@@ -148,6 +148,18 @@ module tb_tracker;
     .rebuilt_left  (rebuilt_left)
   );
 
+  // no control output is unknown once the resets have been seen
+  always @(posedge clk) begin
+    if (cycle > 40 && $isunknown({ingest_ready, survivor_valid, upd_valid, reg_ack, rel_pulse})) begin
+      $error("control output unknown");
+      failures++;
+    end
+    if (cycle > 40 && upd_valid && $isunknown({upd_beat, upd_row_en, upd_col_en})) begin
+      $error("update beat fields unknown");
+      failures++;
+    end
+  end
+
   // rebuilt chunks become readable to the back end
   always @(posedge clk) begin
     while (u_slices.rebuilt_row.size() != 0) begin
@@ -328,9 +340,13 @@ module tb_tracker;
   endtask
 
   task automatic rebuild(input int expected_passes, input int expected_rebuilds);
+    reg_write(CTRL, 32'd3);
+    finish_rebuild(expected_passes, expected_rebuilds);
+  endtask
+
+  task automatic finish_rebuild(input int expected_passes, input int expected_rebuilds);
     int rebuilds;
     rebuilds = u_slices.rebuilds;
-    reg_write(CTRL, 32'd3);
     wait_mode(0, 2000);
     wait_source_idle();
     repeat (200) @(posedge clk);
@@ -359,8 +375,10 @@ module tb_tracker;
     u_back_end.row_parity_marked[0] = 1'b1;
     u_back_end.unreadable[5][0] = 1'b1;
     expect_register(ERASURES, 32'hfff, 32'd1, "ERASURES after marking");
-    rebuild(4, 2);
-    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the unreadable survivor");
+    reg_write(CTRL, 32'd3);
+    u_back_end.push(1, 63, 31);
+    finish_rebuild(4, 2);
+    expect_register(FAULT, 32'h3ff, 32'h181, "FAULT after the unreadable and unrequested survivors");
     check(u_back_end.rebuilt_requests == 1, "rebuilt chunk requested once with its flag");
     reg_write(FAULT, 32'h3ff);
   endtask
@@ -380,6 +398,36 @@ module tb_tracker;
     left_delay = old_left;
   endtask
 
+  // abort with survivors outstanding: they are taken and dropped before the next rebuild starts
+  task automatic aborted_rebuild();
+    int clears [ACCS];
+    int old_ready;
+    for (int acc = 0; acc < ACCS; acc++) begin
+      clears[acc] = u_slices.clears[acc];
+    end
+    old_ready = source_ready;
+    source_ready = 30;
+    open_rebuild();
+    for (int index = 0; index < 8; index++) begin
+      mark_chunk(index, index);
+    end
+    reg_write(CTRL, 32'd3);
+    repeat (1500) @(posedge clk);
+    check(u_back_end.busy(), "survivors outstanding at the abort");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    check(!u_back_end.busy(), "abort ended before every outstanding survivor arrived");
+    for (int acc = 0; acc < ACCS; acc++) begin
+      check(u_slices.clears[acc] - clears[acc] == 1, $sformatf("accumulator %0d cleared %0d times", acc,
+                                                              u_slices.clears[acc] - clears[acc]));
+    end
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the aborted rebuild");
+    source_ready = old_ready;
+    open_rebuild();
+    mark_chunk(7, 7);
+    rebuild(1, 1);
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -392,22 +440,27 @@ module tb_tracker;
     reg_write(FAULT, 32'h3ff);
   endtask
 
-  // register port reset alone, with a read waiting for its acknowledge
-  task automatic register_reset();
+  // register port reset alone, once with a read waiting and once with its acknowledge high
+  task automatic register_reset(input bit acknowledged);
     logic [31:0] data;
     @(posedge reg_clk);
     #0.2;
     reg_req = 1'b1;
     reg_we = 1'b0;
     reg_addr = POOL_FREE;
+    if (acknowledged) begin
+      wait (reg_ack);
+    end
     @(posedge reg_clk);
     #0.2;
     reg_rst_n = 1'b0;
-    repeat (3) begin
-      @(posedge reg_clk);
-      check(!reg_ack, "acknowledge during the register port reset");
-    end
+    @(posedge reg_clk);
     #0.2;
+    repeat (4) begin
+      check(!reg_ack, "acknowledge during the register port reset");
+      @(posedge reg_clk);
+      #0.2;
+    end
     reg_req = 1'b0;
     reg_rst_n = 1'b1;
     reg_read(POOL_FREE, data);
@@ -464,6 +517,9 @@ module tb_tracker;
 
     idle_faults();
     write_group();
+    interleave = 1;
+    write_group();
+    interleave = 4;
     update_ready = 50;
     release_delay = 1500;
     wide_group();
@@ -475,7 +531,9 @@ module tb_tracker;
     aborted_group();
     rebuild_unreadable();
     rebuild_chain();
-    register_reset();
+    aborted_rebuild();
+    register_reset(1'b0);
+    register_reset(1'b1);
     core_reset();
     update_ready = 100;
     interleave = 4;
