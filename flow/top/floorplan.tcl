@@ -6,30 +6,38 @@ set slices [instances_of ppe_slice]
 if {[llength $tracker] != 1 || [llength $slices] != 4} {
   error "expected one tracker and four slices"
 }
-set tracker_width [expr {[[$tracker getMaster] getWidth] / double($dbu)}]
-set slice_width [expr {[[[lindex $slices 0] getMaster] getWidth] / double($dbu)}]
 set partition_height [expr {[[$tracker getMaster] getHeight] / double($dbu)}]
 
-# The tracker stands at the west core edge, so its own port buffers serve
-# the ingest and survivor ports. The bus channels lie north and south of the row.
-set die_width [expr {$core_margin + $tracker_width + 4 * ($partition_channel + $slice_width) + $east_channel}]
-set die_height [expr {2 * $bus_channel + $partition_height}]
+# Partition origins sit on the 48 nm grid of the M4 and M5 tracks, so that their
+# pins land on the top's tracks, and are rounded down to keep every channel within
+# its width. The tracker stands at the west core edge, where its own port buffers
+# serve the ingest and survivor ports.
+set grid 0.048
+set bottom [expr {floor($bus_channel / $grid) * $grid}]
+set die_height [expr {2 * $bottom + $partition_height}]
+set origins {}
+set x $core_margin
+foreach partition [concat $tracker $slices] {
+  set x [expr {ceil($x / $grid - 1e-9) * $grid}]
+  lappend origins $x
+  set right [expr {$x + [[$partition getMaster] getWidth] / double($dbu)}]
+  set x [expr {floor(($right + $partition_channel) / $grid + 1e-9) * $grid}]
+}
+set die_width [expr {$right + $east_channel}]
 puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $::env(KIT_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $::env(KIT_TRACKS)
 
-set x $core_margin
-foreach partition [concat $tracker $slices] {
-  place_macro -macro_name [$partition getName] -location [list $x $bus_channel] -orientation R0
+foreach partition [concat $tracker $slices] x $origins {
+  place_macro -macro_name [$partition getName] -location [list $x $bottom] -orientation R0 -exact
   $partition setPlacementStatus FIRM
-  set x [expr {$x + [[$partition getMaster] getWidth] / double($dbu) + $partition_channel}]
 }
 
 # ports on the west, east and south edges only
-set partition_top [expr {$bus_channel + $partition_height}]
-set_io_pin_constraint -region left:$bus_channel-$partition_top -pin_names [port_names {ingest_* survivor_*}]
+set partition_top [expr {$bottom + $partition_height}]
+set_io_pin_constraint -region left:$bottom-$partition_top -pin_names [port_names {ingest_* survivor_*}]
 set_io_pin_constraint -region right:$bus_channel-[expr {$die_height / 2}] -pin_names [port_names {result_*}]
 set_io_pin_constraint -region bottom:10-200 -pin_names [port_names {reg_* scan_*}]
 set_io_pin_constraint -group -order -pin_names [port_names {ingest_data*}]

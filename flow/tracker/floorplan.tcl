@@ -37,8 +37,10 @@ set y [snap_up [expr {($core_bottom + $core_top - $status_height) / 2}] 0.27]
 place_macro -macro_name [[lindex $status 0] getName] -location [list $core_left $y] -orientation MY
 [lindex $status 0] setPlacementStatus FIRM
 
-# ingest and survivors west, register port south, update bus north near the east corner
-set split [expr {$die_width / 3}]
+# Ingest and survivors west, register port south, and the update bus on the
+# eastern half of the north edge. That half is too short for the bus on M5
+# alone, so north pins may use M3 as well.
+set split [expr {$die_width / 2}]
 set_io_pin_constraint -region left:* -pin_names [port_names {ingest_* survivor_*}]
 set_io_pin_constraint -region top:$split-$die_width -pin_names [port_names {upd_*}]
 set_io_pin_constraint -region top:0-$split -pin_names [port_names {rel_pulse*}]
@@ -46,7 +48,7 @@ set_io_pin_constraint -region bottom:* -pin_names [port_names {reg_* rst_n scan_
 set_io_pin_constraint -group -order -pin_names [port_names {upd_data*}]
 set_io_pin_constraint -group -order -pin_names [port_names {ingest_data*}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+place_pins -hor_layers M4 -ver_layers {M3 M5} -corner_avoidance 2
 
 tapcell -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \
   -distance 25 -halo_width_x $halo -halo_width_y $halo
