@@ -136,7 +136,7 @@ module ppe_tracker_pass
     end
   end
 
-  // row pass: line is the row, probe the column; column pass the other way round
+  // in a row pass line is the row and probe the column, in a column pass the other way round
   assign request_row = column_pass ? probe : line;
   assign request_col = column_pass ? line[4:0] : probe[4:0];
   assign target_row = column_pass ? target : line;
@@ -176,7 +176,7 @@ module ppe_tracker_pass
     end
   end
 
-  // status writes: requested flag, or an erasure mark
+  // requested flags and erasure marks
   always_comb begin
     write = 1'b0;
     write_address = {request_row, request_col[4:3]};

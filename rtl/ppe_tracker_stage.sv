@@ -70,6 +70,8 @@ module ppe_tracker_stage
   logic               buffer_write;
 
   // entries read ahead, resolved when their read is issued
+  logic [7:0]         read_next;
+  logic               side_bypass;
   logic [3:0]         read_index;
   logic               read_final;
   logic [18:0]        read_info;
@@ -140,9 +142,16 @@ module ppe_tracker_stage
   assign read_issue = unread != '0 && held != 2'd2;
   assign stall = !buffer_empty && (occupancy == 8'd128 || (read_issue && read_pointer[0] == write_pointer[0]));
 
-  // side information of the entry being read
-  assign read_index = side_index[read_pointer[6:0]];
-  assign read_final = side_final[read_pointer[6:0]];
+  // side information of the next entry to read is fetched a cycle ahead, and an
+  // entry written in the same cycle comes straight from the input
+  assign read_next = read_issue ? read_pointer + 8'd1 : read_pointer;
+  assign side_bypass = buffer_write && write_pointer == read_next;
+
+  always_ff @(posedge clk) begin
+    read_index <= side_bypass ? in_index : side_index[read_next[6:0]];
+    read_final <= side_bypass ? in_final : side_final[read_next[6:0]];
+  end
+
   assign read_info = entry_info[read_index];
   assign read_row_op = read_final ? entry_row_op[read_index] : (read_info[17] ? OP_UPDATE : OP_NONE);
   assign read_col_op = read_final ? entry_col_op[read_index] : (read_info[16] ? OP_UPDATE : OP_NONE);
