@@ -42,6 +42,7 @@ module ppe_tracker_status
   logic [7:0]        entry_mask [DEPTH];
 
   logic              merge_phase;
+  logic [DEPTH-1:0]  writing_back;
   logic [1:0]        merge_entry;
   logic [7:0]        clear_address;
 
@@ -83,18 +84,26 @@ module ppe_tracker_status
     return result;
   endfunction
 
-  // pending writes laid over a word read from the macro
+  // pending writes laid over a word read from the macro; the entry being written back
+  // is the oldest and goes first, since a newer write to its word takes another entry
   function automatic logic [31:0] overlay(input logic [31:0] word, input logic [7:0] address,
                                           input logic [DEPTH-1:0] valid,
                                           input logic [7:0] addresses [DEPTH],
                                           input logic [31:0] data [DEPTH],
-                                          input logic [7:0] masks [DEPTH]);
+                                          input logic [7:0] masks [DEPTH],
+                                          input logic [DEPTH-1:0] oldest);
     logic [31:0] result;
     logic [31:0] mask;
     result = word;
     for (int entry = 0; entry < DEPTH; entry++) begin
       mask = nibble_mask(masks[entry]);
-      if (valid[entry] && addresses[entry] == address) begin
+      if (valid[entry] && oldest[entry] && addresses[entry] == address) begin
+        result = (result & ~mask) | (data[entry] & mask);
+      end
+    end
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      mask = nibble_mask(masks[entry]);
+      if (valid[entry] && !oldest[entry] && addresses[entry] == address) begin
         result = (result & ~mask) | (data[entry] & mask);
       end
     end
@@ -122,10 +131,11 @@ module ppe_tracker_status
     return result;
   endfunction
 
+  assign writing_back = merge_phase ? DEPTH'(1) << merge_entry : '0;
   assign look_word = overlay_late(overlay(sram_rdata, look_word_address, entry_valid, entry_address, entry_data,
-                                          entry_mask), look_word_address);
+                                          entry_mask, writing_back), look_word_address);
   assign seq_word = overlay_late(overlay(sram_rdata, seq_word_address, entry_valid, entry_address, entry_data,
-                                         entry_mask), seq_word_address);
+                                         entry_mask, writing_back), seq_word_address);
 
   // port arbitration
   assign queue_full = &entry_valid;
