@@ -21,9 +21,11 @@ estimate_parasitics -placement
 report_clock_latency > $out/cts_latency.rpt
 report_clock_skew > $out/cts_skew.rpt
 
-repair_timing -setup -hold -hold_margin $hold_margin
 even_clock_tree $skew_limit
 center_insertion clk $insertion_limits $root_delays
+delay_early_leaves clk $insertion_limits [lindex $root_delays 0]
+
+repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 check_macros

@@ -75,6 +75,95 @@ proc attach_memory_clocks {detached master_name} {
   }
 }
 
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set pin [$inst findITerm $name]
+    if {$pin ne "NULL"} {
+      return $pin
+    }
+  }
+  error "no clock input on [$inst getName]"
+}
+
+# puts a delay cell ahead of the clock input of a tree cell, beside it
+proc insert_clock_delay {inst master_name name} {
+  set block [ord::get_db_block]
+  set input [clock_input $inst]
+  set source [$input getNet]
+  set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$delay findITerm A] connect $source
+  [$delay findITerm Y] connect $net
+  $input connect $net
+  $delay setLocation {*}[$inst getLocation]
+  $delay setPlacementStatus PLACED
+  return $delay
+}
+
+proc remove_clock_delay {delay} {
+  set output [[$delay findITerm Y] getNet]
+  set source [[$delay findITerm A] getNet]
+  foreach pin [$output getITerms] {
+    if {[$pin isInputSignal]} {
+      $pin connect $source
+    }
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $output
+}
+
+proc leaf_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+# Leaves whose registers come before the window, or within 2 ps of it, get a
+# delay cell ahead of their driver, in up to two passes. Each cell is kept only
+# if its leaf's latest register stays 2 ps inside the window.
+proc delay_early_leaves {clock limits master_name} {
+  lassign $limits low high
+  set guard 2.0
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set candidates {}
+    dict for {leaf range} [leaf_arrivals $clock] {
+      lassign $range early late
+      set driver [leaf_driver $leaf]
+      if {$early < $low + $guard && $driver ne ""} {
+        lappend candidates [list $leaf $driver]
+      }
+    }
+    if {[llength $candidates] == 0} {
+      return
+    }
+    set delays {}
+    foreach candidate $candidates {
+      lassign $candidate leaf driver
+      lappend delays [insert_clock_delay $driver $master_name "[$leaf getName]_delay$pass"]
+    }
+    global_connect
+    estimate_parasitics -placement
+    set arrivals [leaf_arrivals $clock]
+    set count 0
+    foreach candidate $candidates delay $delays {
+      lassign [dict get $arrivals [lindex $candidate 0]] early late
+      if {$late > $high - $guard} {
+        remove_clock_delay $delay
+      } else {
+        incr count
+      }
+    }
+    estimate_parasitics -placement
+    lassign [insertion_range $clock] earliest latest
+    puts [format "clock: pass %d delayed %d early leaves of %s by %s, now %.1f to %.1f ps" \
+      $pass $count $clock $master_name $earliest $latest]
+  }
+}
+
 # A tree whose spread fits its window but starts early gets one delay cell
 # at its root, the first of the candidates that brings it inside.
 proc center_insertion {clock limits candidates} {
@@ -83,22 +172,14 @@ proc center_insertion {clock limits candidates} {
   if {$earliest >= $low || $latest - $earliest > $high - $low} {
     return
   }
-  set block [ord::get_db_block]
-  set port [$block findBTerm $clock]
-  set source [$port getNet]
-  set loads [lmap pin [$source getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
-  lassign [[lindex $loads 0] getAvgXY] - x y
-  foreach master_name $candidates {
-    set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] "${clock}_root_delay"]
-    set net [odb::dbNet_create $block "${clock}_root_delay"]
-    $net setSigType CLOCK
-    foreach pin $loads {
-      $pin connect $net
+  set root ""
+  foreach pin [[[[ord::get_db_block] findBTerm $clock] getNet] getITerms] {
+    if {[$pin isInputSignal]} {
+      set root [$pin getInst]
     }
-    [$delay findITerm A] connect $source
-    [$delay findITerm Y] connect $net
-    $delay setLocation $x $y
-    $delay setPlacementStatus PLACED
+  }
+  foreach master_name $candidates {
+    set delay [insert_clock_delay $root $master_name "${clock}_root_delay"]
     global_connect
     estimate_parasitics -placement
     lassign [insertion_range $clock] earliest latest
@@ -106,10 +187,6 @@ proc center_insertion {clock limits candidates} {
       puts [format "clock: $master_name at the root of $clock moves it to %.1f to %.1f ps" $earliest $latest]
       return
     }
-    foreach pin $loads {
-      $pin connect $source
-    }
-    odb::dbInst_destroy $delay
-    odb::dbNet_destroy $net
+    remove_clock_delay $delay
   }
 }

@@ -84,27 +84,52 @@ proc check_port_tree {port max_fanout} {
 # Insertion is judged without derates, as the clock budget gives it, so the
 # derates are taken off for the count and read again with the constraints.
 proc insertion_range {clock} {
-  unset_timing_derate
   set earliest 1e30
   set latest -1e30
+  dict for {leaf range} [leaf_arrivals $clock] {
+    lassign $range early late first last
+    if {$early < $earliest} {
+      set earliest $early
+      set first_name $first
+    }
+    if {$late > $latest} {
+      set latest $late
+      set last_name $last
+    }
+  }
+  return [list $earliest $latest $first_name $last_name]
+}
+
+# earliest and latest register arrival, with the register names, by leaf net
+proc leaf_arrivals {clock} {
+  unset_timing_derate
+  set leaves {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst findITerm SI] eq "NULL" || [clock_root [$inst findITerm CLK]] ne $clock} {
       continue
     }
+    set leaf [[$inst findITerm CLK] getNet]
     set pin [get_pins "[$inst getName]/CLK"]
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
-    if {$early < $earliest} {
-      set earliest $early
-      set first [$inst getName]
+    set name [$inst getName]
+    if {![dict exists $leaves $leaf]} {
+      dict set leaves $leaf [list $early $late $name $name]
+      continue
     }
-    if {$late > $latest} {
-      set latest $late
-      set last [$inst getName]
+    lassign [dict get $leaves $leaf] low high first last
+    if {$early < $low} {
+      set low $early
+      set first $name
     }
+    if {$late > $high} {
+      set high $late
+      set last $name
+    }
+    dict set leaves $leaf [list $low $high $first $last]
   }
   source $::env(FLOW_ROOT)/flow/lib/constraints.tcl
-  return [list $earliest $latest $first $last]
+  return $leaves
 }
 
 proc check_insertion {clock limits} {
