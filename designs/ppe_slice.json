@@ -4,13 +4,22 @@
     "rtl/ppe_pkg.sv",
     "rtl/ppe_clock_gate.sv",
     "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_slice_*.sv",
     "rtl/ppe_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ppe_tb",
     "instance": "dut.u_slice0",
@@ -18,12 +27,16 @@
       "rtl/ppe_sync.sv",
       "rtl/ppe_reset_sync.sv",
       "rtl/ppe_sram_256x32.sv",
+      "rtl/ppe_tracker_*.sv",
       "rtl/ppe_tracker.sv",
+      "rtl/ppe_top_*.sv",
       "rtl/ppe_top.sv",
       "tb/ppe_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=conflicts",
@@ -39,12 +52,22 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ppe_model.py",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/slice/setup.tcl",
-    "sdc": ["constraints/ppe_slice_func.sdc", "constraints/ppe_slice_shift.sdc"]
+    "sdc": [
+      "constraints/ppe_slice_func.sdc"
+    ]
   },
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

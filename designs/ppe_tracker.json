@@ -7,27 +7,48 @@
     "rtl/ppe_clock_gate.sv",
     "rtl/ppe_sram_64x256.sv",
     "rtl/ppe_sram_256x32.sv",
+    "rtl/ppe_tracker_*.sv",
     "rtl/ppe_tracker.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "reg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ppe_tb",
     "instance": "dut.u_tracker",
     "files": [
+      "rtl/ppe_slice_*.sv",
       "rtl/ppe_slice.sv",
+      "rtl/ppe_top_*.sv",
       "rtl/ppe_top.sv",
       "tb/ppe_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "plusargs": [
       "+test=workload",
       "+test=conflicts",
@@ -43,12 +64,23 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/ppe_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_256x32"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/tracker/setup.tcl",
-    "sdc": ["constraints/ppe_tracker_func.sdc", "constraints/ppe_tracker_shift.sdc"]
+    "sdc": [
+      "constraints/ppe_tracker_func.sdc"
+    ]
   },
-  "goal": {"figure": "logic_cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "logic_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -23,6 +23,44 @@ sdc = ["constraints/ppe_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/ppe_slice_shift.sdc"]
 
+# port budgets, derived from the top's pipeline in the constraints
+[[timing.port]]
+name = ["upd_row_ready", "upd_col_ready", "res_valid"]
+output_ns = [0.0, 0.65]
+
+[[timing.port]]
+name = ["res_data*", "res_tag*", "rel_pulse*"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["upd_data*", "upd_beat*", "upd_row_valid", "upd_row_op*", "upd_row_acc*", "upd_row_tag*",
+        "upd_col_valid", "upd_col_op*", "upd_col_acc*", "upd_col_tag*", "res_ready", "rst_n"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.4]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"

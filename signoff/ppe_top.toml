@@ -34,6 +34,54 @@ sdc = ["constraints/ppe_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/ppe_top_shift.sdc"]
 
+# The specification's port budgets bind the functional mode. The same budgets, and the
+# result_ready input that they leave open, are held in every mode here.
+[[timing.port]]
+name = ["ingest_valid", "ingest_data", "ingest_row", "ingest_col", "ingest_beat", "ingest_kind", "ingest_error",
+        "survivor_ready", "result_ready"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = ["ingest_ready", "survivor_valid", "survivor_req"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["result_valid", "result_data", "result_kind", "result_row", "result_col", "result_beat"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "reg_rst_n"]
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata"]
+output_ns = [0.0, 2.5]
+
+# scan ports take 30% of the period outside the engine
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.0]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -56,3 +104,8 @@ scheme = "other"
 from = ["rst_n"]
 modes = ["shift"]
 reason = "during scan shift the reset synchronizer flops are chain members, so the reset is not a reset path"
+
+[[crossing]]
+scheme = "other"
+from = ["reg_rst_n"]
+reason = "the register port reset passes straight to the tracker, which synchronizes it in the reg_clk domain"

@@ -22,6 +22,57 @@ sdc = ["constraints/ppe_tracker_func.sdc"]
 name = "shift"
 sdc = ["constraints/ppe_tracker_shift.sdc"]
 
+# port budgets, the top's own plus its port buffer and channel route, or derived from the
+# top's pipeline in the constraints
+[[timing.port]]
+name = ["ingest_ready", "survivor_valid", "survivor_req*"]
+output_ns = [0.0, 0.53]
+
+[[timing.port]]
+name = ["ingest_valid", "ingest_data*", "ingest_row*", "ingest_col*", "ingest_beat*", "ingest_kind*", "ingest_error",
+        "survivor_ready"]
+input_ns = [0.0, 0.48]
+
+[[timing.port]]
+name = ["reg_ack", "reg_rdata*"]
+output_ns = [0.0, 2.55]
+
+[[timing.port]]
+name = ["reg_req", "reg_we", "reg_addr*", "reg_wdata*"]
+input_ns = [0.0, 2.55]
+
+[[timing.port]]
+name = ["upd_valid", "upd_data*", "upd_beat*", "upd_row_*", "upd_col_*"]
+output_ns = [0.0, 0.35]
+
+[[timing.port]]
+name = ["upd_ready", "rel_pulse*", "rebuilt_left", "rst_n"]
+input_ns = [0.0, 0.3]
+
+[[timing.port]]
+name = ["scan_en"]
+input_ns = [0.0, 0.2]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 3.2]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 3.2]
+
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -36,12 +87,12 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.creq", "u_regs.cack"]
+from = ["u_regport.creq", "u_control.cack"]
 reason = "the request and acknowledge levels of the four-phase register handshake each pass a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.req_we", "u_regs.req_addr", "u_regs.req_wdata", "u_regs.ack_rdata"]
+from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data", "u_control.read_data"]
 reason = "request fields and read data are held stable while the synchronized request or acknowledge that selects them is high"
 
 # resets
