@@ -35,13 +35,13 @@ ci-step-flow-slice:
 	@$(call ci_step,flow-slice,$(MAKE) --no-print-directory ci-flow)
 
 ci-step-early-slice: ci-step-flow-slice
-	@$(call ci_step,early-slice,signoff run signoff/ppe_slice.toml --early $(slice_DIR)/place.def)
+	@$(call ci_step,early-slice,signoff run signoff/ppe_slice.toml --early $(slice_DIR)/place.def --out $(CI_OUT)/early_slice)
 
 ci-step-early-tracker:
-	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-synth && signoff run signoff/ppe_tracker.toml --early $(tracker_NETLIST))
+	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-synth && signoff run signoff/ppe_tracker.toml --early $(tracker_NETLIST) --out $(CI_OUT)/early_tracker)
 
 ci-step-early-top:
-	@$(call ci_step,early-top,$(MAKE) --no-print-directory top-synth && signoff run signoff/ppe_top.toml --early $(top_NETLIST))
+	@$(call ci_step,early-top,$(MAKE) --no-print-directory top-synth && signoff run signoff/ppe_top.toml --early $(top_NETLIST) --out $(CI_OUT)/early_top)
 
 ci-step-floorplan-slice: ci-step-flow-slice
 	@$(call ci_step,floorplan-slice,python3 scripts/check_floorplan.py slice --placed $(slice_DIR)/place.def \
