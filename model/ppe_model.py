@@ -180,6 +180,7 @@ class Target:
         self.lines = [0] * BEATS
         self.waiting = set()
         self.abandoned = False
+        self.cause = None
 
 
 class OpenChunk:
@@ -452,6 +453,7 @@ class Engine:
     def _unreadable(self, chunk, target):
         self.fault |= UNREADABLE
         target.abandoned = True
+        target.cause = chunk
         kind, first, second = chunk
         if kind == KIND_SURVIVOR:
             self._mark_chunk(first, second)
