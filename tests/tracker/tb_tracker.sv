@@ -398,6 +398,41 @@ module tb_tracker;
     left_delay = old_left;
   endtask
 
+  // a row parity that fails its read is marked unreadable, and the column pass recovers the chunk
+  task automatic rebuild_lost_parity();
+    open_rebuild();
+    mark_chunk(3, 3);
+    u_back_end.row_parity_lost[3] = 1'b1;
+    rebuild(2, 1);
+    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the failed parity read");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // more survivor chunks open than the table holds: the extra ones count as unreadable
+  task automatic overloaded_rebuild();
+    logic [31:0] data;
+    int rebuilds;
+    int old_interleave;
+    old_interleave = interleave;
+    interleave = 9;
+    rebuilds = u_slices.rebuilds;
+    open_rebuild();
+    for (int index = 0; index < 8; index++) begin
+      mark_chunk(index, index + 8);
+    end
+    reg_write(CTRL, 32'd3);
+    wait_mode(0, 4000);
+    wait_source_idle();
+    interleave = old_interleave;
+    repeat (200) @(posedge clk);
+    reg_read(FAULT, data);
+    check(data[6] == 1'b1, "no chunk found the open-chunk table full");
+    reg_read(ERASURES, data);
+    $display("overloaded rebuild: %0d rebuilt, %0d erasures left after %0d passes",
+             u_slices.rebuilds - rebuilds, data[11:0], data[23:16]);
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
   // abort with survivors outstanding: they are taken and dropped before the next rebuild starts
   task automatic aborted_rebuild();
     int clears [ACCS];
@@ -532,6 +567,8 @@ module tb_tracker;
     rebuild_unreadable();
     rebuild_chain();
     aborted_rebuild();
+    rebuild_lost_parity();
+    overloaded_rebuild();
     register_reset(1'b0);
     register_reset(1'b1);
     core_reset();

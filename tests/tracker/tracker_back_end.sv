@@ -176,6 +176,7 @@ module tracker_back_end
             errors++;
           end
           push(2, row, 0, 0, 31, row_parity_lost[row]);
+          row_parity_marked[row] = row_parity_lost[row];
         end
         2: begin
           if (col_parity_marked[col]) begin
@@ -183,6 +184,7 @@ module tracker_back_end
             errors++;
           end
           push(3, 0, col, 0, 31, col_parity_lost[col]);
+          col_parity_marked[col] = col_parity_lost[col];
         end
         default: begin
           $error("survivor request of unknown kind");
