@@ -1,0 +1,62 @@
+ifndef CHECKS_RULES
+CHECKS_RULES := 1
+
+CHECKS_DIR = $(BUILD)/checks
+CELL_MODELS := $(filter-out %/dff.v,$(wildcard $(PLATFORM_DIR)/verilog/stdcell/*.v))
+MACRO_MODELS := $(wildcard models/*.sv)
+
+# a check without its simulator fails rather than passing unseen
+simulator = $(if $(strip $(FOUR_STATE_SIM)),$(FOUR_STATE_SIM),$(error FOUR_STATE_SIM is not set, tools/tools.mk names the simulator))
+
+# scan shift through the stitched netlist of a stage
+SCAN_STAGE ?= place
+
+slice_SCAN_BLOCKS :=
+tracker_SCAN_BLOCKS :=
+top_SCAN_BLOCKS = $(slice_DIR)/$(SCAN_STAGE).v $(tracker_DIR)/$(SCAN_STAGE).v
+
+define scan_rules
+.PHONY: scan-$(1)
+scan-$(1): $$($(1)_DIR)/$(SCAN_STAGE).odb $$(patsubst %.v,%.odb,$$($(1)_SCAN_BLOCKS))
+	@echo "scan shift of $$($(1)_TOP) after $(SCAN_STAGE)"
+	@python3 scripts/scan/scan_bench.py --netlist $$($(1)_DIR)/$(SCAN_STAGE).v --top $$($(1)_TOP) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --settings flow/$(1)/setup.tcl \
+	  $$(if $$($(1)_SCAN_BLOCKS),--stub $$($(1)_SCAN_BLOCKS)) \
+	  --simulator '$$(simulator)' --out $(CHECKS_DIR)/scan/$(1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+
+# the top with its partitions' netlists in place of the stand-ins
+.PHONY: scan-chip
+scan-chip: $(top_DIR)/$(SCAN_STAGE).odb $(patsubst %.v,%.odb,$(top_SCAN_BLOCKS))
+	@echo "scan shift of $(top_TOP) with its partitions after $(SCAN_STAGE)"
+	@python3 scripts/scan/scan_bench.py --netlist $(top_DIR)/$(SCAN_STAGE).v --top $(top_TOP) \
+	  --models $(CELL_MODELS) $(MACRO_MODELS) --settings flow/top/setup.tcl --block $(top_SCAN_BLOCKS) \
+	  --simulator '$(simulator)' --out $(CHECKS_DIR)/scan/chip
+
+# reset of every control output in four-state RTL simulation
+slice_FOUR_STATE_RTL = $(slice_RTL)
+tracker_FOUR_STATE_RTL = $(tracker_RTL)
+top_FOUR_STATE_RTL = $(top_RTL) $(slice_RTL) $(tracker_RTL)
+FOUR_STATE_REPLACE ?=
+
+define four_state_rules
+.PHONY: four-state-$(1)
+four-state-$(1):
+	@python3 scripts/four_state/four_state.py --level $(1) \
+	  --files $$($(1)_FOUR_STATE_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
+	  $$(if $$(strip $$(FOUR_STATE_REPLACE)),--replace $$(FOUR_STATE_REPLACE)) \
+	  --simulator '$$(simulator)' --out $$(or $$(FOUR_STATE_OUT),$(CHECKS_DIR)/four_state/$(1))
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call four_state_rules,$(level))))
+
+.PHONY: scan four-state checks-print-%
+scan: $(addprefix scan-,$(LEVELS))
+four-state: $(addprefix four-state-,$(LEVELS))
+
+checks-print-%:
+	@echo '$($*)'
+
+endif
