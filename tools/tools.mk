@@ -15,3 +15,6 @@ EQUIV = $(TOOLS_DIR)equiv.sh
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
 # options that only this place and route tool takes
 export PNR_HOOKS := $(abspath $(TOOLS_DIR)pnr_hooks.tcl)
+
+# four-state simulation: file list, then top
+export FOUR_STATE_SIM = poppy sim
