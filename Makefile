@@ -123,3 +123,4 @@ ci-flow: slice-place
 	$(MAKE) slice-equiv
 
 -include mk/ci.mk
+-include mk/checks.mk
