@@ -22,10 +22,12 @@ leaf buffer of the nearest ungated register. The latest memory pin moved from 28
 A tighter skew bound on the builder (20 ps instead of 30) made the slice tree later, not
 narrower, so the slice keeps 30 ps. The tracker's gated branches (clock gates in the
 staging buffer and the lookup) leave its registers about 40 ps apart even with the
-tree evened out after timing repair. On the latest tracker RTL that spread started
-just below the window (198.0 ps). The clock stage now adds one delay cell at the root when the spread
-fits the window but starts early, taking the first of BUFx2 in SLVT, LVT and RVT that
-brings every register inside.
+tree evened out. On the latest tracker RTL that spread started just below the window
+(198.0 ps), and later at 194.8 ps with 44 ps of spread, which no single delay cell at
+the root could centre. The clock stage now first tries one delay cell at the root, and
+then puts a BUFx2 (SLVT) ahead of the driver of every leaf whose registers come before
+the window, in up to two passes, keeping each cell only where the leaf stays inside.
+Timing repair runs after these cells, so hold sees the final tree.
 
 =====================================  ===================  ===================
 Tree                                   Slice (ps)           Tracker (ps)
@@ -37,23 +39,25 @@ memories on their own buffer, bound    202.5 to 234.0       204.1 to 238.2
 bound 20 ps on both                    243.3 to 273.0       201.3 to 238.8
 latest tracker RTL, bound 30 ps        not rebuilt          198.0 to 241.9
 with the root delay cell (b9ba06e)     205.8 to 235.9       210.6 to 249.7
+with delayed early leaves (74505ad)    205.1 to 235.8       201.4 to 243.3
 =====================================  ===================  ===================
 
-The rows above the last were run on working copies while the RTL was being
-committed, so only the last row can be rebuilt from a commit. Lines from the clock
-stage of commit b9ba06e::
+The rows above the last two were run on working copies while the RTL was being
+committed, so only the last two can be rebuilt from a commit. Lines from the tracker's
+clock stage at commit 74505ad::
 
-    clock: registers on clk clocked 205.8 to 235.9 ps after its pin, window 200 to 250 ps
-    clock: BUFx2_ASAP7_75t_SL at the root of clk moves it to 210.7 to 249.8 ps
-    clock: registers on clk clocked 210.6 to 249.7 ps after its pin, window 200 to 250 ps
+    clock: pass 1 delayed 168 early leaves of clk by BUFx2_ASAP7_75t_SL, now 200.8 to 243.3 ps
+    clock: pass 2 delayed 9 early leaves of clk by BUFx2_ASAP7_75t_SL, now 201.4 to 243.3 ps
+    clock: registers on clk clocked 201.4 to 243.3 ps after its pin, window 200 to 250 ps
 
-After the tree and timing repair the slice meets setup with 31 ps and hold with 23 ps,
-and the tracker with 31 ps and 12 ps, at the slow corner on placement estimates.
+After the tree and timing repair the slice meets setup with 41 ps and hold with 20 ps,
+and the tracker with 32 ps and 20 ps, at the slow corner on placement estimates. Both
+netlists after the clock stage were proved equal to their RTL.
 
 Open points
 -----------
 
-The tracker sits 0.3 ps inside the upper edge, so a small change of its RTL can push it
-out again. Hold at the fast corner, routed clock wires and the macros' own clock delay
+The tracker's earliest register sits 1.4 ps inside the window, and 177 of its leaves
+carry a delay cell, so a builder that could aim at a latency would serve it better. Hold at the fast corner, routed clock wires and the macros' own clock delay
 were not looked at. The ``reg_clk`` tree of the tracker (77 registers, about 110 ps) has
 no window of its own and was not judged.

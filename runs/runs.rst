@@ -14,6 +14,11 @@ b9ba06e    slice    clock tree   +0.031   0        0.023    not run    not run  
 b9ba06e    tracker  placement    -0.002   -0.002   0.008    not run    not run       56%
 b9ba06e    tracker  clock tree   +0.031   0        0.012    not run    not run       57%
 b9ba06e    top      placement    -0.039   -0.182   0.011    not run    not run       channels
+74505ad    slice    placement    -0.025   -0.025   0.018    not run    not run       54%
+74505ad    slice    clock tree   +0.041   0        0.020    not run    not run       54%
+74505ad    tracker  placement    +0.042   0        0.006    not run    not run       56%
+74505ad    tracker  clock tree   +0.032   0        0.020    not run    not run       57%
+74505ad    top      placement    +0.018   0        0.011    not run    not run       channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
