@@ -9,6 +9,7 @@ stages=$4
 rtl=$5
 libs=$6
 clocks=$7
+boxes=${8:-}
 
 rm -rf "$folder"
 mkdir -p "$folder/in"
@@ -17,6 +18,9 @@ cp -r "$stages" "$folder/in/stages"
 lib_args=()
 for lib in $libs; do
   lib_args+=(--lib "$lib")
+done
+for box in $boxes; do
+  lib_args+=(--blackbox "$box")
 done
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
   --findings "$folder/in/findings.txt" -o "$folder/in/ref.v" $rtl > "$folder/ref.log" 2>&1 \
@@ -31,7 +35,7 @@ header = re.search(r'module ' + re.escape(top) + r' \((.*?)\);', text, re.S)
 ports = [port.strip() for port in header.group(1).split(',') if port.strip() != 'scan_out']
 text = text[:header.start(1)] + ',\n    '.join(ports) + text[header.end(1):]
 text = re.sub(r'\boutput (\[\d+:0\] )?scan_out;', r'wire \1scan_out_removed;', text)
-text = re.sub(r'\bscan_out\b', 'scan_out_removed', text)
+text = re.sub(r'(?<![.\w])scan_out\b', 'scan_out_removed', text)
 open(target, 'w').write(text)
 PY
 

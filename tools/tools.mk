@@ -9,10 +9,11 @@ SYNTH = gatesyn $(TOOLS_DIR)synth.tcl
 # place and route: stage script, then log file
 PNR = $(TOOLS_DIR)pnr.sh
 
-# equivalence: folder, top, netlist, stages, RTL, libraries, clocks
+# equivalence: folder, top, netlist, stages, RTL, libraries, clocks, black boxes
 EQUIV = $(TOOLS_DIR)equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr -version; eqcheck --version; poppy --version
+
 # options that only this place and route tool takes
 export PNR_HOOKS := $(abspath $(TOOLS_DIR)pnr_hooks.tcl)
 
