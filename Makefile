@@ -108,7 +108,7 @@ $(1)-picture: $$($(1)_DIR)/place.odb
 $(1)-equiv: $$($(1)_DIR)/$(EQUIV_STAGE).odb
 	@echo "equivalence of $$($(1)_TOP) after $(EQUIV_STAGE)"
 	@$(EQUIV) $$($(1)_DIR)/equiv $$($(1)_TOP) $$($(1)_DIR)/$(EQUIV_STAGE).v $$($(1)_DIR)/synth/stages \
-	  '$$($(1)_RTL)' '$(KIT_SLOW_LIBS)' '$$($(1)_CLOCKS)'
+	  '$$($(1)_RTL)' '$(KIT_SLOW_LIBS)' '$$($(1)_CLOCKS)' '$$($(1)_BOXES)'
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
