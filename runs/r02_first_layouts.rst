@@ -40,7 +40,7 @@ Level    Synthesis    Placed cells  Scan flops    SLVT   Chains                 
 slice    24,055       29,174        7,963         4.1%   4 of 1,990 to 1,991    proved
 tracker  18,921       20,936        5,118         11.1%  4 on clk, 77 on        proved
                                                          reg_clk
-top      8,111        12,091        2,415         5.3%   4 of 603 to 604        not run
+top      8,111        12,091        2,415         5.3%   4 of 603 to 604        proved
 =======  ===========  ============  ============  =====  =====================  =========
 
 Each placement passed the flow's own checks: no unconstrained endpoint, no constraint
@@ -59,6 +59,6 @@ Not run
 -------
 
 Timing at the fast corner, routing, extraction and the top's clock tree were not run.
-The top's netlist was not proved against its RTL, because its partitions are black
-boxes there. The partition abstracts carry placement-stage timing without a clock
+The top's netlist was proved with its partitions as black boxes, compared at their
+pins, so the partitions' insides are covered by their own proofs only. The partition abstracts carry placement-stage timing without a clock
 tree.
