@@ -71,3 +71,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+
+[[extra_bench]]
+top = "ppe_slice_tb"
+files = ["tests/slice/ppe_slice_tb.sv"]
+plusargs = ["+test=random", "+test=distance", "+test=interleave", "+test=conflict", "+test=backpressure",
+            "+test=starve", "+test=clear", "+test=reset"]
