@@ -325,7 +325,9 @@ class Connectivity:
         return None
 
     def is_repeater(self, instance):
-        master = self.masters[self.design.components[instance].master]
+        master = self.masters.get(self.design.components[instance].master)
+        if master is None:
+            return False
         inputs = [pin for pin in master.pins.values() if pin.direction == "INPUT" and pin.use not in ("POWER", "GROUND")]
         return re.match(r"(BUF|INV|HB)", master.name) and len(inputs) == 1
 
@@ -341,6 +343,23 @@ class Connectivity:
         master = self.masters[self.design.components[source[0]].master]
         through = "CLK" if "CLK" in master.pins and master.pins["CLK"].direction == "INPUT" else "A"
         return self.clock_root(source[0], through, depth + 1)
+
+    def reached(self, net):
+        """Pins on a net or behind the repeaters that it drives."""
+        found, queue, seen = set(), [net], set()
+        while queue:
+            current = queue.pop()
+            if current is None or current.name in seen:
+                continue
+            seen.add(current.name)
+            for instance, pin in current.connections:
+                found.add((instance, pin))
+                if instance != "PIN" and instance in self.design.components and self.is_repeater(instance) \
+                        and self.direction(instance, pin) == "INPUT":
+                    master = self.masters[self.design.components[instance].master]
+                    output = next(name for name, p in master.pins.items() if p.direction == "OUTPUT")
+                    queue.append(self.net_of.get((instance, output)))
+        return found
 
     def next_stages(self, net):
         found, queue, seen = [], [net], set()
@@ -458,14 +477,16 @@ def read_pending(path):
     return rows
 
 
-def check_partition_scan(report, placed, chains):
-    wire = Connectivity(placed, {})
+def check_partition_scan(report, placed, masters, chains):
+    wire = Connectivity(placed, masters)
     problems = []
     for index, (instance, inner) in sorted(chains.items()):
-        for outside, inside in ((f"scan_in[{index}]", f"scan_in[{inner}]"), (f"scan_out[{index}]", f"scan_out[{inner}]")):
-            net = wire.port_net.get(outside)
-            if net is None or (instance, inside) not in net.connections:
-                problems.append(f"{outside} does not reach {instance}/{inside}")
+        entering = wire.reached(wire.port_net.get(f"scan_in[{index}]"))
+        leaving = wire.reached(wire.net_of.get((instance, f"scan_out[{inner}]")))
+        if (instance, f"scan_in[{inner}]") not in entering:
+            problems.append(f"scan_in[{index}] does not reach {instance}/scan_in[{inner}]")
+        if ("PIN", f"scan_out[{index}]") not in leaving:
+            problems.append(f"{instance}/scan_out[{inner}] does not reach scan_out[{index}]")
     report.add("partition_scan", not problems, f"{len(chains)} chains pass through to the partitions"
                + (f"; {'; '.join(problems[:8])}" if problems else ""))
 
@@ -522,7 +543,7 @@ def main():
     if arguments.level == "top":
         checks.append(("channels", lambda report: check_channels(
             report, placed, masters, targets["channel_um"][arguments.revision], targets["east_channel_um"])))
-        checks.append(("partition_scan", lambda report: check_partition_scan(report, placed, partition_chains())))
+        checks.append(("partition_scan", lambda report: check_partition_scan(report, placed, masters, partition_chains())))
     else:
         macro_check = check_slice_macros if arguments.level == "slice" else check_tracker_macros
         checks.append(("macros", lambda report: macro_check(report, placed, masters, sites)))
