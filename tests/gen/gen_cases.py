@@ -39,7 +39,6 @@ OP_WAIT_REQUESTS = 0x12
 OP_RACE = 0x13
 OP_QUIET = 0x14
 OP_LIMIT = 0x15
-OP_PAUSE = 0x16
 OP_WAIT_BEATS = 0x17
 OP_ANSWER = 0x18
 OP_SURVIVOR_READY = 0x19
@@ -164,9 +163,6 @@ class Case:
 
     def sync(self, timeout=200000):
         self.op(OP_SYNC, timeout)
-
-    def pause(self, paused):
-        self.op(OP_PAUSE, int(paused))
 
     def wait_beats(self, count):
         self.op(OP_WAIT_BEATS, count)
@@ -656,6 +652,7 @@ def abort():
     case.set_backend(21, 4, hold=False)
     case.sync()
     case.poll(m.STATUS)
+    case.quiet(200)
     case.read(m.POOL_FREE)
     case.beat(m.KIND_SURVIVOR, 2, 5, 0)
     case.sync()
@@ -718,6 +715,7 @@ def core_reset():
     case.core_reset(20)
     case.beat(m.KIND_HOST, 5, 5, 0)
     case.read(m.STATUS)
+    case.quiet(300)
     case.poll(m.FAULT)
     case.read(m.FAULT_COUNT)
     case.read(m.POOL_FREE)
