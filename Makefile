@@ -85,6 +85,24 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@$$($(1)_ENV) $(PNR) flow/cts.tcl $$($(1)_DIR)/cts.log
 	@cat $$($(1)_DIR)/cts_summary.txt
 
+$$($(1)_DIR)/route.sig: $$($(1)_DIR)/cts.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS))
+
+$$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
+	@echo "routing of $$($(1)_TOP)"
+	@$$($(1)_ENV) $(PNR) flow/route.tcl $$($(1)_DIR)/route.log
+	@cat $$($(1)_DIR)/route_summary.txt
+
+$$($(1)_DIR)/final.sig: $$($(1)_DIR)/route.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/route.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS))
+
+$$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
+	@echo "fill and layout of $$($(1)_TOP)"
+	@$$($(1)_ENV) $(PNR) flow/final.tcl $$($(1)_DIR)/final.log
+	@GDS_DEF=$$($(1)_DIR)/final.def GDS_OUT=$$@ GDS_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' GDS_BLOCKS='$$($(1)_BLOCK_GDS)' \
+	  klayout -zz -r flow/merge_gds.py > $$($(1)_DIR)/gds.log 2>&1 || { tail -n 20 $$($(1)_DIR)/gds.log; exit 1; }
+	@tail -n 1 $$($(1)_DIR)/gds.log
+
 $$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/place.odb FORCE
 	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/abstract.tcl $(FLOW_LIB),)
 
@@ -92,11 +110,13 @@ $$($(1)_DIR)/$$($(1)_TOP).lef $$($(1)_DIR)/$$($(1)_TOP)_slow.lib &: $$($(1)_DIR)
 	@echo "abstract of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/abstract.tcl $$($(1)_DIR)/abstract.log
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-abstract $(1)-equiv $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-equiv $(1)-picture
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
 $(1)-cts: $$($(1)_DIR)/cts.odb
+$(1)-route: $$($(1)_DIR)/route.odb
+$(1)-final: $$($(1)_DIR)/final.gds
 $(1)-abstract: $$($(1)_DIR)/$$($(1)_TOP).lef
 
 $(1)-picture: $$($(1)_DIR)/place.odb

@@ -22,6 +22,9 @@ export KIT_TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 export KIT_CELL_LEFS := $(foreach vt,$(KIT_VT_CELLS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 export KIT_MACRO_LEFS := $(foreach m,$(KIT_MACROS),$(KIT_LEF_DIR)/$(m).lef)
 export KIT_RC := $(PLATFORM_DIR)/setRC.tcl
+export KIT_RCX := $(PLATFORM_DIR)/rcx_patterns.rules
+export KIT_LAYER_MAP := $(PLATFORM_DIR)/KLayout/asap7.lyt
+export KIT_CELL_GDS := $(foreach vt,$(KIT_VT_CELLS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 export KIT_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # only flops with a scan twin may be mapped (DFFHQN to SDFH), so the Q-output,

@@ -142,3 +142,14 @@ proc check_insertion {clock limits} {
     fail "clock insertion outside its window"
   }
 }
+
+proc report_route_markers {path} {
+  set count 0
+  if {[file exists $path]} {
+    set report [open $path]
+    set count [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+  }
+  puts "route: $count markers left by the router"
+  return $count
+}

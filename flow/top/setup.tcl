@@ -8,6 +8,8 @@ set placement_density 0.50
 
 set signal_layers M2-M7
 set clock_layers M4-M7
+set route_adjustment 0.25
+set fillers {FILLER_ASAP7_75t_R FILLER_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL}
 
 set scan_chains {
   {clk scan_in[21] scan_out[21]}
