@@ -52,4 +52,17 @@ ci-step-checks:
 	@$(call ci_step,checks,python3 -m pytest -q -p no:cacheprovider tests $(wildcard model); code=$$?; \
 	  [ $$code -ne 5 ] || echo "no test was collected"; exit $$code)
 
+# the project's own checks outside CI, on every level's latest layout
+.PHONY: check-floorplan check-clock
+check-floorplan:
+	python3 scripts/check_floorplan.py slice --placed $(slice_DIR)/place.def --floorplan $(slice_DIR)/floorplan.def \
+	  --settings flow/slice/setup.tcl flow/slice/floorplan.tcl
+	python3 scripts/check_floorplan.py tracker --placed $(tracker_DIR)/place.def --floorplan $(tracker_DIR)/floorplan.def \
+	  --settings flow/tracker/setup.tcl flow/tracker/floorplan.tcl
+	python3 scripts/check_floorplan.py top --placed $(top_DIR)/place.def --settings flow/top/setup.tcl \
+	  --lef $(tracker_DIR)/ppe_tracker.lef $(slice_DIR)/ppe_slice.lef
+
+check-clock:
+	python3 scripts/check_clock.py
+
 endif
