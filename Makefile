@@ -7,6 +7,7 @@ include flow/kit.mk
 
 BUILD ?= build
 EQUIV_STAGE ?= place
+PICTURE_STAGE ?= place
 SDC_HELPERS := /opt/signoff
 export FLOW_ROOT := $(CURDIR)
 export PNR_THREADS
@@ -119,8 +120,8 @@ $(1)-route: $$($(1)_DIR)/route.odb
 $(1)-final: $$($(1)_DIR)/final.gds
 $(1)-abstract: $$($(1)_DIR)/$$($(1)_TOP).lef
 
-$(1)-picture: $$($(1)_DIR)/place.odb
-	@PICTURE_DEF=$$($(1)_DIR)/place.def PICTURE_PNG=$$($(1)_DIR)/place.png PICTURE_WIDTH=800 \
+$(1)-picture: $$($(1)_DIR)/$(PICTURE_STAGE).odb
+	@PICTURE_DEF=$$($(1)_DIR)/$(PICTURE_STAGE).def PICTURE_PNG=$$($(1)_DIR)/$(PICTURE_STAGE).png PICTURE_WIDTH=800 \
 	PICTURE_LEFS='$$($(1)_BLOCK_LEFS)' QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit scripts/pictures/layout.tcl > $$($(1)_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $$($(1)_DIR)/picture.log; exit 1; }
