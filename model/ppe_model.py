@@ -1,9 +1,8 @@
 """Transaction-level reference model of the Taiyin-PPE engine.
 
-The model follows the register map, fault checks, write groups and rebuild
-passes of the interface specification (doc/interface.rst). It works on
-transferred beats and executed register accesses, not on cycles, so stalls,
-result interleaving and the order of survivor requests are outside it.
+It works on transferred beats and executed register accesses, not on
+cycles, so stalls, result interleaving and the order of survivor requests
+lie outside it.
 """
 
 ROWS = 64

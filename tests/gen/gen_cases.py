@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench programs and expected results into tests/cases/.
-
-Each run NAME gets NAME.ops.hex (the program the bench follows),
-NAME.results.hex (result beats, from the reference model) and
-NAME.requests.hex (survivor requests, from the reference model).
-Run from anywhere: python3 tests/gen/gen_cases.py [NAME ...]
-"""
+"""Write the testbench programs and their expected results into tests/cases/."""
 
 import sys
 from pathlib import Path
