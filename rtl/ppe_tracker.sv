@@ -98,6 +98,7 @@ module ppe_tracker
   logic                seq_write_ready;
 
   logic                offer_valid;
+  logic                offer_busy;
   logic [4:0]          offer_index;
   logic                row_draining;
   logic [31:0]         row_pending;
@@ -227,6 +228,7 @@ module ppe_tracker
     .nibble_index      (look_write_nibble),
     .nibble_value      (look_write_value),
     .offer_valid       (offer_valid),
+    .offer_busy        (offer_busy),
     .offer_index       (offer_index),
     .row_draining      (row_draining),
     .col_pending       (col_pending),
@@ -310,6 +312,7 @@ module ppe_tracker
     .col_mark_index (look_col_mark ? look_col_mark_index : clear_index),
     .rel_pulse      (rel_pulse),
     .offer_valid    (offer_valid),
+    .offer_busy     (offer_busy),
     .offer_index    (offer_index),
     .row_draining   (row_draining),
     .row_pending    (row_pending),

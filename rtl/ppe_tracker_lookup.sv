@@ -39,6 +39,7 @@ module ppe_tracker_lookup
 
   // accumulators
   input  logic                offer_valid,
+  input  logic                offer_busy,
   input  logic [4:0]          offer_index,
   input  logic                row_draining,
   input  logic [31:0]         col_pending,
@@ -442,7 +443,7 @@ module ppe_tracker_lookup
   assign ends_rebuild = survivor_done || survivor_abandon;
 
   // stalls, kept to early signals
-  assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && row_draining;
+  assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && (row_draining || offer_busy);
   assign stall_col = mode_write && kind_host && |(col_pending & b_col_select);
   assign stall_info = beat_first && !info_free;
   assign stall_queue = !queue_room && (kind_host ? beat_last : (beat_first || beat_last || b_error));

@@ -62,14 +62,16 @@ module ppe_tracker_pass
   output logic                idle
 );
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     S_IDLE,
     S_MARK_READ,
+    S_MARK_WAIT,
     S_MARK_DATA,
     S_MARK_WRITE,
     S_WAIT,
     S_SCAN,
     S_FIND_READ,
+    S_FIND_WAIT,
     S_FIND_DATA,
     S_ALLOC,
     S_REQ_READ,
@@ -88,6 +90,8 @@ module ppe_tracker_pass
   logic [5:0]   probe;
   logic [5:0]   target;
   logic [3:0]   saved_nibble;
+  logic         found;
+  logic [2:0]   found_position;
   logic [11:0]  outstanding;
   logic [7:0]   rebuilt_waiting;
   logic [15:0]  sequence_number;
@@ -238,11 +242,14 @@ module ppe_tracker_pass
           end
           S_MARK_READ: begin
             if (read_grant) begin
-              state <= S_MARK_DATA;
+              state <= S_MARK_WAIT;
             end
           end
+          S_MARK_WAIT: begin
+            state <= S_MARK_DATA;
+          end
           S_MARK_DATA: begin
-            if (word[marked_col[2:0]*4 +: 2] == STATE_ERASED) begin
+            if (found) begin
               state <= S_IDLE;
               mark_done <= 1'b1;
             end else begin
@@ -277,13 +284,16 @@ module ppe_tracker_pass
           end
           S_FIND_READ: begin
             if (read_grant) begin
-              state <= S_FIND_DATA;
+              state <= S_FIND_WAIT;
             end
           end
+          S_FIND_WAIT: begin
+            state <= S_FIND_DATA;
+          end
           S_FIND_DATA: begin
-            if (column_pass ? word_nibble[1:0] == STATE_ERASED : erased_found) begin
+            if (found) begin
               state <= S_ALLOC;
-              target <= column_pass ? probe : {1'b0, probe[1:0], erased_position};
+              target <= column_pass ? probe : {1'b0, probe[1:0], found_position};
             end else if (column_pass ? probe == 6'd63 : probe == 6'd3) begin
               state <= line_last ? S_END : S_SCAN;
               line <= line + 6'd1;
@@ -348,7 +358,14 @@ module ppe_tracker_pass
     end
   end
 
+  // a word from the status macro is judged in the cycle after it arrives
   always_ff @(posedge clk) begin
+    if (state == S_MARK_WAIT) begin
+      found <= word[marked_col[2:0]*4 +: 2] == STATE_ERASED;
+    end else begin
+      found <= column_pass ? word_nibble[1:0] == STATE_ERASED : erased_found;
+    end
+    found_position <= erased_position;
     if (state == S_REQ_DATA) begin
       saved_nibble <= word_nibble;
     end

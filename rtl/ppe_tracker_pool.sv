@@ -12,6 +12,7 @@ module ppe_tracker_pool
   input  logic [ACCS-1:0]     rel_pulse,
 
   output logic                offer_valid,
+  output logic                offer_busy,
   output logic [4:0]          offer_index,
   output logic                row_draining,
   output logic [31:0]         row_pending,
@@ -25,8 +26,6 @@ module ppe_tracker_pool
   logic [31:0]  row_set;
   logic [31:0]  col_set;
   logic [3:0]   pointer;
-  logic         keep_valid;
-  logic [4:0]   keep_index;
   logic         next_valid;
   logic [4:0]   next_index;
   logic [15:0]  bank_draining;
@@ -49,7 +48,8 @@ module ppe_tracker_pool
   endfunction
 
   // pick a row accumulator, taking banks in turn from the pointer and avoiding
-  // banks that are draining while any other bank has a free entry
+  // banks that are draining while any other bank has a free entry; after a take
+  // the offer is withdrawn for one cycle while the next one is picked
   function automatic logic [5:0] pick(input logic [31:0] free_vector, input logic [15:0] draining,
                                       input logic [15:0] from_pointer);
     logic [15:0] bank_free;
@@ -100,8 +100,7 @@ module ppe_tracker_pool
     end
   end
 
-  assign {keep_valid, keep_index} = pick(free, bank_draining, at_or_after(pointer));
-  assign {next_valid, next_index} = pick(free & ~taken, bank_draining, at_or_after(offer_index[3:0] + 4'd1));
+  assign {next_valid, next_index} = pick(free, bank_draining, at_or_after(pointer));
 
   // free and pending state
   always_ff @(posedge clk) begin
@@ -111,18 +110,19 @@ module ppe_tracker_pool
       col_pending <= '0;
       pointer <= '0;
       offer_valid <= 1'b0;
+      offer_busy <= 1'b0;
       offer_index <= '0;
     end else begin
       free <= (free & ~(take ? taken : '0) & ~row_set) | (rel_pulse[31:0] & row_pending);
       row_pending <= (row_pending & ~rel_pulse[31:0]) | row_set;
       col_pending <= (col_pending & ~rel_pulse[63:32]) | col_set;
+      offer_busy <= take;
       if (take) begin
         pointer <= offer_index[3:0] + 4'd1;
+        offer_valid <= 1'b0;
+      end else begin
         offer_valid <= next_valid;
         offer_index <= next_index;
-      end else begin
-        offer_valid <= keep_valid;
-        offer_index <= keep_index;
       end
     end
   end
