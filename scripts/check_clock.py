@@ -104,7 +104,7 @@ class Report:
             passed, text = False, f"{text}; passes, so its row in the pending list must be removed"
         elif key in self.pending:
             print(f"OPEN  {name}: {text} (pending: {self.pending[key]})")
-            self.results.append(True)
+            self.results.append(None)
             return
         self.results.append(passed)
         print(f"{'PASS' if passed else 'FAIL'}  {name}: {text}")
@@ -212,8 +212,10 @@ def main():
         with ThreadPoolExecutor(4) as pool:
             list(pool.map(one, [(level, corner) for level in LEVELS for corner in CORNERS]))
     evaluate(report, tables)
-    failed = report.results.count(False)
-    print(f"{len(report.results) - failed} passed, {failed} failed")
+    failed, opened = report.results.count(False), report.results.count(None)
+    if opened:
+        print(f"{opened} open on the pending list")
+    print(f"{report.results.count(True)} passed, {failed} failed")
     return 1 if failed else 0
 
 

@@ -55,7 +55,7 @@ class Report:
         if key in self.pending and passed:
             passed, text = False, f"{text}; passes, so its row in the pending list must be removed"
         elif key in self.pending:
-            self.results.append((name, True))
+            self.results.append((name, None))
             print(f"OPEN  {name}: {text} (pending: {self.pending[key]})")
             return
         self.results.append((name, passed))
@@ -71,7 +71,13 @@ class Report:
 
     @property
     def failed(self):
-        return sum(not passed for _, passed in self.results)
+        return sum(passed is False for _, passed in self.results)
+
+    def closing(self):
+        opened = sum(passed is None for _, passed in self.results)
+        if opened:
+            print(f"{opened} open on the pending list")
+        print(f"{sum(passed is True for _, passed in self.results)} passed, {self.failed} failed")
 
 
 def layer_number(name):
@@ -561,7 +567,7 @@ def main():
         if arguments.only is None or name in arguments.only:
             report.run(name, function)
 
-    print(f"{len(report.results) - report.failed} passed, {report.failed} failed")
+    report.closing()
     return 1 if report.failed else 0
 
 
