@@ -80,7 +80,6 @@ module ppe_tracker_control
   logic [2:0]   mode;
   logic [2:0]   init_target;
   flush_t       flush_step;
-  logic         powered;
   logic         recovered;
   logic [9:0]   fault;
   logic [15:0]  fault_count;
@@ -114,8 +113,8 @@ module ppe_tracker_control
     .q   (creq_sync)
   );
 
-  // one access per request, after the reset clear
-  assign execute = creq_sync && !cack && !busy && powered;
+  // one access per request, held while the memories are cleared
+  assign execute = creq_sync && !cack && !busy && mode != MODE_INIT;
   assign writing = execute && request_write;
   assign command = request_data[2:0];
 
@@ -205,7 +204,6 @@ module ppe_tracker_control
       mode <= MODE_INIT;
       init_target <= MODE_IDLE;
       flush_step <= F_WAIT;
-      powered <= 1'b0;
       recovered <= 1'b0;
       init <= 1'b0;
       init_write <= 1'b0;
@@ -221,7 +219,6 @@ module ppe_tracker_control
         MODE_INIT: begin
           if (!init && !status_clearing) begin
             mode <= init_target;
-            powered <= 1'b1;
           end
         end
         MODE_IDLE: begin

@@ -1,7 +1,7 @@
 #!/bin/sh
 set -e
 cd "$(dirname "$0")/../.."
-build=build/tracker/bench
+build=${BUILD:-build}/tracker/bench
 mkdir -p "$build"
 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
   --top-module tb_tracker -f tests/tracker/tracker.f -Mdir "$build" -o tb

@@ -356,9 +356,13 @@ module tb_tracker;
     expect_register(STATUS, 32'h1f, 32'h18, "STATUS after the rebuild");
   endtask
 
-  task automatic open_rebuild();
+  task automatic open_rebuild_now();
     u_back_end.forget();
     reg_write(CTRL, 32'd2);
+  endtask
+
+  task automatic open_rebuild();
+    open_rebuild_now();
     wait_mode(2, 100);
   endtask
 
@@ -463,6 +467,19 @@ module tb_tracker;
     rebuild(1, 1);
   endtask
 
+  // marks and reads right after OPEN_REBUILD wait for the memory clear and are then executed
+  task automatic access_after_open();
+    open_rebuild_now();
+    expect_register(STATUS, 32'h7, 32'h2, "STATUS right after OPEN_REBUILD");
+    mark_chunk(9, 4);
+    mark_chunk(10, 5);
+    expect_register(ERASURES, 32'hfff, 32'd2, "ERASURES after marks right after OPEN_REBUILD");
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after marks right after OPEN_REBUILD");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 200);
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the abort in SETUP");
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -551,6 +568,7 @@ module tb_tracker;
     expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after reset");
 
     idle_faults();
+    access_after_open();
     write_group();
     interleave = 1;
     write_group();
