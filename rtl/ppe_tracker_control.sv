@@ -153,7 +153,7 @@ module ppe_tracker_control
 
   // register reads
   assign status_mode = mode == MODE_REBUILD && pass_settling ? MODE_FLUSH : mode;
-  assign command_ready = mode == MODE_IDLE || mode == MODE_WRITE || mode == MODE_SETUP || mode == MODE_REBUILD;
+  assign command_ready = mode == MODE_IDLE || mode == MODE_SETUP;
 
   always_comb begin
     case (request_address)

@@ -480,6 +480,22 @@ module tb_tracker;
     expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the abort in SETUP");
   endtask
 
+  // command ready only where the engine waits for a command
+  task automatic command_ready();
+    reg_write(CTRL, 32'd1);
+    expect_register(STATUS, 32'h1f, 32'h01, "STATUS in WRITE");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 200);
+    expect_register(STATUS, 32'h1f, 32'h08, "STATUS in IDLE");
+    open_rebuild_now();
+    expect_register(STATUS, 32'h1f, 32'h0a, "STATUS in SETUP");
+    mark_chunk(2, 6);
+    reg_write(CTRL, 32'd3);
+    expect_register(STATUS, 32'h08, 32'h00, "STATUS[3] in REBUILD");
+    finish_rebuild(1, 1);
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the command ready checks");
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -569,6 +585,7 @@ module tb_tracker;
 
     idle_faults();
     access_after_open();
+    command_ready();
     write_group();
     interleave = 1;
     write_group();
