@@ -10,9 +10,12 @@ it. Severity is high where the case loses or corrupts data, hangs the engine or
 misses a target, and medium where it costs throughput or margin.
 
 Bench runs are runs of the top-level testbench (``+test=NAME``). The slice unit
-bench ``tests/slice`` names its runs the same way. The slice unit bench runs marked
-as passed below have passed on the slice alone, and every other run is marked not
-run yet.
+bench ``tests/slice`` names its runs the same way. The tracker unit bench
+``tests/tracker`` is a single run of steps, named below by their tasks, against a
+model of the back end and stand-ins for the slices. The slice unit bench runs marked
+as passed below have passed on the slice alone. Tracker unit bench steps carry no
+result here because the tracker RTL is still changing, and the top-level runs are
+marked not run yet or not passed yet.
 
 
 First review, serious findings
@@ -101,10 +104,11 @@ First review, serious findings
        642 to 667 um, not 640. The result pins do not fit in the 15 um of east
        edge beside the south channel.
      - high
-     - The outline is derived from placed area (about 660 by 265 um), and a 10 um
-       east channel takes the result bus to pins spread along the southern east
-       edge.
-     - floorplan run, not run yet for the top
+     - The outline is derived from the synthesized cell area (695.9 by 262.2 um as
+       built), and a 10 um east channel takes the result bus to pins spread along
+       the southern east edge.
+     - floorplan and placement of the three levels (run record *First layouts of
+       the three levels*). Routing of the top not run yet.
 
 
 First review, lesser doubts
@@ -178,20 +182,26 @@ Second review
    * - Survivors requested before an ABORT arrive after it. Their beats carry only
        row, column, beat and kind, so they are taken as data for the next rebuild.
      - high
-     - The tracker counts outstanding survivor chunks, and an ABORT or a pass end
-       completes only when all have arrived. An unrequested survivor is dropped and
-       flagged NOT_REQUESTED. After a core reset the back end cancels its
-       outstanding reads.
-     - ``+test=abort``, ``+test=faults`` (unrequested survivor), ``+test=core_reset``,
-       not run yet
+     - Built into the tracker. It counts outstanding survivor chunks, and an ABORT
+       or a pass end completes only when all have arrived. An unrequested survivor
+       is dropped and flagged NOT_REQUESTED, and one that arrives after the rebuild
+       has ended is dropped as WRONG_KIND. After a core reset the back end cancels
+       its outstanding reads.
+     - Tracker unit bench ``tests/tracker``, steps ``aborted_rebuild`` (ABORT with
+       survivors outstanding, then a new rebuild) and ``rebuild_unreadable``
+       (unrequested survivor). ``+test=abort`` and ``+test=rebuild``, not passed
+       yet.
    * - (0,0) is the only erasure and the row 0 parity is unreadable. The column
        pass finds survivor (5,0) unreadable and marks it erased, rebuilds nothing,
        and the rebuild stops although row 5 and then column 0 could recover both.
      - high
-     - The rebuild stops only after a row pass and a column pass in succession have
-       neither rebuilt a chunk nor marked a new erasure. A failed parity read marks
-       that parity unreadable, so the passes still end.
-     - ``+test=rebuild`` (that case), not run yet
+     - Built into the tracker. The rebuild stops only after a row pass and a column
+       pass in succession have neither rebuilt a chunk nor marked a new erasure, with
+       no early stop at zero erasures. A failed parity read marks that parity
+       unreadable and is not a new erasure, so the passes still end.
+     - Tracker unit bench ``tests/tracker``, step ``rebuild_unreadable`` (that case,
+       four passes and two chunks rebuilt). ``+test=abort`` and ``+test=rebuild``
+       (that case), not passed yet.
    * - With every flop clocked 480 to 560 ps after ``clk`` at the pin, a survivor
        output referred to the clock at the port leaves no time within its 500 ps
        budget.

@@ -11,12 +11,12 @@ signed-off databases and are reused unchanged in both top revisions.
 Revisions
 =========
 
-========  ============  ===========================  =========================
-Revision  Outline       Channels between partitions  Use
-========  ============  ===========================  =========================
-base      660 x 265 um  15 um                        full-chip trial floorplan
-narrowed  640 x 265 um  10 um                        final floorplan
-========  ============  ===========================  =========================
+========  ================  ===========================  =========================
+Revision  Outline           Channels between partitions  Use
+========  ================  ===========================  =========================
+base      695.9 x 262.2 um  15 um                        full-chip trial floorplan
+narrowed  675.9 x 262.2 um  10 um                        final floorplan
+========  ================  ===========================  =========================
 
 The narrowed revision gives a strip 20 um wide, full height, along the east edge to
 the buffer manager. The slices move west by 5, 10, 15 and 20 um, and the east
@@ -125,8 +125,8 @@ they are used:
   at every corner, so all timing on macro paths is an estimate.
 * The macro power is assumed at 4 mW a 64x256 macro and 1.5 mW for the 256x32
   macro, so the IR drop results are estimates.
-* The outline derivation in the *Taiyin-PPE specification* rests on estimated
-  cell areas until the outline is fixed at RTL freeze. The cell counts of the
+* The outline in the *Taiyin-PPE specification* rests on the synthesized cell
+  areas of the first layouts and can still move until RTL freeze. The cell counts of the
   first synthesis are taken before scan insertion.
 
 No level has been signed off yet, and no hand-off view has been built.

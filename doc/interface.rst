@@ -98,13 +98,14 @@ its row from ``ingest_row`` and ignores ``ingest_col``. A column parity survivor
 ``ingest_error`` is ignored on host data (kind 0).
 
 Host data is taken in the WRITE mode and survivors in the REBUILD and FLUSH modes.
+Survivors that arrive in the FLUSH of an ABORT are taken and discarded.
 In a write group at most 32 rows may be open, where a row is open from the first
 beat of its first chunk until its row parity has left on the result stream. A
 beat that breaks a rule is still transferred, then dropped as listed under
 `Protocol faults`_.
 
-Ingest stalls (``ingest_ready`` low) during reset and the initial clear, on bank
-conflicts, behind result backpressure, while the first beat of a row waits for a
+Ingest stalls (``ingest_ready`` low) during reset and during every clear of the
+status memory (INIT), on bank conflicts, behind result backpressure, while the first beat of a row waits for a
 row accumulator that a pending drain will free, and while a column update of a
 new group waits for that column's previous parity to leave. It can also stall when
 five or more chunks of one row interleave at distinct beats. A stall never loses a
@@ -137,9 +138,10 @@ Bits         Field          Meaning
 ===========  =============  ================================================================================================
 
 A row pass asks, for each target, for the 31 other data chunks of the target's
-row and for that row's parity. A column pass asks for the 63 other data chunks of
-the target's column and for that column's parity. The order of the requests
-within a pass is free, and the sequence number follows the order of issue.
+row in column order and then for that row's parity. A column pass asks for the 63
+other data chunks of the target's column in row order and then for that column's
+parity. Targets are served one at a time in index order, and the sequence number
+follows the order of issue.
 Answers may come in any order and interleave, within the limit of 8 open chunks.
 A request for a chunk rebuilt in an earlier pass of the same rebuild is issued
 only after the last beat of that rebuilt chunk has been transferred on the result
@@ -181,14 +183,14 @@ The register port uses a four-phase handshake on ``reg_clk``.
 Firmware must not raise ``reg_req`` again until it has seen ``reg_ack`` low. The
 value of ``reg_rdata`` after a write has no meaning. An access takes a few
 ``reg_clk`` cycles, because the request and the acknowledge each pass a two-flop
-synchronizer.
+synchronizer, and longer when it meets INIT (see `STATUS`_).
 
 
 Registers
 =========
 
 Registers are 32 bits wide and live in the core domain. Bits outside the listed
-fields read 0 and are ignored on a write. Reads of a write-only register return 0.
+fields read 0 and are ignored on a write, except in the marks (see `Marks`_). Reads of a write-only register return 0.
 Writes to a read-only register are ignored and not flagged. Other addresses read
 0, and a write to one of them is ignored and flags BAD_MARK.
 
@@ -218,7 +220,8 @@ Bits       Field    Meaning
 
 A command is judged against the mode in the cycle in which it is executed. A
 command that does not fit that mode, and the codes 0, 5, 6 and 7, are ignored,
-counted in FAULT_COUNT and flag BAD_COMMAND.
+counted in FAULT_COUNT and flag BAD_COMMAND. OPEN_WRITE, OPEN_REBUILD and the end
+of an ABORT each pass through INIT while the status memory is cleared.
 
 ============  ============================  ===================================================================================================================
 Command       Accepted in                   Effect
@@ -229,9 +232,10 @@ RUN           SETUP                         starts the first pass (a row pass), 
 ABORT         WRITE, SETUP, REBUILD, FLUSH  enters FLUSH, clears every accumulator and the chunk states, then enters IDLE
 ============  ============================  ===================================================================================================================
 
-An ABORT in FLUSH has no further effect. A FLUSH that follows an ABORT ends only
-when every survivor chunk requested before it has arrived and been discarded and
-every accumulator has been cleared. A write group ends, and the engine returns to
+An ABORT in the FLUSH between two rebuild passes aborts the rebuild. An ABORT in the
+FLUSH of an earlier ABORT has no further effect and is not a fault. A FLUSH that
+follows an ABORT ends only when every survivor chunk requested before it has arrived
+and been discarded and every accumulator has been cleared. A write group ends, and the engine returns to
 IDLE, when the last of its 2,048 chunks completes. The parities still being drained
 then leave afterwards, and the next group's updates to those accumulators wait for
 them.
@@ -250,9 +254,12 @@ Bits       Field          Meaning
 
 REBUILD is shown while a pass issues requests, and FLUSH while a pass end, the end
 of the rebuild or an ABORT waits for outstanding survivors, drains and clears.
-INIT is held while the memories are cleared after a core reset. Because the core
-side takes no register access before that clear has finished, a read never
-returns INIT. An aborted rebuild leaves STATUS[4] at 0.
+INIT is held while the memories are cleared after a core reset, and while the
+status memory is cleared after OPEN_WRITE and OPEN_REBUILD and at the end of an
+ABORT. The engine holds a register access, without acknowledging it, until INIT
+has ended and then executes it. A read therefore never returns INIT, STATUS read
+after OPEN_WRITE shows WRITE, and STATUS read after OPEN_REBUILD shows SETUP. An
+aborted rebuild leaves STATUS[4] at 0.
 
 
 FAULT
@@ -274,7 +281,7 @@ Bit  Name             Set by
 6    TOO_MANY_OPEN    beat 0 of a chunk while 8 chunks are open
 7    UNREADABLE       a survivor chunk with the error bit
 8    NOT_REQUESTED    beat 0 of a survivor chunk that is not outstanding
-9    BAD_MARK         a mark outside SETUP, or a write to an unused address
+9    BAD_MARK         a mark outside SETUP, a mark with a bit set above its field, or a write to an unused address
 ===  ===============  ================================================================================================
 
 
@@ -291,14 +298,15 @@ ERASURES     ``[23:16]``  passes     passes started since the last RUN, saturati
 ===========  ===========  =========  ===========================================================================================================
 
 ERASURES keeps its value from the end of a rebuild until the next OPEN_REBUILD.
+POOL_FREE follows the pool two cycles late.
 An unreadable survivor is flagged but is not a dropped beat and is not counted.
 
 
 Marks
 -----
 
-Marks are taken only in SETUP. A mark in any other mode is ignored, counted and
-flags BAD_MARK.
+Marks are taken only in SETUP. A mark in any other mode, or with a bit set above
+its field, is ignored, counted and flags BAD_MARK.
 
 ===============  ==========  =====  =====================================================================================================
 Register         Bits        Field  Effect
@@ -309,7 +317,7 @@ MARK_ROW_PARITY  ``[5:0]``   row    the row parity is unreadable, so row passes 
 MARK_COL_PARITY  ``[4:0]``   col    the column parity is unreadable, so column passes skip that column
 ===============  ==========  =====  =====================================================================================================
 
-Marking a chunk that is already marked changes nothing and is not flagged.
+Marking a chunk that is already erased changes nothing and is not flagged.
 
 
 Rebuild passes
@@ -326,15 +334,21 @@ and leaves on the result stream as a rebuilt chunk. The chunk is then no longer
 erased, and its row and column counts and ERASURES fall by one. An unreadable data
 survivor abandons its target, whose accumulator is cleared, and marks that
 survivor erased, which raises its counts and ERASURES. An unreadable parity
-abandons its target and marks that parity unreadable. The other survivors of an
-abandoned target are still awaited and discarded.
+abandons its target and marks that parity unreadable, which is not a new erasure.
+The remaining requests of an abandoned target are not issued, and its survivors
+already requested are still awaited and discarded. A requested survivor whose
+beat 0 finds 8 chunks open is dropped and flagged TOO_MANY_OPEN, counts as arrived,
+and is treated as unreadable. A survivor with the error bit is flagged UNREADABLE and
+marked even when its target has already been abandoned, but during an ABORT it is
+only flagged.
 
 A pass ends when all its survivors have arrived and its accumulators are
 released. The next pass starts only after every chunk rebuilt in the ending pass
 has left on the result stream. The rebuild stops when a row pass and a column pass
 in succession have neither rebuilt a chunk nor marked a new erasure. The engine
 then returns to IDLE, with ERASURES giving the chunks still lost and STATUS[4]
-set if none is.
+set if none is. A RUN with nothing erased therefore runs one row pass and one column
+pass, and ERASURES reports 2 passes.
 
 
 Protocol faults
@@ -342,7 +356,8 @@ Protocol faults
 
 A fault never stops the engine. A beat that fails more than one check is judged
 by the first check in the order of this table, sets that single bit and adds one to
-FAULT_COUNT. The checks marked "beat 0" apply to the first beat of a chunk. A
+FAULT_COUNT. The checks marked "beat 0" apply to the first beat of a chunk, and
+a beat 0 of a chunk that is already open fails OUT_OF_SEQUENCE. A
 chunk whose beat 0 is dropped is not opened, so each of its later beats is dropped
 as OUT_OF_SEQUENCE.
 
@@ -351,10 +366,10 @@ Check            Beats     Bit  Outcome                                   Counte
 ===============  ========  ===  ========================================  =======
 WRONG_KIND       all       1    beat dropped                              yes
 OUT_OF_SEQUENCE  all       0    beat dropped                              yes
-TOO_MANY_OPEN    beat 0    6    beat dropped                              yes
 NOT_REQUESTED    beat 0    8    beat dropped                              yes
 ROW_COMPLETE     beat 0    3    beat dropped                              yes
 DUPLICATE        beat 0    2    beat dropped                              yes
+TOO_MANY_OPEN    beat 0    6    beat dropped                              yes
 POOL_EMPTY       beat 0    4    beat dropped                              yes
 UNREADABLE       chunk     7    target abandoned, chunk or parity marked  no
 BAD_COMMAND      register  5    command ignored                           yes
@@ -402,9 +417,11 @@ A FAULT_COUNT event and the clearing command in one cycle           the order is
 A command in a mode that does not take it                           ignored, counted, BAD_COMMAND
 ABORT in the cycle in which a group or a rebuild ends               the order is free, so the ABORT takes effect or is ignored and flags BAD_COMMAND
 A register read while the engine changes that register              the value of the cycle in which the read is executed
-A survivor of an abandoned target or of an aborted rebuild          discarded without a flag
+A survivor of an abandoned target or of an aborted rebuild          discarded, flagging UNREADABLE only if it has the error bit
 A chunk rebuilt in one pass and needed in the next                  requested with the rebuilt bit, only after it has left on the result stream
 Beats of a host chunk that is open at an ABORT                      dropped, as WRONG_KIND outside WRITE or as OUT_OF_SEQUENCE in a new group
+A survivor that arrives after its rebuild has ended                 dropped as WRONG_KIND
+A register access during INIT                                       held without acknowledge and executed when INIT ends
 ==================================================================  =================================================================================
 
 
@@ -421,9 +438,9 @@ status words set the length of INIT.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``ingest_ready``, ``survivor_valid`` and ``result_valid`` are low from the moment
-the core reset takes effect until INIT has finished. ``reg_ack`` is low from at
-most four ``reg_clk`` edges after ``reg_rst_n`` falls until the register side has
-left reset.
+the core reset takes effect until INIT has finished. ``reg_ack`` falls at the first
+``reg_clk`` edge at which ``reg_rst_n`` is low and stays low until the register side
+has left reset.
 
 ========================================  ============================================================================================================================
 Event                                     Outcome

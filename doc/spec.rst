@@ -115,14 +115,21 @@ Each bank therefore holds two row and two column accumulators. A beat whose row
 accumulator ``p`` and column accumulator ``32 + c`` have ``p[3:0] = c[3:0]`` is a
 bank conflict.
 
-The allocator hands out pool indices round robin, taking the next free index after
-the last one it handed out, so that successive rows fall in different slices and
-then different banks. It skips an index whose bank has a drain pending while an
-index in another bank is free, so a drain never shares its bank with the row being
-filled. When the pool is empty and a drain is pending, the beat that opens a row
-waits for the release. When the pool is empty and no drain is pending, the beat can
-never be served, so it is dropped and flagged POOL_EMPTY rather than stalling
-ingest for good. This is why at most 32 rows may be open at once.
+The allocator treats the pool as 16 banks (``p[3:0]``) of two entries (``p[4]``)
+and keeps a bank pointer. It takes the first bank at or after the pointer that has a
+free entry and no drain in progress, and falls back to the first bank with a free
+entry when every such bank is draining. Entry 0 of the bank is taken before entry 1,
+and the pointer then moves to the bank after the one taken. Successive rows
+therefore fall in different slices and then different banks, and a drain shares
+its bank with the row being filled only when no other bank is free. After each take
+the allocator needs a cycle to pick the next index, so a beat that opens a row right
+after another row opening waits one cycle.
+
+When the pool is empty and a drain is pending, the beat that opens a row waits for
+the release and is then accepted. When the pool is empty and no drain is pending, the
+beat can never be served, so it is dropped and flagged POOL_EMPTY rather than
+stalling ingest for good. This is why at most 32 rows may be open at once.
+A ``rel_pulse`` bit for an accumulator with nothing pending is ignored.
 
 Staging buffer
 --------------
@@ -143,7 +150,23 @@ word ``{row, col[4:3]}`` and nibble ``col[2:0]``. The macro has no write mask an
 eight chunks share a word, so completions of neighbouring columns could overwrite
 each other. State changes therefore go through a small write queue that merges
 writes to one word and forwards pending values to reads. The row counts (6 bits)
-and column counts (7 bits) are kept in flops.
+and column counts (7 bits) are kept in flops. A beat 0 can wait one cycle for the
+status port.
+
+==========  =========  ==============================================================
+Bits        Value      Meaning
+==========  =========  ==============================================================
+``[1:0]``   0          clear (not yet written in a write group, present in a rebuild)
+``[1:0]``   1          WRITTEN, completed in this write group
+``[1:0]``   2          ERASED, marked or found unreadable
+``[1:0]``   3          REBUILT in an earlier pass of this rebuild
+``[2]``     1          REQUESTED, set when its survivor request is issued and cleared
+                       by beat 0 of that survivor
+``[3]``     0          unused
+==========  =========  ==============================================================
+
+The status SRAM is cleared by 256 writes (INIT) after a core reset, after OPEN_WRITE
+and OPEN_REBUILD, and at the end of an ABORT.
 
 The tracker sends no update to an accumulator between its drain and its release.
 The next group's updates to a column therefore wait for the release of that
@@ -284,24 +307,45 @@ tracker, which then frees the accumulator.
 Rebuild passes
 ==============
 
-A pass requests survivors only for targets for which it already holds an
-accumulator. A row pass with more than 32 targets waits for released accumulators,
-and a column pass uses the fixed column accumulators.
+Pass 0 is a row pass, and the passes then alternate. Before each pass, and before
+the rebuild finishes, the sequencer waits until no survivor is outstanding and every
+chunk rebuilt in the previous pass has left on the result stream. A pass handles
+its targets one at a time and requests survivors only for a target for which it
+already holds an accumulator.
+
+A row pass visits rows 0 to 63 in order. For each row with exactly one erasure and a
+readable parity it reads the row's 4 status words, takes a pool accumulator (waiting
+for a release if none is free), and requests the surviving columns in order with the
+row parity last. A column pass visits columns 0 to 31 in order. For each candidate it
+reads up to 64 status words, waits for the release of the column accumulator, and
+requests the surviving rows in order with the column parity last. The last survivor
+of a target to complete carries the drain (operation 1) with the tag ``{2, target
+row, target col}``. The pass number is the count of completed passes modulo 64, and
+the sequence number starts at 0 at RUN.
 
 The tracker counts survivor chunks that have been requested and whose beat 31 has
 not yet arrived. A pass ends, and an ABORT completes, only when this count is zero
 and every accumulator of the pass has been released. A survivor chunk that is not
 outstanding is dropped and flagged NOT_REQUESTED, so a late answer to an aborted
-rebuild never enters the next one. The count is lost in a core reset, and the back
-end must then cancel its outstanding reads before it sends new survivors.
+rebuild never enters the next one. A survivor that arrives after the rebuild has
+ended is dropped as WRONG_KIND. The count is lost in a core reset, and the back end
+must then cancel its outstanding reads before it sends new survivors.
 
-A survivor chunk with the error bit abandons its target. The target's accumulator is
-cleared and released, and the survivor is marked erased, so that a later pass can
-recover both. A failed row or column parity read marks that parity unreadable
-instead, and later passes skip that row or column.
+A survivor chunk with the error bit abandons its target. The error beat carries the
+clear (operation 2) of the target's accumulator, the target's remaining requests are
+not issued, and its other survivors are taken and discarded as they arrive. A data
+survivor is marked erased and counts as a new erasure, raising its row and column
+counts and ERASURES, so that a later pass can recover both chunks. A failed row or
+column parity read marks that parity unreadable instead, which is not a new erasure,
+and later passes skip that row or column. A requested survivor whose beat 0 finds 8
+chunks open is dropped and flagged TOO_MANY_OPEN, counts as arrived, and is treated
+as unreadable in the same way. A survivor with the error bit that arrives during an
+ABORT marks nothing.
 
 The rebuild stops after a row pass and a column pass in succession have neither
-rebuilt a chunk nor marked a new erasure. Stopping after a single idle pass is not
+rebuilt a chunk nor marked a new erasure. There is no early stop when no erasure is
+left, so a RUN with nothing erased runs one row pass and one column pass (two passes
+in ERASURES) and stops. Stopping after a single idle pass is not
 enough, because an erasure found in a pass can make a row or column recoverable
 in the next one. For example, with (0,0) the only erasure and the row 0 parity
 unreadable, pass 0 (rows) does nothing. Pass 1 (columns) finds survivor (5,0)
@@ -319,24 +363,38 @@ The engine is in one of the modes IDLE, WRITE, SETUP, REBUILD, FLUSH and INIT,
 which the STATUS register reports. The commands, the modes that take them and the
 register fields are listed in the *Taiyin-PPE interface*, section Registers.
 
-=====================  ===================  =======  ==================================================
-From                   Event                To       Note
-=====================  ===================  =======  ==================================================
-INIT                   memories cleared     IDLE     after a core reset
-IDLE                   OPEN_WRITE           WRITE
-IDLE                   OPEN_REBUILD         SETUP
-WRITE                  last chunk complete  IDLE     drains still in flight finish afterwards
-SETUP                  RUN                  REBUILD  pass 0 is a row pass
-REBUILD                requests issued      FLUSH    the pass waits for its survivors and releases
-FLUSH                  pass ended           REBUILD  when the stop rule is not met
-FLUSH                  pass ended           IDLE     when the stop rule is met
-WRITE, SETUP, REBUILD  ABORT                FLUSH    every accumulator and the chunk states are cleared
-FLUSH                  abort finished       IDLE     all outstanding survivors arrived and discarded
-=====================  ===================  =======  ==================================================
+==============================  ======================  =======  =========================================================
+From                            Event                   To       Note
+==============================  ======================  =======  =========================================================
+INIT                            status memory cleared   IDLE     after a core reset or an ABORT
+INIT                            status memory cleared   WRITE    after OPEN_WRITE
+INIT                            status memory cleared   SETUP    after OPEN_REBUILD
+IDLE                            OPEN_WRITE              INIT
+IDLE                            OPEN_REBUILD            INIT
+WRITE                           last chunk complete     IDLE     drains still in flight finish afterwards
+SETUP                           RUN                     REBUILD  pass 0 is a row pass
+REBUILD                         requests issued         FLUSH    the pass waits for its survivors and releases
+FLUSH                           pass ended              REBUILD  when the stop rule is not met
+FLUSH                           pass ended              IDLE     when the stop rule is met
+WRITE, SETUP, REBUILD, FLUSH    ABORT                   FLUSH    from FLUSH only between passes
+FLUSH                           abort finished          INIT     all outstanding survivors arrived and every clear done
+==============================  ======================  =======  =========================================================
 
-An ABORT clears every accumulator with a clear on each of the 64 accumulators and
-clears the chunk states. A protocol fault never stops the engine. It is dropped or
-ignored, counted in FAULT_COUNT and flagged in FAULT.
+A write group returns to IDLE when the beat that carries the drain of the last
+accumulator leaves the lookup, while that drain and others may still be in flight.
+The FLUSH between passes is shown in STATUS while the sequencer waits, and an ABORT
+taken there aborts the rebuild. An ABORT during the FLUSH of an earlier ABORT has no
+further effect and is not a fault, and an ABORT in IDLE is ignored and flags
+BAD_COMMAND.
+
+An ABORT first stops issuing requests and waits until the request output, every
+outstanding survivor and the staging buffer are empty. It then sends 32 clear beats
+(operation 2, tag 0, beat 0). Clear beat ``k`` clears pool accumulator ``k`` and
+column accumulator ``32 + k`` and waits for both releases before the next one is
+sent. The chunk states are then cleared in INIT.
+
+A protocol fault never stops the engine. It is dropped or ignored, counted in
+FAULT_COUNT and flagged in FAULT.
 
 
 Resets and initialization
@@ -355,18 +413,24 @@ flop, so every level enters and leaves reset in the same cycle.
 ``reg_clk`` domain.
 
 After a core reset the slices write zero to every line of their 8 macros, all in
-parallel over 64 cycles, and the tracker clears the 256 words of the status SRAM.
-Only then does ``ingest_ready`` rise and the core side take register accesses.
+parallel over 64 cycles, and the tracker clears the 256 words of the status SRAM
+(INIT). Only then does ``ingest_ready`` rise and the core side take register
+accesses. The same holds in the INIT that follows OPEN_WRITE, OPEN_REBUILD and an
+ABORT. ``ingest_ready`` is low and a register request is held, with ``cack`` low,
+until INIT ends. It is then executed, so a mark or RUN written right after
+OPEN_REBUILD is never lost and a STATUS read never returns INIT.
 
 The register handshake carries a level request ``creq`` from the register side
-through ``ppe_sync`` into the core domain. The core side executes the access once
+through ``ppe_sync`` into the core domain. The core side executes the access once,
+one core cycle after the synchronized request (a few cycles more for MARK_CHUNK),
 and holds its acknowledge ``cack`` and read data stable while they travel back
 through ``ppe_sync``. The register side captures the read data when the
 synchronized acknowledge rises. The core side raises ``cack`` only after executing
 the access out of reset, and lowers it only when the synchronized ``creq`` is low.
 A core reset clears neither ``cack`` nor the read data holding register, so a reset
 of either domain alone never completes an access with wrong data. After a register
-side reset no access starts until the synchronized acknowledge is low.
+side reset no access starts until the synchronized acknowledge is low. ``reg_ack`` is
+a flop and falls at the first ``reg_clk`` edge at which ``reg_rst_n`` is low.
 
 
 Modes of timing and scan
@@ -389,31 +453,34 @@ which chain 4 holds the ``reg_clk`` domain, each slice has 4, and the top's own 
 have 4, giving the 25 pin pairs of ``scan_in`` and ``scan_out``. Clock gates take
 ``scan_en`` as their test enable. Scan flops are swapped in after the floorplan and
 stitched by location after a first global placement, so the RTL ties ``scan_out``
-low. The slice has 8,527 registers at the first synthesis, so a slice chain holds
-about 2,130 flops and a full load takes about 21 us at 100 MHz.
+low. The slice has 7,963 registers at the first synthesis, so a slice chain holds
+1,990 or 1,991 flops and a full load takes about 20 us at 100 MHz.
 
 
 Latency
 =======
 
 From the ingest register to the macro write, without contention, a beat takes at
-most 12 edges. The budget below spends 8, or 9 if the tracker takes its permitted
-third edge, and leaves the rest as margin. The edges of the top and the slice are
-as built, and those of the tracker as planned.
+most 12 edges. A beat that bypasses the staging buffer takes the 8 edges below.
 
-====  ========================================  =======  ========
-Edge  Register                                  Level    Source
-====  ========================================  =======  ========
-0     ingest register                           tracker  planned
-1     lookup                                    tracker  planned
-2     output register, staging buffer bypassed  tracker  planned
-3     stage F main register, north channel      top      as built
-4     port queue entry                          slice    as built
-5     R, read address into the macro            slice    as built
-6     D, read register                          slice    as built
-7     X, result register                        slice    as built
-8     W, macro write                            slice    as built
-====  ========================================  =======  ========
+====  ========================================  =======
+Edge  Register                                  Level
+====  ========================================  =======
+0     ingest register                           tracker
+1     lookup                                    tracker
+2     output register, staging buffer bypassed  tracker
+3     stage F main register, north channel      top
+4     port queue entry                          slice
+5     R, read address into the macro            slice
+6     D, read register                          slice
+7     X, result register                        slice
+8     W, macro write                            slice
+====  ========================================  =======
+
+A beat that passes through the staging buffer takes 2 edges more. A beat 0 can wait
+one cycle for the status port, and a beat that opens a row right after another row
+opening waits one cycle for the allocator. Together these stay within the 12
+edges.
 
 A result that meets a read of its macro at edge 8 waits in the write buffer and is
 written at a later edge, but forwarding already gives it to every younger read of
@@ -487,6 +554,10 @@ slice ``scan_en``                                                      400      
 The readies and ``res_valid`` of a slice steer the load enables of 300 to 550 top
 flops, which took up to 420 ps at the first synthesis. Their budget leaves 320 ps
 inside the slice from a flop to the pin, so each of them has a flop of its own.
+In the tracker, ``ingest_ready``, ``survivor_valid`` and ``survivor_req`` have about
+113 ps from flop to pin, and they missed by 11 to 22 ps at the first synthesis. The
+placed tracker of the run record *First layouts of the three levels* meets every
+path with 42 ps to spare.
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry
 10 fF at the top and 4 fF at a partition. The crossings between ``clk`` and
@@ -502,38 +573,44 @@ Outline
 -------
 
 The tracker sits at the west end and the four slices follow east in a row, all
-232.2 um tall (860 rows). A 15 um channel separates each pair of neighbours, and a
-10 um east channel lies between slice 3 and the east edge. A 15 um north bus channel
-runs above the row and a 15 um south bus channel below it.
+232.2 um tall with a 230.04 um core (852 rows) and 1.08 um margins. A 15 um channel
+separates each pair of neighbours, and a 10 um east channel lies between slice 3 and
+the east edge. A 15 um north bus channel runs above the row and a 15 um south bus
+channel below it.
 
-The outline follows from the macro area and the placed cell area at the starting
-utilization, with the macros counted in the utilization. The cell areas are
-estimates taken from a flop count and an average combinational cell and are
-replaced by the synthesized areas at RTL freeze.
+Each partition's width follows from its macro area and its synthesized cell area,
+with every flop counted at the size of its scan twin, at the starting utilization.
+The macros are counted in the utilization. The figures below are those of the run
+record *First layouts of the three levels*.
 
-=================================  ==========  ==========
-Item                               Tracker     Slice
-=================================  ==========  ==========
-fakeram7_64x256 (33.25 x 46.8 um)  2           8
-fakeram7_256x32 (8.36 x 42.0 um)   1           none
-macro area                         3,463 um2   12,449 um2
-scan flops at 0.365 um2            2,500       6,000
-other cells at 0.09 um2            16,500      18,000
-cell area (estimate)               2,400 um2   3,810 um2
-utilization                        54%         53%
-core area                          10,860 um2  30,680 um2
-core width at 230.0 um             47.2 um     133.4 um
-width with 1.08 um margins         49.3 um     135.5 um
-=================================  ==========  ==========
+=================================  =================  =================
+Item                               Tracker            Slice
+=================================  =================  =================
+fakeram7_64x256 (33.25 x 46.8 um)  2                  8
+fakeram7_256x32 (8.36 x 42.0 um)   1                  none
+macro area                         3,463 um2          12,449 um2
+cell area                          3,220 um2          4,623 um2
+utilization                        54%                53%
+core                               53.838 x 230.04    140.076 x 230.04
+die                                55.998 x 232.2     142.236 x 232.2
+=================================  =================  =================
 
-The row then needs 49.3 + 4 x 135.5 = 591.3 um of partitions, 60 um of channels
-between them and 10 um of east channel, or 661 um, and the outline is set at
-660 by 265 um. The height is the 232.2 um partitions plus the two 15 um bus channels
-and 2.8 um of clearance, which makes the outline 2.5 times as wide as it is tall.
-Every 1,000 scan flops more per slice widens each slice by about 3 um and the
-outline by about 12 um.
+The row then needs 1.08 um of west margin, 56.0 + 4 x 142.2 = 624.9 um of partitions,
+four 15 um channels between them and the 10 um east channel. Partition origins are
+rounded to the 48 nm track grid, so the channels come out between 14.96 and
+14.99 um, and the outline is 695.9 um wide. The height is the 232.2 um partitions
+between two bus channels of 14.976 um, or 262.2 um, which makes the outline 2.65
+times as wide as it is tall.
 
-The 34 64x256 macros and the 256x32 macro together take 53,258 um2, about 30% of
+The outline is about 36 um wider than the 660 um first derived from estimated cell
+areas. The estimates assumed 6,000 scan flops a slice and 2,500 in the tracker, and
+synthesis gave 7,963 and 5,094. Each slice therefore came out 6.7 um wider than the
+estimated 135.5 um and the tracker 6.7 um wider than 49.3 um, which adds 33.6 um. The
+west margin and the earlier rounding down to 660 um make up the rest. Every 1,000
+scan flops more per slice widens each slice by about 3 um and the outline by about
+12 um.
+
+The 34 64x256 macros and the 256x32 macro together take 53,258 um2, about 29% of
 the outline.
 
 Macro placement
@@ -615,7 +692,7 @@ Narrowed revision
 
 The base outline goes into the full-chip trial floorplan, and a narrowed revision
 goes into the final one. The top-level owner takes a strip 20 um wide, full height,
-along the east edge, which makes the outline 640 by 265 um. The partitions are
+along the east edge, which makes the outline 675.9 by 262.2 um. The partitions are
 reused as signed off, and only the top is floorplanned again. Each of the four
 channels between partitions gives up 5 um, so slice ``k`` moves west by the 5 um of
 every channel to its west.
@@ -623,7 +700,7 @@ every channel to its west.
 ============================  ================  ==========================================
 Item                          Base              Narrowed
 ============================  ================  ==========================================
-outline                       660 x 265 um      640 x 265 um
+outline                       695.9 x 262.2 um  675.9 x 262.2 um
 channels between partitions   15 um             10 um
 east channel                  10 um             10 um
 north and south bus channels  15 um             15 um
@@ -644,8 +721,8 @@ only placement area for the top's cells.
 Sizes
 =====
 
-``PORT_QUEUE_DEPTH`` in ``ppe_pkg`` is the only sizing parameter. It is planned at 3,
-and any value from 2 to 5 is allowed. Partitions are instantiated without
+``PORT_QUEUE_DEPTH`` in ``ppe_pkg`` is the only sizing parameter. Any value from 2
+to 5 is allowed, and it is set to 2. Partitions are instantiated without
 parameter overrides. Each queue entry holds 280 bits (data, beat, operation, local
 id and tag), so one step of depth adds or removes 560 flops in a slice, about 700
 cells, and about 2,800 cells in the engine. Each further entry lets a port run one
@@ -655,18 +732,23 @@ slices.
 =======  ================  =======================  =========  ======  ===========
 Level    Cells (estimate)  Cells (first synthesis)  Registers  Macros  Utilization
 =======  ================  =======================  =========  ======  ===========
-tracker  19,000            not counted yet                     3       54%
-slice    24,000 each       24,686 each              8,527      8       53%
+tracker  19,000            19,215                   5,094      3       54%
+slice    24,000 each       24,055 each              7,963      8       53%
 top      10,000 own        7,808 own                2,411      none    channels
-total    125,000                                               35
+total    125,000           123,243                             35
 =======  ================  =======================  =========  ======  ===========
 
 The first synthesis counts are measured at the slow corner before scan insertion,
-the slice at a ``PORT_QUEUE_DEPTH`` of 3 and the top with the partitions as black
-boxes. The slice comes within 3% of its estimate, and ``PORT_QUEUE_DEPTH`` is 3 as
-built. The outline under Floorplan assumes 6,000 scan flops a slice, and the 2,500
-more registers of the first synthesis would widen each slice by about 7.5 um and
-the outline by about 30 um at the rate given there.
+the slice at a ``PORT_QUEUE_DEPTH`` of 2 and the top with the partitions as black
+boxes. The run record *Slice sizing by port queue depth* synthesized the slice at
+every allowed depth. Depth 2 gave 24,055 cells, nearest the 24,000 estimate, and
+depth 3 gave 25,562, so the depth was set to 2.
+
+Of the tracker's 19,215 cells, about 4,450 are output inverters left by mapping to
+flops of the same polarity, and 258 are clock gates. Clock gates also cover small
+groups (staging buffer side information, row tags, rebuild targets, open-chunk keys
+and chunk information entries), which saves about 1,000 cells. The widths of both
+partitions under Floorplan rest on these synthesized areas.
 
 The SRAM Liberty is typical only. Sign-off derates the macros by 10%, and every
 timing figure that rests on their clock-to-output (0.22 ns) and setup (0.05 ns) is
@@ -682,5 +764,5 @@ from the reference model. Its workload run writes whole groups with up to four
 chunks interleaved beat by beat, in which no beat's two updates share a bank. It
 prints ``FIGURE ingest_beats_per_kcycle N``, with N the beats accepted per 1,000
 cycles over a steady window of 4,096 cycles while the source offers a beat every
-cycle, and N must be 1000. The other runs and the slice unit bench are listed with
-the faults they cover in *Taiyin-PPE design review*.
+cycle, and N must be 1000. The other runs and the slice and tracker unit benches are
+listed with the faults they cover in *Taiyin-PPE design review*.
