@@ -73,6 +73,7 @@ module ppe_tracker
   logic                init_write;
   logic                abort;
   logic                run;
+  logic                rebuild_open;
   logic                clear_start;
   logic                status_clearing;
 
@@ -362,6 +363,7 @@ module ppe_tracker
   ppe_tracker_pass u_pass (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .open             (rebuild_open),
     .run              (run),
     .abort            (abort),
     .settling         (pass_settling),
@@ -429,6 +431,7 @@ module ppe_tracker
     .init_write       (init_write),
     .abort            (abort),
     .run              (run),
+    .rebuild_open     (rebuild_open),
     .clear_start      (clear_start),
     .status_clearing  (status_clearing),
     .group_done       (group_done),

@@ -23,6 +23,7 @@ module ppe_tracker_control
   output logic                init_write,
   output logic                abort,
   output logic                run,
+  output logic                rebuild_open,
   output logic                clear_start,
   input  logic                status_clearing,
 
@@ -224,6 +225,9 @@ module ppe_tracker_control
         MODE_IDLE: begin
           if (open_write || open_rebuild) begin
             mode <= MODE_INIT;
+            if (open_rebuild) begin
+              recovered <= 1'b0;
+            end
             init_target <= open_write ? MODE_WRITE : MODE_SETUP;
             init <= 1'b1;
             init_write <= open_write;
@@ -283,6 +287,7 @@ module ppe_tracker_control
     end
   end
 
+  assign rebuild_open = open_rebuild;
   assign taking = mode != MODE_INIT;
   assign ingest_open = mode != MODE_INIT;
   assign mode_write = mode == MODE_WRITE;

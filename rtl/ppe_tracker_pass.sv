@@ -4,6 +4,7 @@ module ppe_tracker_pass
   input  logic                clk,
   input  logic                rst_n,
 
+  input  logic                open,
   input  logic                run,
   input  logic                abort,
   output logic                settling,
@@ -223,6 +224,9 @@ module ppe_tracker_pass
       mark_done <= 1'b0;
       if (rebuilt || new_erasure) begin
         changed_now <= 1'b1;
+      end
+      if (open) begin
+        passes <= '0;
       end
       if (abort) begin
         state <= S_IDLE;

@@ -496,6 +496,21 @@ module tb_tracker;
     expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the command ready checks");
   endtask
 
+  // OPEN_REBUILD clears the result of the last rebuild
+  task automatic open_clears_result();
+    logic [31:0] data;
+    expect_register(STATUS, 32'h10, 32'h10, "STATUS[4] before OPEN_REBUILD");
+    reg_read(ERASURES, data);
+    check(data[23:16] != '0, "no passes counted before OPEN_REBUILD");
+    open_rebuild_now();
+    expect_register(STATUS, 32'h1f, 32'h0a, "STATUS after OPEN_REBUILD");
+    expect_register(ERASURES, 32'h00ff0fff, 32'h0, "ERASURES after OPEN_REBUILD");
+    mark_chunk(4, 4);
+    expect_register(ERASURES, 32'h00ff0fff, 32'h1, "ERASURES after a mark");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 200);
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -586,6 +601,7 @@ module tb_tracker;
     idle_faults();
     access_after_open();
     command_ready();
+    open_clears_result();
     write_group();
     interleave = 1;
     write_group();
