@@ -381,7 +381,6 @@ module ppe_tracker
     .survivor_retired (survivor_retired),
     .rebuilt          (rebuilt),
     .new_erasure      (new_erasure),
-    .erasures         (erasures),
     .start            (start),
     .start_row        (start_row),
     .start_col        (start_col),

@@ -26,7 +26,6 @@ module ppe_tracker_pass
   input  logic                survivor_retired,
   input  logic                rebuilt,
   input  logic                new_erasure,
-  input  logic [11:0]         erasures,
   output logic                start,
   output logic [ROW_W-1:0]    start_row,
   output logic [COL_W-1:0]    start_col,
@@ -268,7 +267,7 @@ module ppe_tracker_pass
           end
           S_WAIT: begin
             if (outstanding == '0 && rebuilt_waiting == '0) begin
-              if (stop || erasures == '0) begin
+              if (stop) begin
                 state <= S_FINISH;
               end else begin
                 state <= S_SCAN;

@@ -381,7 +381,7 @@ module tb_tracker;
     expect_register(ERASURES, 32'hfff, 32'd1, "ERASURES after marking");
     reg_write(CTRL, 32'd3);
     u_back_end.push(1, 63, 31);
-    finish_rebuild(4, 2);
+    finish_rebuild(6, 2);
     expect_register(FAULT, 32'h3ff, 32'h181, "FAULT after the unreadable and unrequested survivors");
     check(u_back_end.rebuilt_requests == 1, "rebuilt chunk requested once with its flag");
     reg_write(FAULT, 32'h3ff);
@@ -398,7 +398,7 @@ module tb_tracker;
     mark_chunk(1, 0);
     mark_chunk(1, 0);
     expect_register(ERASURES, 32'hfff, 32'd3, "ERASURES after marking");
-    rebuild(2, 3);
+    rebuild(4, 3);
     left_delay = old_left;
   endtask
 
@@ -407,7 +407,7 @@ module tb_tracker;
     open_rebuild();
     mark_chunk(3, 3);
     u_back_end.row_parity_lost[3] = 1'b1;
-    rebuild(2, 1);
+    rebuild(4, 1);
     expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the failed parity read");
     reg_write(FAULT, 32'h3ff);
   endtask
@@ -464,7 +464,7 @@ module tb_tracker;
     source_ready = old_ready;
     open_rebuild();
     mark_chunk(7, 7);
-    rebuild(1, 1);
+    rebuild(3, 1);
   endtask
 
   // marks and reads right after OPEN_REBUILD wait for the memory clear and are then executed
@@ -492,7 +492,7 @@ module tb_tracker;
     mark_chunk(2, 6);
     reg_write(CTRL, 32'd3);
     expect_register(STATUS, 32'h08, 32'h00, "STATUS[3] in REBUILD");
-    finish_rebuild(1, 1);
+    finish_rebuild(3, 1);
     expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the command ready checks");
   endtask
 
@@ -509,6 +509,15 @@ module tb_tracker;
     expect_register(ERASURES, 32'h00ff0fff, 32'h1, "ERASURES after a mark");
     reg_write(CTRL, 32'd4);
     wait_mode(0, 200);
+  endtask
+
+  // a rebuild runs until a row pass and a column pass in a row change nothing
+  task automatic rebuild_nothing_erased();
+    open_rebuild();
+    rebuild(2, 0);
+    open_rebuild();
+    mark_chunk(6, 2);
+    rebuild(3, 1);
   endtask
 
   // protocol faults outside a group
@@ -602,6 +611,7 @@ module tb_tracker;
     access_after_open();
     command_ready();
     open_clears_result();
+    rebuild_nothing_erased();
     write_group();
     interleave = 1;
     write_group();
