@@ -124,7 +124,8 @@ module ppe_tracker_control
       CMD_OPEN_WRITE: command_ok = mode == MODE_IDLE;
       CMD_OPEN_REBUILD: command_ok = mode == MODE_IDLE;
       CMD_RUN: command_ok = mode == MODE_SETUP;
-      CMD_ABORT: command_ok = mode == MODE_WRITE || mode == MODE_SETUP || mode == MODE_REBUILD;
+      CMD_ABORT: command_ok = mode == MODE_WRITE || mode == MODE_SETUP || mode == MODE_REBUILD ||
+                              mode == MODE_FLUSH;
       default: command_ok = 1'b0;
     endcase
   end
@@ -279,7 +280,7 @@ module ppe_tracker_control
           mode <= MODE_INIT;
         end
       endcase
-      if (abort_command) begin
+      if (abort_command && mode != MODE_FLUSH) begin
         mode <= MODE_FLUSH;
         flush_step <= F_WAIT;
         abort <= 1'b1;

@@ -520,6 +520,40 @@ module tb_tracker;
     rebuild(3, 1);
   endtask
 
+  // a second ABORT during the flush is taken without effect and without a fault
+  task automatic abort_in_flush();
+    int clears [ACCS];
+    int old_release;
+    for (int acc = 0; acc < ACCS; acc++) begin
+      clears[acc] = u_slices.clears[acc];
+    end
+    old_release = release_delay;
+    release_delay = 1500;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 2; row++) begin
+      for (int col = 0; col < 32; col++) begin
+        u_back_end.push(0, row, col);
+      end
+    end
+    wait_source_idle();
+    reg_write(CTRL, 32'd4);
+    reg_write(CTRL, 32'd4);
+    expect_register(STATUS, 32'h1f, 32'h04, "STATUS during the flush");
+    wait_mode(0, 2000);
+    release_delay = old_release;
+    for (int acc = 0; acc < ACCS; acc++) begin
+      check(u_slices.clears[acc] - clears[acc] == 1, $sformatf("accumulator %0d cleared %0d times", acc,
+                                                              u_slices.clears[acc] - clears[acc]));
+    end
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after an ABORT in FLUSH");
+    expect_register(FAULT_COUNT, 32'hffff, 32'd0, "FAULT_COUNT after an ABORT in FLUSH");
+    reg_write(CTRL, 32'd4);
+    expect_register(FAULT, 32'h3ff, 32'h020, "FAULT after an ABORT in IDLE");
+    expect_register(FAULT_COUNT, 32'hffff, 32'd1, "FAULT_COUNT after an ABORT in IDLE");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -612,6 +646,7 @@ module tb_tracker;
     command_ready();
     open_clears_result();
     rebuild_nothing_erased();
+    abort_in_flush();
     write_group();
     interleave = 1;
     write_group();
