@@ -99,9 +99,8 @@ module ppe_tracker
   logic                seq_write_ready;
 
   logic                offer_valid;
-  logic                offer_busy;
   logic [4:0]          offer_index;
-  logic                row_draining;
+  logic                offer_coming;
   logic [31:0]         row_pending;
   logic [31:0]         col_pending;
   logic                all_released;
@@ -229,9 +228,8 @@ module ppe_tracker
     .nibble_index      (look_write_nibble),
     .nibble_value      (look_write_value),
     .offer_valid       (offer_valid),
-    .offer_busy        (offer_busy),
     .offer_index       (offer_index),
-    .row_draining      (row_draining),
+    .offer_coming      (offer_coming),
     .col_pending       (col_pending),
     .pool_take         (look_take),
     .row_mark          (look_row_mark),
@@ -313,9 +311,8 @@ module ppe_tracker
     .col_mark_index (look_col_mark ? look_col_mark_index : clear_index),
     .rel_pulse      (rel_pulse),
     .offer_valid    (offer_valid),
-    .offer_busy     (offer_busy),
     .offer_index    (offer_index),
-    .row_draining   (row_draining),
+    .offer_coming   (offer_coming),
     .row_pending    (row_pending),
     .col_pending    (col_pending),
     .all_released   (all_released),

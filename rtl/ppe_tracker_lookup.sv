@@ -39,9 +39,8 @@ module ppe_tracker_lookup
 
   // accumulators
   input  logic                offer_valid,
-  input  logic                offer_busy,
   input  logic [4:0]          offer_index,
-  input  logic                row_draining,
+  input  logic                offer_coming,
   input  logic [31:0]         col_pending,
   output logic                pool_take,
   output logic                row_mark,
@@ -402,7 +401,8 @@ module ppe_tracker_lookup
   assign drop_duplicate = open_host && !row_zero && nibble[1:0] == STATE_WRITTEN;
   assign drop_not_requested = open_survivor && !requested;
   assign drop_too_many = table_full && ((open_host && !host_blocked) || (open_survivor && requested));
-  assign drop_pool_empty = open_host && !host_blocked && !table_full && !b_tag_valid && !offer_valid;
+  assign drop_pool_empty = open_host && !host_blocked && !table_full && !b_tag_valid && !offer_valid &&
+                           !offer_coming;
   assign accept = !(drop_kind || drop_sequence || drop_row_complete || drop_duplicate ||
                     drop_not_requested || drop_too_many || drop_pool_empty);
   assign lost = open_survivor && requested && table_full;
@@ -443,7 +443,7 @@ module ppe_tracker_lookup
   assign ends_rebuild = survivor_done || survivor_abandon;
 
   // stalls, kept to early signals
-  assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && (row_draining || offer_busy);
+  assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && offer_coming;
   assign stall_col = mode_write && kind_host && |(col_pending & b_col_select);
   assign stall_info = beat_first && !info_free;
   assign stall_queue = !queue_room && (kind_host ? beat_last : (beat_first || beat_last || b_error));

@@ -12,9 +12,8 @@ module ppe_tracker_pool
   input  logic [ACCS-1:0]     rel_pulse,
 
   output logic                offer_valid,
-  output logic                offer_busy,
   output logic [4:0]          offer_index,
-  output logic                row_draining,
+  output logic                offer_coming,
   output logic [31:0]         row_pending,
   output logic [31:0]         col_pending,
   output logic                all_released,
@@ -22,6 +21,9 @@ module ppe_tracker_pool
 );
 
   logic [31:0]  free;
+  logic [31:0]  free_next;
+  logic         free_any;
+  logic         offer_busy;
   logic [31:0]  taken;
   logic [31:0]  row_set;
   logic [31:0]  col_set;
@@ -103,9 +105,12 @@ module ppe_tracker_pool
   assign {next_valid, next_index} = pick(free, bank_draining, at_or_after(pointer));
 
   // free and pending state
+  assign free_next = (free & ~(take ? taken : '0) & ~row_set) | (rel_pulse[31:0] & row_pending);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free <= '1;
+      free_any <= 1'b1;
       row_pending <= '0;
       col_pending <= '0;
       pointer <= '0;
@@ -113,7 +118,8 @@ module ppe_tracker_pool
       offer_busy <= 1'b0;
       offer_index <= '0;
     end else begin
-      free <= (free & ~(take ? taken : '0) & ~row_set) | (rel_pulse[31:0] & row_pending);
+      free <= free_next;
+      free_any <= |free_next;
       row_pending <= (row_pending & ~rel_pulse[31:0]) | row_set;
       col_pending <= (col_pending & ~rel_pulse[63:32]) | col_set;
       offer_busy <= take;
@@ -127,7 +133,9 @@ module ppe_tracker_pool
     end
   end
 
-  assign row_draining = |row_pending || row_mark_late;
+  // the offer follows the free vector a cycle late, so a released entry not yet
+  // offered counts as coming along with a pending drain or a mark in flight
+  assign offer_coming = offer_busy || free_any || |row_pending || row_mark_late;
   assign all_released = !(|row_pending) && !(|col_pending) && !row_mark_late && !col_mark_late;
 
   // free count for the register map, in two steps

@@ -554,6 +554,31 @@ module tb_tracker;
     reg_write(FAULT, 32'h3ff);
   endtask
 
+  // a row opening on an empty pool with a drain pending waits for the release and is taken
+  task automatic pool_release_wait();
+    int old_release;
+    old_release = release_delay;
+    release_delay = 1500;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 32; row++) begin
+      u_back_end.push(0, row, 0);
+    end
+    for (int col = 1; col < 32; col++) begin
+      u_back_end.push(0, 0, col);
+    end
+    u_back_end.push(0, 32, 0);
+    wait_source_idle();
+    repeat (100) @(posedge clk);
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after a row waited for the pool");
+    expect_register(FAULT_COUNT, 32'hffff, 32'd0, "FAULT_COUNT after a row waited for the pool");
+    expect_register(POOL_FREE, 32'h3f, 32'd0, "POOL_FREE with 32 rows open");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    release_delay = old_release;
+    expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after the abort");
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -647,6 +672,7 @@ module tb_tracker;
     open_clears_result();
     rebuild_nothing_erased();
     abort_in_flush();
+    pool_release_wait();
     write_group();
     interleave = 1;
     write_group();
