@@ -235,11 +235,11 @@ class Engine:
         elif addr == FAULT:
             self.fault &= ~value & 0x3FF
         elif addr == MARK_CHUNK:
-            self._mark(lambda: self._mark_chunk(value & 0x3F, (value >> 6) & 0x1F))
+            self._mark(value >> 11, lambda: self._mark_chunk(value & 0x3F, (value >> 6) & 0x1F))
         elif addr == MARK_ROW_PARITY:
-            self._mark(lambda: self._set_row_parity_bad(value & 0x3F))
+            self._mark(value >> 6, lambda: self._set_row_parity_bad(value & 0x3F))
         elif addr == MARK_COL_PARITY:
-            self._mark(lambda: self._set_col_parity_bad(value & 0x1F))
+            self._mark(value >> 5, lambda: self._set_col_parity_bad(value & 0x1F))
         elif addr in (STATUS, FAULT_COUNT, POOL_FREE, ERASURES):
             pass
         else:
@@ -273,8 +273,8 @@ class Engine:
         self.fault |= bit
         self.fault_count = min(self.fault_count + 1, 0xFFFF)
 
-    def _mark(self, action):
-        if self.mode != SETUP:
+    def _mark(self, above, action):
+        if self.mode != SETUP or above:
             self._flag(BAD_MARK)
             return
         action()
@@ -376,8 +376,6 @@ class Engine:
         else:
             if beat != 0:
                 return self._drop(OUT_OF_SEQUENCE)
-            if len(self.open) >= MAX_OPEN:
-                return self._drop(TOO_MANY_OPEN)
             if kind == KIND_HOST:
                 fault = self._open_host(row, col)
             else:
@@ -408,6 +406,8 @@ class Engine:
             return ROW_COMPLETE
         if self.state[row][col] == COMPLETE:
             return DUPLICATE
+        if len(self.open) >= MAX_OPEN:
+            return TOO_MANY_OPEN
         if row not in self.row_lines:
             # a drain pending in the engine ends in a release, so the opening
             # beat waits; only 32 rows open and incomplete means a drop
@@ -441,22 +441,29 @@ class Engine:
         target = self.outstanding.pop(chunk, None)
         if target is None:
             return NOT_REQUESTED
-        discard = target.abandoned
-        self.open[chunk] = OpenChunk(chunk, discard, error)
-        if error and not discard:
+        if len(self.open) >= MAX_OPEN:
+            # counted as arrived and treated as unreadable, since it will not come again
+            self._unreadable(chunk, target, flag=False)
+            self._chunk_arrived(chunk)
+            return TOO_MANY_OPEN
+        self.open[chunk] = OpenChunk(chunk, target.abandoned, error)
+        if error:
             self._unreadable(chunk, target)
-        elif error:
-            self.fault |= UNREADABLE
         return 0
 
-    def _unreadable(self, chunk, target):
-        self.fault |= UNREADABLE
-        target.abandoned = True
-        target.cause = chunk
+    def _unreadable(self, chunk, target, flag=True):
+        if flag:
+            self.fault |= UNREADABLE
+        if self.aborting:
+            return
+        if not target.abandoned:
+            target.abandoned = True
+            target.cause = chunk
         kind, first, second = chunk
         if kind == KIND_SURVIVOR:
-            self._mark_chunk(first, second)
-            self.pass_changed = True
+            if self.state[first][second] != ERASED:
+                self._mark_chunk(first, second)
+                self.pass_changed = True
         elif kind == KIND_ROW_PARITY:
             self.row_parity_bad[first] = True
         else:
@@ -475,9 +482,12 @@ class Engine:
         raise AssertionError("open survivor without a target")
 
     def _survivor_complete(self, entry):
+        self._chunk_arrived(entry.chunk)
+
+    def _chunk_arrived(self, chunk):
         for target in self.targets:
-            if entry.chunk in target.waiting:
-                target.waiting.discard(entry.chunk)
+            if chunk in target.waiting:
+                target.waiting.discard(chunk)
                 if not target.waiting and not target.abandoned:
                     self._rebuilt(target)
                 break

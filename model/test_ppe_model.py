@@ -243,6 +243,55 @@ def test_abort_write():
     check_results(engine, {(m.RESULT_ROW_PARITY, 4, 0): [m.row_parity_beat(12, 4, b) for b in range(m.BEATS)]})
 
 
+def test_check_order():
+    engine = m.Engine()
+    engine.reg_write(m.CTRL, m.OPEN_WRITE)
+    for col in range(8):
+        m.write_chunk(engine, 5, 6, col, [0])
+    for col in range(8):
+        m.write_chunk(engine, 5, 6, col, range(1, 32))
+    for col in range(8, 16):
+        m.write_chunk(engine, 5, 7, col, [0])
+    assert m.write_chunk(engine, 5, 6, 0, [0]) == m.DUPLICATE
+    assert m.write_chunk(engine, 5, 6, 20, [0]) == m.TOO_MANY_OPEN
+
+
+def test_marks_above_field():
+    engine = m.Engine()
+    engine.reg_write(m.CTRL, m.OPEN_REBUILD)
+    engine.reg_write(m.MARK_CHUNK, 1 << 11 | 3)
+    engine.reg_write(m.MARK_ROW_PARITY, 0x40)
+    engine.reg_write(m.MARK_COL_PARITY, 0x21)
+    assert engine.reg_read(m.FAULT) == m.BAD_MARK
+    assert engine.reg_read(m.FAULT_COUNT) == 3
+    assert engine.reg_read(m.ERASURES) == 0
+    assert not any(engine.row_parity_bad) and not any(engine.col_parity_bad)
+
+
+def test_survivor_beyond_open_limit():
+    engine = m.Engine()
+    rebuild(engine, [(4, 4)])
+    requests = [r for r in engine.requests if r.chunk[0] == m.KIND_SURVIVOR][:9]
+    for request in requests[:8]:
+        assert engine.ingest(*request.chunk, 0) == 0
+    ninth = requests[8].chunk
+    assert engine.ingest(*ninth, 0) == m.TOO_MANY_OPEN
+    assert engine.ingest(*ninth, 1) == m.OUT_OF_SEQUENCE
+    assert engine.reg_read(m.FAULT) == m.TOO_MANY_OPEN | m.OUT_OF_SEQUENCE
+    assert engine.reg_read(m.ERASURES) & 0xFFF == 2
+    assert engine.ingest(m.KIND_SURVIVOR, 9, 9, 0) == m.NOT_REQUESTED
+
+
+def test_second_unreadable_survivor_of_abandoned_target():
+    engine = m.Engine()
+    rebuild(engine, [(20, 5)])
+    m.BackEnd(engine, 7, [(m.KIND_SURVIVOR, 20, 9), (m.KIND_SURVIVOR, 20, 11)]).serve()
+    assert engine.reg_read(m.FAULT) == m.UNREADABLE
+    assert engine.reg_read(m.FAULT_COUNT) == 0
+    assert engine.reg_read(m.ERASURES) == 4 << 16
+    assert [(r.row, r.col, r.pass_number) for r in engine.results] == [(20, 5, 1), (20, 9, 1), (20, 11, 1)]
+
+
 def test_fault_count_saturates():
     engine = m.Engine()
     engine.fault_count = 0xFFFE
