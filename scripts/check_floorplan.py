@@ -43,7 +43,7 @@ EDGE_TOLERANCE_UM = 1.0
 CORNER_UM = 25.0
 WEST_PART_UM = 200.0
 RESULT_LAYERS = {"M4", "M6"}
-SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./])meta(_reg)?(\[\d+\])?$")
+SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|[./])meta(_reg)?(\[\d+\])?(\$_\w+)?$")
 
 
 class Report:

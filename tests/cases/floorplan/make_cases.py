@@ -232,7 +232,7 @@ def main():
 
     # a chain that ends on a synchronizer first stage
     bad = copy.deepcopy(tracker)
-    old, new = "u_part4.state_q_reg[1]", "u_regs.u_ack_sync.meta_reg"
+    old, new = "u_part4.state_q_reg[1]", "u_regs.u_ack_sync.meta$_DFF_P_"
     bad["components"] = [(new if name == old else name, *rest) for name, *rest in bad["components"]]
     bad["nets"] = {net.replace(old, new): [(new if instance == old else instance, pin) for instance, pin in connections]
                    for net, connections in bad["nets"].items()}
