@@ -80,9 +80,9 @@ module ppe_tracker
   logic                look_request;
   logic [7:0]          look_address;
   logic                look_grant;
-  logic [7:0]          look_word_address;
   logic [31:0]         look_word;
   logic                queue_room;
+  logic                room_wanted;
   logic                look_write;
   logic [7:0]          look_write_address;
   logic [2:0]          look_write_nibble;
@@ -90,7 +90,6 @@ module ppe_tracker
   logic                seq_request;
   logic [7:0]          seq_address;
   logic                seq_grant;
-  logic [7:0]          seq_word_address;
   logic [31:0]         seq_word;
   logic                seq_write;
   logic [7:0]          seq_write_address;
@@ -220,9 +219,9 @@ module ppe_tracker
     .look_request      (look_request),
     .look_address      (look_address),
     .look_grant        (look_grant),
-    .look_word_address (look_word_address),
     .look_word         (look_word),
     .queue_room        (queue_room),
+    .room_wanted       (room_wanted),
     .nibble_write      (look_write),
     .nibble_address    (look_write_address),
     .nibble_index      (look_write_nibble),
@@ -282,14 +281,13 @@ module ppe_tracker
     .look_request       (look_request),
     .look_address       (look_address),
     .look_grant         (look_grant),
-    .look_word_address  (look_word_address),
     .look_word          (look_word),
     .seq_request        (seq_request),
     .seq_address        (seq_address),
     .seq_grant          (seq_grant),
-    .seq_word_address   (seq_word_address),
     .seq_word           (seq_word),
     .queue_room         (queue_room),
+    .room_wanted        (room_wanted),
     .look_write         (look_write),
     .look_write_address (look_write_address),
     .look_write_nibble  (look_write_nibble),
@@ -394,7 +392,6 @@ module ppe_tracker
     .read_request     (seq_request),
     .read_address     (seq_address),
     .read_grant       (seq_grant),
-    .word_address     (seq_word_address),
     .word             (seq_word),
     .write            (seq_write),
     .write_address    (seq_write_address),

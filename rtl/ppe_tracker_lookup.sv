@@ -29,9 +29,9 @@ module ppe_tracker_lookup
   output logic                look_request,
   output logic [7:0]          look_address,
   input  logic                look_grant,
-  output logic [7:0]          look_word_address,
   input  logic [31:0]         look_word,
   input  logic                queue_room,
+  output logic                room_wanted,
   output logic                nibble_write,
   output logic [7:0]          nibble_address,
   output logic [2:0]          nibble_index,
@@ -360,7 +360,6 @@ module ppe_tracker_lookup
   assign opening = !hit && beat_first;
 
   // chunk state word read for beat 0, kept while the beat waits
-  assign look_word_address = {b_row, b_col[4:3]};
   assign nibble = b_fresh ? look_word[b_col[2:0]*4 +: 4] : b_nibble_saved;
 
   // counts with the change still in flight
@@ -446,7 +445,8 @@ module ppe_tracker_lookup
   assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && offer_coming;
   assign stall_col = mode_write && kind_host && |(col_pending & b_col_select);
   assign stall_info = beat_first && !info_free;
-  assign stall_queue = !queue_room && (kind_host ? beat_last : (beat_first || beat_last || b_error));
+  assign room_wanted = b_valid && (kind_host ? beat_last : (beat_first || beat_last || b_error));
+  assign stall_queue = !queue_room && room_wanted;
   assign b_stall = !taking || stage_stall || stall_pool || stall_col || stall_info || stall_queue;
   assign b_fire = b_valid && !b_stall;
 

@@ -46,7 +46,6 @@ module ppe_tracker_pass
   output logic                read_request,
   output logic [7:0]          read_address,
   input  logic                read_grant,
-  output logic [7:0]          word_address,
   input  logic [31:0]         word,
   output logic                write,
   output logic [7:0]          write_address,
@@ -172,12 +171,6 @@ module ppe_tracker_pass
       default: begin
       end
     endcase
-  end
-
-  always_ff @(posedge clk) begin
-    if (read_grant) begin
-      word_address <= read_address;
-    end
   end
 
   // requested flags and erasure marks

@@ -11,18 +11,17 @@ module ppe_tracker_status
   input  logic         look_request,
   input  logic [7:0]   look_address,
   output logic         look_grant,
-  input  logic [7:0]   look_word_address,
   output logic [31:0]  look_word,
 
   // sequencer reads
   input  logic         seq_request,
   input  logic [7:0]   seq_address,
   output logic         seq_grant,
-  input  logic [7:0]   seq_word_address,
   output logic [31:0]  seq_word,
 
   // nibble writes, the lookup first
   output logic         queue_room,
+  input  logic         room_wanted,
   input  logic         look_write,
   input  logic [7:0]   look_write_address,
   input  logic [2:0]   look_write_nibble,
@@ -34,7 +33,10 @@ module ppe_tracker_status
   output logic         seq_write_ready
 );
 
-  localparam int DEPTH = 4;
+  // six entries carry eight chunks completing in step through their eight beat-0 reads
+  localparam int DEPTH = 6;
+  localparam int INDEX_W = $clog2(DEPTH);
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]  entry_valid;
   logic [7:0]        entry_address [DEPTH];
@@ -43,7 +45,7 @@ module ppe_tracker_status
 
   logic              merge_phase;
   logic [DEPTH-1:0]  writing_back;
-  logic [1:0]        merge_entry;
+  logic [INDEX_W-1:0] merge_entry;
   logic [7:0]        clear_address;
 
   logic              sram_enable;
@@ -51,9 +53,12 @@ module ppe_tracker_status
   logic [7:0]        sram_address;
   logic [31:0]       sram_wdata;
   logic [31:0]       sram_rdata;
+  logic [7:0]        word_address;
+  logic [31:0]       read_word;
 
   logic              queue_full;
-  logic [2:0]        free_entries;
+  logic              room_short;
+  logic [COUNT_W-1:0] free_entries;
   logic              late_valid;
   logic [7:0]        late_address;
   logic [2:0]        late_nibble;
@@ -63,7 +68,7 @@ module ppe_tracker_status
   logic              merge_fresh;
   logic [31:0]       retire_word;
   logic [31:0]       retire_base;
-  logic [1:0]        retire_entry;
+  logic [INDEX_W-1:0] retire_entry;
   logic [31:0]       retire_mask;
 
   logic              write_valid;
@@ -72,9 +77,9 @@ module ppe_tracker_status
   logic [3:0]        write_value;
   logic [DEPTH-1:0]  write_match;
   logic              write_merges;
-  logic [1:0]        write_slot;
+  logic [INDEX_W-1:0] write_slot;
   logic              free_found;
-  logic [1:0]        free_slot;
+  logic [INDEX_W-1:0] free_slot;
 
   function automatic logic [31:0] nibble_mask(input logic [7:0] mask);
     logic [31:0] result;
@@ -132,10 +137,18 @@ module ppe_tracker_status
   endfunction
 
   assign writing_back = merge_phase ? DEPTH'(1) << merge_entry : '0;
-  assign look_word = overlay_late(overlay(sram_rdata, look_word_address, entry_valid, entry_address, entry_data,
-                                          entry_mask, writing_back), look_word_address);
-  assign seq_word = overlay_late(overlay(sram_rdata, seq_word_address, entry_valid, entry_address, entry_data,
-                                         entry_mask, writing_back), seq_word_address);
+
+  // each reader uses the word only in the cycle after its own grant, so one overlay serves both
+  always_ff @(posedge clk) begin
+    if (look_grant || seq_grant) begin
+      word_address <= look_grant ? look_address : seq_address;
+    end
+  end
+
+  assign read_word = overlay_late(overlay(sram_rdata, word_address, entry_valid, entry_address, entry_data,
+                                          entry_mask, writing_back), word_address);
+  assign look_word = read_word;
+  assign seq_word = read_word;
 
   // port arbitration
   assign queue_full = &entry_valid;
@@ -143,31 +156,33 @@ module ppe_tracker_status
   always_comb begin
     free_entries = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      free_entries = free_entries + 3'(!entry_valid[entry]);
+      free_entries = free_entries + COUNT_W'(!entry_valid[entry]);
     end
   end
 
-  assign queue_room = free_entries > 3'(late_valid);
+  assign queue_room = free_entries > COUNT_W'(late_valid);
+  assign room_short = !queue_room && room_wanted;
 
   always_comb begin
     retire_entry = '0;
     for (int entry = DEPTH - 1; entry >= 0; entry--) begin
       if (entry_valid[entry]) begin
-        retire_entry = 2'(entry);
+        retire_entry = INDEX_W'(entry);
       end
     end
   end
 
-  // a lookup read goes ahead of a waiting merge write unless the queue is full
+  // a lookup read goes ahead of the merges unless the beat behind it waits for queue
+  // room, so a burst of completions followed by a burst of beat-0 checks keeps its pace
   always_comb begin
     look_grant = 1'b0;
     seq_grant = 1'b0;
     retire_read = 1'b0;
     retire_write = 1'b0;
     if (!clear_busy) begin
-      if (merge_phase && (queue_full || !look_request)) begin
+      if (merge_phase && (room_short || !look_request)) begin
         retire_write = 1'b1;
-      end else if (queue_full) begin
+      end else if (room_short) begin
         retire_read = 1'b1;
       end else if (look_request) begin
         look_grant = 1'b1;
@@ -229,7 +244,7 @@ module ppe_tracker_status
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
       write_match[entry] = entry_valid[entry] && entry_address[entry] == write_address &&
-                           !(merge_phase && merge_entry == 2'(entry));
+                           !(merge_phase && merge_entry == INDEX_W'(entry));
     end
   end
 
@@ -241,11 +256,11 @@ module ppe_tracker_status
     for (int entry = DEPTH - 1; entry >= 0; entry--) begin
       if (write_match[entry]) begin
         write_merges = 1'b1;
-        write_slot = 2'(entry);
+        write_slot = INDEX_W'(entry);
       end
       if (!entry_valid[entry]) begin
         free_found = 1'b1;
-        free_slot = 2'(entry);
+        free_slot = INDEX_W'(entry);
       end
     end
     if (!write_merges) begin

@@ -60,12 +60,16 @@ module tb_tracker;
   int left_delay = 20;
   int failures = 0;
   longint cycle = 0;
+  longint ingest_stalls = 0;
 
   always #0.5 clk = !clk;
   always #2.5 reg_clk = !reg_clk;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (ingest_valid && !ingest_ready) begin
+      ingest_stalls <= ingest_stalls + 1;
+    end
   end
 
   ppe_tracker u_tracker (
@@ -539,7 +543,7 @@ module tb_tracker;
     wait_source_idle();
     reg_write(CTRL, 32'd4);
     reg_write(CTRL, 32'd4);
-    expect_register(STATUS, 32'h1f, 32'h04, "STATUS during the flush");
+    expect_register(STATUS, 32'h0f, 32'h04, "STATUS during the flush");
     wait_mode(0, 2000);
     release_delay = old_release;
     for (int acc = 0; acc < ACCS; acc++) begin
@@ -557,8 +561,11 @@ module tb_tracker;
   // a row opening on an empty pool with a drain pending waits for the release and is taken
   task automatic pool_release_wait();
     int old_release;
+    int old_interleave;
     old_release = release_delay;
+    old_interleave = interleave;
     release_delay = 1500;
+    interleave = 1;
     reg_write(CTRL, 32'd1);
     wait_mode(1, 100);
     for (int row = 0; row < 32; row++) begin
@@ -576,7 +583,40 @@ module tb_tracker;
     reg_write(CTRL, 32'd4);
     wait_mode(0, 2000);
     release_delay = old_release;
+    interleave = old_interleave;
     expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after the abort");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // chunks in step on distinct status words: completions and beat-0 checks come in
+  // bursts, and ingest must still take one beat a cycle
+  task automatic in_step_group(input int width);
+    int old_interleave;
+    int row_results;
+    longint stalls;
+    old_interleave = interleave;
+    interleave = width;
+    row_results = u_slices.row_parities;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 64; row += width / 4) begin
+      for (int offset = 0; offset < 8; offset++) begin
+        for (int member = 0; member < width; member++) begin
+          u_back_end.push(0, row + member / 4, offset + 8 * (member % 4));
+        end
+      end
+    end
+    wait (ingest_valid);
+    stalls = ingest_stalls;
+    wait_source_idle();
+    check(ingest_stalls == stalls, $sformatf("ingest stalled %0d cycles with %0d chunks in step",
+                                             ingest_stalls - stalls, width));
+    wait_mode(0, 200);
+    repeat (release_delay + 1000) @(posedge clk);
+    check(u_slices.row_parities - row_results == 64, "row parity count");
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after the group in step");
+    reg_write(FAULT, 32'h3ff);
+    interleave = old_interleave;
   endtask
 
   // protocol faults outside a group
@@ -673,6 +713,8 @@ module tb_tracker;
     rebuild_nothing_erased();
     abort_in_flush();
     pool_release_wait();
+    in_step_group(4);
+    in_step_group(8);
     write_group();
     interleave = 1;
     write_group();
