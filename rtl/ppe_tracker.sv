@@ -321,7 +321,6 @@ module ppe_tracker
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
-    .init            (init),
     .in_valid        (beat_valid),
     .in_data         (beat_data),
     .in_beat         (beat_number),

@@ -4,7 +4,6 @@ module ppe_tracker_stage
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
-  input  logic                init,
 
   // beats from the lookup
   input  logic                in_valid,
@@ -332,8 +331,11 @@ module ppe_tracker_stage
     end
   end
 
+  // entries of chunks left open by an abort are dropped when its clear beats start, with
+  // the buffer empty; an open at the end of a group must not drop them, as beats of the
+  // old group can still wait in the buffer
   always_ff @(posedge clk) begin
-    if (!rst_n || init) begin
+    if (!rst_n || clear_start) begin
       entry_valid <= '0;
     end else begin
       for (int entry = 0; entry < 16; entry++) begin

@@ -619,6 +619,46 @@ module tb_tracker;
     interleave = old_interleave;
   endtask
 
+  // a group opened while beats of the last one still wait in the staging buffer: the
+  // new chunks must not take over the information of the waiting beats
+  task automatic open_behind_buffer();
+    int row_results;
+    int col_results;
+    int old_ready;
+    int old_interleave;
+    old_ready = update_ready;
+    old_interleave = interleave;
+    update_ready = 30;
+    row_results = u_slices.row_parities;
+    col_results = u_slices.col_parities;
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    for (int row = 0; row < 64; row++) begin
+      for (int col = 0; col < 32; col++) begin
+        u_back_end.push(0, row, col);
+      end
+    end
+    wait_source_idle();
+    update_ready = 3;
+    wait_mode(0, 200);
+    check(u_tracker.u_stage.occupancy > 64, "staging buffer nearly empty at the group end");
+    reg_write(CTRL, 32'd1);
+    interleave = 8;
+    for (int col = 0; col < 32; col++) begin
+      u_back_end.push(0, 3, col);
+    end
+    wait_source_idle();
+    update_ready = old_ready;
+    interleave = old_interleave;
+    repeat (release_delay + 2000) @(posedge clk);
+    check(u_slices.row_parities - row_results == 65, "row parities of the old group and the new row");
+    check(u_slices.col_parities - col_results == 32, "column parities of the old group");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after a group opened behind the buffer");
+    reg_write(FAULT, 32'h3ff);
+  endtask
+
   // protocol faults outside a group
   task automatic idle_faults();
     reg_write(CTRL, 32'd3);
@@ -715,6 +755,7 @@ module tb_tracker;
     pool_release_wait();
     in_step_group(4);
     in_step_group(8);
+    open_behind_buffer();
     write_group();
     interleave = 1;
     write_group();
