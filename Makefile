@@ -18,16 +18,19 @@ slice_TOP := ppe_slice
 slice_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_slice*.sv))
 slice_BOXES :=
 slice_CLOCKS := clk
+slice_CORNERS := slow fast
 
 tracker_TOP := ppe_tracker
 tracker_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_tracker*.sv))
 tracker_BOXES :=
 tracker_CLOCKS := clk reg_clk
+tracker_CORNERS := slow fast
 
 top_TOP := ppe_top
 top_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_top*.sv)) rtl/ppe_tracker.sv rtl/ppe_slice.sv
 top_BOXES := ppe_tracker ppe_slice
 top_CLOCKS := clk reg_clk
+top_CORNERS := slow
 top_BLOCK_LEFS = $(BUILD)/tracker/ppe_tracker.lef $(BUILD)/slice/ppe_slice.lef
 top_BLOCK_LIBS = $(BUILD)/tracker/ppe_tracker_slow.lib $(BUILD)/slice/ppe_slice_slow.lib
 
@@ -49,7 +52,8 @@ $(1)_SDC := constraints/$$($(1)_TOP)_flow.sdc
 $(1)_SDC_FILES := $$(wildcard constraints/$$($(1)_TOP)*.sdc)
 $(1)_NETLIST := $$($(1)_DIR)/synth.v
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_OUT=$$($(1)_DIR) FLOW_TOP=$$($(1)_TOP) FLOW_NETLIST=$$($(1)_NETLIST) \
-  FLOW_SDC=$$($(1)_SDC) FLOW_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$$($(1)_BLOCK_LIBS)'
+  FLOW_SDC=$$($(1)_SDC) FLOW_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' \
+  FLOW_CORNERS='$$($(1)_CORNERS)'
 
 $$($(1)_DIR)/synth.sig: $$($(1)_SDC) FORCE
 	@$$(call sign,$$($(1)_RTL) $$($(1)_SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk,$$($(1)_TOP) $$($(1)_BOXES))
@@ -64,14 +68,14 @@ $$($(1)_NETLIST): $$($(1)_DIR)/synth.sig
 	@grep -E '^(cells|registers|area|worst slack)' $$($(1)_DIR)/synth/results.rpt
 
 $$($(1)_DIR)/floorplan.sig: $$($(1)_NETLIST) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) FORCE
-	@$$(call sign,$$($(1)_NETLIST) $$($(1)_SDC_FILES) flow/floorplan.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS),$(PNR_THREADS))
+	@$$(call sign,$$($(1)_NETLIST) $$($(1)_SDC_FILES) flow/floorplan.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sig
 	@echo "floorplan of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/floorplan.tcl $$($(1)_DIR)/floorplan.log
 
 $$($(1)_DIR)/place.sig: $$($(1)_DIR)/floorplan.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS))
+	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@echo "place of $$($(1)_TOP)"
@@ -79,7 +83,7 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@cat $$($(1)_DIR)/place_summary.txt
 
 $$($(1)_DIR)/cts.sig: $$($(1)_DIR)/place.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS))
+	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@echo "clock tree of $$($(1)_TOP)"
@@ -87,7 +91,7 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@cat $$($(1)_DIR)/cts_summary.txt
 
 $$($(1)_DIR)/route.sig: $$($(1)_DIR)/cts.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS))
+	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@echo "routing of $$($(1)_TOP)"
@@ -95,7 +99,7 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@cat $$($(1)_DIR)/route_summary.txt
 
 $$($(1)_DIR)/final.sig: $$($(1)_DIR)/route.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/route.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS))
+	@$$(call sign,$$($(1)_DIR)/route.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	@echo "fill and layout of $$($(1)_TOP)"

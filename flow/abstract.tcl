@@ -3,6 +3,9 @@ set out $::env(FLOW_OUT)
 set top $::env(FLOW_TOP)
 
 read_db $out/place.odb
+
+# one corner a view, or the view takes another corner's delays
+set ::env(FLOW_CORNERS) slow
 source $flow/lib/kit.tcl
 
 # the view must not carry the port driver into its arcs

@@ -100,7 +100,9 @@ proc insertion_range {clock} {
   return [list $earliest $latest $first_name $last_name]
 }
 
-# earliest and latest register arrival, with the register names, by leaf net
+# Earliest and latest register arrival, with the register names, by leaf net.
+# The late arrival is taken for both, since it is the slow corner's where the
+# fast corner is loaded too.
 proc leaf_arrivals {clock} {
   unset_timing_derate
   set leaves {}
@@ -110,8 +112,8 @@ proc leaf_arrivals {clock} {
     }
     set leaf [[$inst findITerm CLK] getNet]
     set pin [get_pins "[$inst getName]/CLK"]
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_max_rise]
+    set late $early
     set name [$inst getName]
     if {![dict exists $leaves $leaf]} {
       dict set leaves $leaf [list $early $late $name $name]
