@@ -23,13 +23,14 @@ module ppe_tracker_pool
   logic [31:0]  free;
   logic [31:0]  free_next;
   logic         free_any;
-  logic         offer_busy;
   logic [31:0]  taken;
   logic [31:0]  row_set;
   logic [31:0]  col_set;
   logic [3:0]   pointer;
   logic         next_valid;
   logic [4:0]   next_index;
+  logic         after_valid;
+  logic [4:0]   after_index;
   logic [15:0]  bank_draining;
   logic [4:0]   free_low;
   logic [4:0]   free_high;
@@ -50,8 +51,7 @@ module ppe_tracker_pool
   endfunction
 
   // pick a row accumulator, taking banks in turn from the pointer and avoiding
-  // banks that are draining while any other bank has a free entry; after a take
-  // the offer is withdrawn for one cycle while the next one is picked
+  // banks that are draining while any other bank has a free entry
   function automatic logic [5:0] pick(input logic [31:0] free_vector, input logic [15:0] draining,
                                       input logic [15:0] from_pointer);
     logic [15:0] bank_free;
@@ -102,7 +102,10 @@ module ppe_tracker_pool
     end
   end
 
+  // the pick that follows a take is made beside the current one, so rows can open on
+  // consecutive beats
   assign {next_valid, next_index} = pick(free, bank_draining, at_or_after(pointer));
+  assign {after_valid, after_index} = pick(free & ~taken, bank_draining, at_or_after(offer_index[3:0] + 4'd1));
 
   // free and pending state
   assign free_next = (free & ~(take ? taken : '0) & ~row_set) | (rel_pulse[31:0] & row_pending);
@@ -115,17 +118,16 @@ module ppe_tracker_pool
       col_pending <= '0;
       pointer <= '0;
       offer_valid <= 1'b0;
-      offer_busy <= 1'b0;
       offer_index <= '0;
     end else begin
       free <= free_next;
       free_any <= |free_next;
       row_pending <= (row_pending & ~rel_pulse[31:0]) | row_set;
       col_pending <= (col_pending & ~rel_pulse[63:32]) | col_set;
-      offer_busy <= take;
       if (take) begin
         pointer <= offer_index[3:0] + 4'd1;
-        offer_valid <= 1'b0;
+        offer_valid <= after_valid;
+        offer_index <= after_index;
       end else begin
         offer_valid <= next_valid;
         offer_index <= next_index;
@@ -135,7 +137,7 @@ module ppe_tracker_pool
 
   // the offer follows the free vector a cycle late, so a released entry not yet
   // offered counts as coming along with a pending drain or a mark in flight
-  assign offer_coming = offer_busy || free_any || |row_pending || row_mark_late;
+  assign offer_coming = free_any || |row_pending || row_mark_late;
   assign all_released = !(|row_pending) && !(|col_pending) && !row_mark_late && !col_mark_late;
 
   // free count for the register map, in two steps

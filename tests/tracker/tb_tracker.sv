@@ -589,8 +589,9 @@ module tb_tracker;
   endtask
 
   // chunks in step on distinct status words: completions and beat-0 checks come in
-  // bursts, and ingest must still take one beat a cycle
-  task automatic in_step_group(input int width);
+  // bursts, and ingest must still take one beat a cycle; across rows, the rows of a
+  // set open on consecutive beats
+  task automatic in_step_group(input int width, input bit across_rows);
     int old_interleave;
     int row_results;
     longint stalls;
@@ -599,18 +600,28 @@ module tb_tracker;
     row_results = u_slices.row_parities;
     reg_write(CTRL, 32'd1);
     wait_mode(1, 100);
-    for (int row = 0; row < 64; row += width / 4) begin
-      for (int offset = 0; offset < 8; offset++) begin
-        for (int member = 0; member < width; member++) begin
-          u_back_end.push(0, row + member / 4, offset + 8 * (member % 4));
+    if (across_rows) begin
+      for (int row = 0; row < 64; row += width) begin
+        for (int col = 0; col < 32; col++) begin
+          for (int member = 0; member < width; member++) begin
+            u_back_end.push(0, row + member, col);
+          end
+        end
+      end
+    end else begin
+      for (int row = 0; row < 64; row += width / 4) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          for (int member = 0; member < width; member++) begin
+            u_back_end.push(0, row + member / 4, offset + 8 * (member % 4));
+          end
         end
       end
     end
     wait (ingest_valid);
     stalls = ingest_stalls;
     wait_source_idle();
-    check(ingest_stalls == stalls, $sformatf("ingest stalled %0d cycles with %0d chunks in step",
-                                             ingest_stalls - stalls, width));
+    check(ingest_stalls == stalls, $sformatf("ingest stalled %0d cycles with %0d chunks in step, across rows %0d",
+                                             ingest_stalls - stalls, width, across_rows));
     wait_mode(0, 200);
     repeat (release_delay + 1000) @(posedge clk);
     check(u_slices.row_parities - row_results == 64, "row parity count");
@@ -753,8 +764,10 @@ module tb_tracker;
     rebuild_nothing_erased();
     abort_in_flush();
     pool_release_wait();
-    in_step_group(4);
-    in_step_group(8);
+    in_step_group(4, 1'b0);
+    in_step_group(8, 1'b0);
+    in_step_group(4, 1'b1);
+    in_step_group(8, 1'b1);
     open_behind_buffer();
     write_group();
     interleave = 1;
@@ -792,7 +805,7 @@ module tb_tracker;
   end
 
   initial begin
-    #5ms;
+    #8ms;
     $fatal(1, "tracker bench timed out");
   end
 
