@@ -294,7 +294,7 @@ Register     Bits         Field      Meaning
 FAULT_COUNT  ``[15:0]``   count      dropped beats plus ignored commands and marks, saturating at 0xFFFF, cleared by OPEN_WRITE and OPEN_REBUILD
 POOL_FREE    ``[5:0]``    free       row accumulators not held by a row, 0 to 32
 ERASURES     ``[11:0]``   remaining  data chunks marked or found erased and not yet rebuilt
-ERASURES     ``[23:16]``  passes     passes started since the last RUN, saturating at 255
+ERASURES     ``[23:16]``  passes     passes finished since the last RUN, saturating at 255
 ===========  ===========  =========  ===========================================================================================================
 
 ERASURES keeps its value from the end of a rebuild until the next OPEN_REBUILD.

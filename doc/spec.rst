@@ -121,9 +121,8 @@ free entry and no drain in progress, and falls back to the first bank with a fre
 entry when every such bank is draining. Entry 0 of the bank is taken before entry 1,
 and the pointer then moves to the bank after the one taken. Successive rows
 therefore fall in different slices and then different banks, and a drain shares
-its bank with the row being filled only when no other bank is free. After each take
-the allocator needs a cycle to pick the next index, so a beat that opens a row right
-after another row opening waits one cycle.
+its bank with the row being filled only when no other bank is free. The next index
+is picked in the same cycle as a take, so rows can open on consecutive beats.
 
 When the pool is empty and a drain is pending, the beat that opens a row waits for
 the release and is then accepted. When the pool is empty and no drain is pending, the
@@ -149,9 +148,10 @@ Each chunk has a 4-bit state in the 256x32 status SRAM, eight chunks a word, at
 word ``{row, col[4:3]}`` and nibble ``col[2:0]``. The macro has no write mask and
 eight chunks share a word, so completions of neighbouring columns could overwrite
 each other. State changes therefore go through a small write queue that merges
-writes to one word and forwards pending values to reads. The row counts (6 bits)
-and column counts (7 bits) are kept in flops. A beat 0 can wait one cycle for the
-status port.
+writes to one word and forwards pending values to reads. The queue has six entries,
+so that eight chunks completing in step still leave ingest at one beat a cycle. A
+beat-0 status read goes ahead of queued merges unless a beat is waiting for queue
+room. The row counts (6 bits) and column counts (7 bits) are kept in flops.
 
 ==========  =========  ==============================================================
 Bits        Value      Meaning
