@@ -57,7 +57,6 @@ class Case:
         self.rebuild = -1
         self.result_slots = []
         self.request_rebuilds = []
-        self.optional_results = set()
         self.backend = None
         self.hold = False
         self.seed = 0
@@ -207,8 +206,7 @@ class Case:
         self.op(OP_WAIT, cycles)
 
     def wait_results(self, timeout=200000):
-        required = sum(1 for index in range(len(self.engine.results)) if index not in self.optional_results)
-        self.op(OP_WAIT_RESULTS, required * m.BEATS | timeout << 32)
+        self.op(OP_WAIT_RESULTS, len(self.engine.results) * m.BEATS | timeout << 32)
 
     def measure(self, delay):
         self.op(OP_MEASURE, delay)
@@ -257,9 +255,6 @@ class Case:
             self.engine.reg_write(m.FAULT, 0x3FF)
             self.engine.ingest(m.KIND_HOST, row, col, beat)
 
-    def optional_from(self, index):
-        self.optional_results.update(range(index, len(self.engine.results)))
-
     # output
 
     def finish(self):
@@ -273,11 +268,10 @@ class Case:
         with open(CASES / f"{self.name}.results.hex", "w") as out:
             out.write(HEADER)
             for index, result in enumerate(self.engine.results):
-                flags = 1 | (2 if index in self.optional_results else 0)
                 slot = self.result_slots[index]
                 for beat, data in enumerate(result.lines):
                     key = m.result_key(result.kind, result.row, result.col, beat)
-                    out.write(f"{flags:02x}{slot:04x}{key:010x}{data:064x}\n")
+                    out.write(f"01{slot:04x}{key:010x}{data:064x}\n")
         with open(CASES / f"{self.name}.requests.hex", "w") as out:
             out.write(HEADER)
             for index, request in enumerate(self.engine.requests):
