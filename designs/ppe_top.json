@@ -78,7 +78,7 @@
   },
   "goal": {
     "figure": "bench_ingest_beats_per_kcycle",
-    "claimed": null
+    "claimed": 1000
   },
   "lineage": {
     "kind": "own",
