@@ -96,14 +96,7 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-modes = ["func"]
 reason = "the core reset arrives asynchronously and is synchronized once near the clock entry"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "during scan shift the reset synchronizer flops are chain members, so the reset is not a reset path"
 
 [[crossing]]
 scheme = "other"

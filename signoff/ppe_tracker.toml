@@ -97,13 +97,12 @@ reason = "request fields and read data are held stable while the synchronized re
 
 # resets
 [[crossing]]
-scheme = "reset"
-from = ["reg_rst_n"]
-modes = ["func"]
-reason = "the register port reset arrives asynchronously and is synchronized in the reg_clk domain"
-
-[[crossing]]
 scheme = "other"
 from = ["reg_rst_n"]
-modes = ["shift"]
-reason = "during scan shift the reset synchronizer flops are chain members, so the reset is not a reset path"
+to = ["u_regport.creq", "u_regport.ack_held"]
+reason = "the raw register port reset also clears the handshake flops at the next reg_clk edge, so reg_ack falls at once; their release waits two more edges for the synchronized reset, and a capture that goes metastable at assertion is cleared at the following edge while the reset is still low"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+reason = "the register port reset arrives asynchronously and is synchronized in the reg_clk domain"
