@@ -10,7 +10,10 @@ set core_bottom [expr {[$core yMin] / double($dbu)}]
 set core_top [expr {[$core yMax] / double($dbu)}]
 set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
 
-# staging buffer in the northeast corner, where the update bus leaves
+# The staging buffer sits in the northeast corner, where the update bus
+# leaves, but below a strip for the bus's output register. Flush with the edge
+# it left the 300 update pins to squeeze past it through the core margin.
+set update_strip 20.0
 set staging [instances_of fakeram7_64x256]
 if {[llength $staging] != 2} {
   error "expected 2 staging macros, found [llength $staging]"
@@ -20,7 +23,7 @@ set staging_width [expr {[$master getWidth] / double($dbu)}]
 set staging_height [expr {[$master getHeight] / double($dbu)}]
 set stack_gap 2.16
 foreach memory $staging index {0 1} {
-  set y [expr {$core_top - ($index + 1) * $staging_height - $index * $stack_gap}]
+  set y [expr {$core_top - $update_strip - ($index + 1) * $staging_height - $index * $stack_gap}]
   set y [expr {floor($y / 0.27) * 0.27}]
   place_macro -macro_name [$memory getName] -location [list [expr {$core_right - $staging_width}] $y] -orientation R0
   $memory setPlacementStatus FIRM
