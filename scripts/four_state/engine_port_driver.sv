@@ -81,11 +81,14 @@ module engine_port_driver (
     access(1'b1, address, data, ignored);
   endtask
 
-  // STATUS polled until the mode is reached with the ready bit set
+  // STATUS polled until the mode is reached; the ready bit is set in IDLE and SETUP only
   task automatic wait_mode(input logic [2:0] mode, input int polls, output logic [31:0] value);
+    logic ready_expected;
+
+    ready_expected = mode == 3'd0 || mode == 3'd2;
     for (int poll = 0; poll < polls; poll++) begin
       read(6'h01, value);
-      if (value[2:0] == mode && value[3] === 1'b1)
+      if (value[2:0] == mode && value[3] === ready_expected)
         return;
     end
     $error("mode %0d not reached after %0d status reads, status %h", mode, polls, value);
