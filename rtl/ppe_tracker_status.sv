@@ -63,6 +63,7 @@ module ppe_tracker_status
   logic [7:0]        late_address;
   logic [2:0]        late_nibble;
   logic [3:0]        late_value;
+  logic [31:0]       late_mask;
   logic              retire_read;
   logic              retire_write;
   logic              merge_fresh;
@@ -75,6 +76,7 @@ module ppe_tracker_status
   logic [7:0]        write_address;
   logic [2:0]        write_nibble;
   logic [3:0]        write_value;
+  logic [31:0]       write_mask;
   logic [DEPTH-1:0]  write_match;
   logic              write_merges;
   logic [INDEX_W-1:0] write_slot;
@@ -127,11 +129,13 @@ module ppe_tracker_status
     late_value <= look_write_value;
   end
 
+  assign late_mask = nibble_mask(8'd1 << late_nibble);
+
   function automatic logic [31:0] overlay_late(input logic [31:0] word, input logic [7:0] address);
     logic [31:0] result;
     result = word;
     if (late_valid && late_address == address) begin
-      result[late_nibble*4 +: 4] = late_value;
+      result = (result & ~late_mask) | ({8{late_value}} & late_mask);
     end
     return result;
   endfunction
@@ -240,6 +244,7 @@ module ppe_tracker_status
   assign write_address = late_valid ? late_address : seq_write_address;
   assign write_nibble = late_valid ? late_nibble : seq_write_nibble;
   assign write_value = late_valid ? late_value : seq_write_value;
+  assign write_mask = nibble_mask(8'd1 << write_nibble);
 
   always_comb begin
     for (int entry = 0; entry < DEPTH; entry++) begin
@@ -314,7 +319,7 @@ module ppe_tracker_status
       end else begin
         entry_mask[write_slot][write_nibble] <= 1'b1;
       end
-      entry_data[write_slot][write_nibble*4 +: 4] <= write_value;
+      entry_data[write_slot] <= (entry_data[write_slot] & ~write_mask) | ({8{write_value}} & write_mask);
     end
   end
 
