@@ -24,6 +24,9 @@ proc detach_memory_clocks {pin_name} {
   return $detached
 }
 
+# A new cell and its output net never share a name: the netlist would declare
+# one name twice. Nets take the cell's name with "_net" added.
+
 # Each memory gets a buffer of its own beside its clock pin, at the level of
 # the leaf buffer of the nearest ungated register. Its pin load (25 fF) would
 # slow that leaf's registers too.
@@ -64,7 +67,7 @@ proc attach_memory_clocks {detached master_name} {
     set name "[[$pin getInst] getName]_clock"
     set copy [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
     [$copy findITerm A] connect [[$driver findITerm A] getNet]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     $net setSigType CLOCK
     [$copy findITerm Y] connect $net
     $pin connect $net
@@ -91,7 +94,7 @@ proc insert_clock_delay {inst master_name name} {
   set input [clock_input $inst]
   set source [$input getNet]
   set delay [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$delay findITerm A] connect $source
   [$delay findITerm Y] connect $net
