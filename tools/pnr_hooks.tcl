@@ -7,3 +7,15 @@ proc tree_options {skew} {
 proc even_clock_tree {skew} {
   repair_clock_tree -max_skew $skew -judge_by skew
 }
+
+# keeps the clock trunk's nets on their layer through both routers
+proc route_trunk {nets layer} {
+  set_net_routing -layers $layer $nets
+}
+
+# the router's own repair on extracted parasitics, which undoes rounds that lose
+proc repair_routed {rules setup_margin hold_margin drc_report} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+  detailed_route -output_drc $drc_report
+}
