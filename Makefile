@@ -8,6 +8,7 @@ include flow/kit.mk
 BUILD ?= build
 EQUIV_STAGE ?= place
 PICTURE_STAGE ?= place
+VIEW_CORNERS := slow typical fast
 SDC_HELPERS := /opt/signoff
 export FLOW_ROOT := $(CURDIR)
 export PNR_THREADS
@@ -30,9 +31,12 @@ top_TOP := ppe_top
 top_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_top*.sv)) rtl/ppe_tracker.sv rtl/ppe_slice.sv
 top_BOXES := ppe_tracker ppe_slice
 top_CLOCKS := clk reg_clk
-top_CORNERS := slow
-top_BLOCK_LEFS = $(BUILD)/tracker/ppe_tracker.lef $(BUILD)/slice/ppe_slice.lef
-top_BLOCK_LIBS = $(BUILD)/tracker/ppe_tracker_slow.lib $(BUILD)/slice/ppe_slice_slow.lib
+top_CORNERS := slow fast
+top_BLOCK_VIEWS = $(BUILD)/tracker/ppe_tracker $(BUILD)/slice/ppe_slice
+top_BLOCK_LEFS = $(addsuffix .lef,$(top_BLOCK_VIEWS))
+top_BLOCK_LIBS = $(foreach corner,$(VIEW_CORNERS),$(addsuffix _$(corner).lib,$(top_BLOCK_VIEWS)) \
+  $(addsuffix _$(corner).insertion,$(top_BLOCK_VIEWS)))
+top_BLOCK_GDS = $(BUILD)/tracker/final.gds $(BUILD)/slice/final.gds
 
 LEVELS := slice tracker top
 
@@ -52,7 +56,7 @@ $(1)_SDC := constraints/$$($(1)_TOP)_flow.sdc
 $(1)_SDC_FILES := $$(wildcard constraints/$$($(1)_TOP)*.sdc)
 $(1)_NETLIST := $$($(1)_DIR)/synth.v
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_OUT=$$($(1)_DIR) FLOW_TOP=$$($(1)_TOP) FLOW_NETLIST=$$($(1)_NETLIST) \
-  FLOW_SDC=$$($(1)_SDC) FLOW_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' FLOW_BLOCK_LIBS='$$($(1)_BLOCK_LIBS)' \
+  FLOW_SDC=$$($(1)_SDC) FLOW_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' FLOW_BLOCK_VIEWS='$$($(1)_BLOCK_VIEWS)' \
   FLOW_CORNERS='$$($(1)_CORNERS)'
 
 $$($(1)_DIR)/synth.sig: $$($(1)_SDC) FORCE
@@ -75,7 +79,7 @@ $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sig
 	@$$($(1)_ENV) $(PNR) flow/floorplan.tcl $$($(1)_DIR)/floorplan.log
 
 $$($(1)_DIR)/place.sig: $$($(1)_DIR)/floorplan.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@echo "place of $$($(1)_TOP)"
@@ -83,7 +87,7 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@cat $$($(1)_DIR)/place_summary.txt
 
 $$($(1)_DIR)/cts.sig: $$($(1)_DIR)/place.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@echo "clock tree of $$($(1)_TOP)"
@@ -91,15 +95,23 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@cat $$($(1)_DIR)/cts_summary.txt
 
 $$($(1)_DIR)/route.sig: $$($(1)_DIR)/cts.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@echo "routing of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/route.tcl $$($(1)_DIR)/route.log
 	@cat $$($(1)_DIR)/route_summary.txt
 
-$$($(1)_DIR)/final.sig: $$($(1)_DIR)/route.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/route.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
+$$($(1)_DIR)/eco.sig: $$($(1)_DIR)/route.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/route.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/eco.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
+
+$$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sig
+	@echo "routed repair of $$($(1)_TOP)"
+	@$$($(1)_ENV) $(PNR) flow/eco.tcl $$($(1)_DIR)/eco.log
+	@cat $$($(1)_DIR)/eco_summary.txt
+
+$$($(1)_DIR)/final.sig: $$($(1)_DIR)/eco.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/eco.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	@echo "fill and layout of $$($(1)_TOP)"
@@ -108,19 +120,23 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	  klayout -zz -r flow/merge_gds.py > $$($(1)_DIR)/gds.log 2>&1 || { tail -n 20 $$($(1)_DIR)/gds.log; exit 1; }
 	@tail -n 1 $$($(1)_DIR)/gds.log
 
-$$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/place.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_SDC_FILES) flow/abstract.tcl $(FLOW_LIB),)
+# a partition's views come from its routed database, one corner a session
+$$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/final.gds FORCE
+	@$$(call sign,$$($(1)_DIR)/final.odb $$($(1)_DIR)/eco.spef $$($(1)_SDC_FILES) flow/abstract.tcl $(FLOW_LIB),$(VIEW_CORNERS))
 
-$$($(1)_DIR)/$$($(1)_TOP).lef $$($(1)_DIR)/$$($(1)_TOP)_slow.lib &: $$($(1)_DIR)/abstract.sig
-	@echo "abstract of $$($(1)_TOP)"
-	@$$($(1)_ENV) $(PNR) flow/abstract.tcl $$($(1)_DIR)/abstract.log
+$$($(1)_DIR)/$$($(1)_TOP).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/$$($(1)_TOP)_$$(corner).lib $$($(1)_DIR)/$$($(1)_TOP)_$$(corner).insertion) &: $$($(1)_DIR)/abstract.sig
+	@echo "views of $$($(1)_TOP)"
+	@for corner in $(VIEW_CORNERS); do \
+	  $$($(1)_ENV) FLOW_VIEW_CORNER=$$$$corner $(PNR) flow/abstract.tcl $$($(1)_DIR)/abstract_$$$$corner.log || exit 1; \
+	done
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract $(1)-equiv $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract $(1)-equiv $(1)-picture
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
 $(1)-cts: $$($(1)_DIR)/cts.odb
 $(1)-route: $$($(1)_DIR)/route.odb
+$(1)-eco: $$($(1)_DIR)/eco.odb
 $(1)-final: $$($(1)_DIR)/final.gds
 $(1)-abstract: $$($(1)_DIR)/$$($(1)_TOP).lef
 

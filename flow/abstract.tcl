@@ -1,17 +1,28 @@
 set flow $::env(FLOW_ROOT)/flow
 set out $::env(FLOW_OUT)
 set top $::env(FLOW_TOP)
+set corner $::env(FLOW_VIEW_CORNER)
 
-read_db $out/place.odb
+read_db $out/final.odb
 
-# one corner a view, or the view takes another corner's delays
-set ::env(FLOW_CORNERS) slow
+set ::env(FLOW_CORNERS) $corner
 source $flow/lib/kit.tcl
 
 # the view must not carry the port driver into its arcs
 set ::skip_port_drivers 1
+set ::clock_tree_built 1
 source $flow/lib/constraints.tcl
-estimate_parasitics -placement
+read_spef $out/eco.spef
 
-write_abstract_lef -bloat_occupied_layers $out/$top.lef
-write_timing_model -library_name ${top}_slow $out/${top}_slow.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out/$top.lef
+}
+write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
+
+# the top sets each partition's pin arrival from these
+source $flow/lib/scan.tcl
+source $flow/lib/report.tcl
+lassign [insertion_range clk] early late
+set handle [open $out/${top}_${corner}.insertion w]
+puts $handle [format "clk %.1f %.1f" $early $late]
+close $handle

@@ -17,6 +17,7 @@ KIT_MACROS := fakeram7_64x256 fakeram7_256x32
 
 # the macros' Liberty is in ns and must come after a cell library in ps
 export KIT_SLOW_LIBS := $(call kit_libs,SS) $(foreach m,$(KIT_MACROS),$(KIT_LIB_DIR)/$(m).lib)
+export KIT_TYPICAL_LIBS := $(call kit_libs,TT) $(foreach m,$(KIT_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 export KIT_FAST_LIBS := $(call kit_libs,FF) $(foreach m,$(KIT_MACROS),$(KIT_LIB_DIR)/$(m).lib)
 export KIT_TECH_LEF := $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef
 export KIT_CELL_LEFS := $(foreach vt,$(KIT_VT_CELLS),$(KIT_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)

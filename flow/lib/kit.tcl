@@ -1,17 +1,25 @@
 set_thread_count $::env(PNR_THREADS)
 
-# Hold is repaired at the fast corner as well. The top reads its partitions
-# through slow views only, so it stays at one corner.
-if {$::env(FLOW_CORNERS) eq "slow"} {
-  foreach lib [concat $::env(KIT_SLOW_LIBS) $::env(FLOW_BLOCK_LIBS)] {
+proc corner_libs {corner} {
+  set libs $::env(KIT_[string toupper $corner]_LIBS)
+  foreach view $::env(FLOW_BLOCK_VIEWS) {
+    lappend libs ${view}_${corner}.lib
+  }
+  return $libs
+}
+
+# Repair runs at the slow and fast corners together. A timing view is written
+# with one corner loaded, or it takes the other corner's delays.
+set corners $::env(FLOW_CORNERS)
+if {[llength $corners] == 1} {
+  foreach lib [corner_libs $corners] {
     read_liberty $lib
   }
 } else {
-  define_corners slow fast
-  foreach lib $::env(KIT_SLOW_LIBS) {
-    read_liberty -corner slow $lib
-  }
-  foreach lib $::env(KIT_FAST_LIBS) {
-    read_liberty -corner fast $lib
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
