@@ -36,6 +36,9 @@ report_placed $out cts
 report_clock_latency
 report_clock_skew
 check_insertion clk $insertion_limits
+if {[info exists partition_taps]} {
+  check_partition_arrivals $partition_taps $insertion_limits
+}
 
 write_db $out/cts.odb
 write_def $out/cts.def

@@ -2,7 +2,7 @@ set flow $::env(FLOW_ROOT)/flow
 set out $::env(FLOW_OUT)
 source $flow/lib/checks.tcl
 
-read_db $out/route.odb
+read_db $out/eco.odb
 source $flow/$::env(FLOW_LEVEL)/setup.tcl
 
 # fillers only, since decaps dropped in after routing can crowd the wires

@@ -4,6 +4,18 @@ proc tree_options {skew} {
 }
 proc even_clock_tree {skew} {
 }
+proc route_trunk {nets layer} {
+}
+
+# timing repair on a routed design, then the touched nets routed again
+proc repair_routed {rules setup_margin hold_margin drc_report} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $drc_report
+}
 if {[info exists ::env(PNR_HOOKS)]} {
   source $::env(PNR_HOOKS)
 }
@@ -191,5 +203,110 @@ proc center_insertion {clock limits candidates} {
       return
     }
     remove_clock_delay $delay
+  }
+}
+
+proc clock_arrival {pin_name} {
+  return [get_property [get_pins $pin_name] arrival_max_rise]
+}
+
+# Delay cells go ahead of a tree cell until its clock input is reached within
+# a tolerance of the target. Candidates are tried from the longest: one that
+# overshoots is taken out again and the next is tried.
+proc pad_clock_input {inst target candidates tolerance} {
+  set input "[$inst getName]/[[[clock_input $inst] getMTerm] getName]"
+  set count 0
+  while {[clock_arrival $input] < $target - $tolerance} {
+    set kept 0
+    foreach master_name $candidates {
+      set delay [insert_clock_delay $inst $master_name "[$inst getName]_pad$count"]
+      global_connect
+      estimate_parasitics -placement
+      if {[clock_arrival $input] <= $target + $tolerance} {
+        incr count
+        set kept 1
+        break
+      }
+      remove_clock_delay $delay
+      estimate_parasitics -placement
+    }
+    if {!$kept} {
+      break
+    }
+  }
+  return $count
+}
+
+proc make_clock_cell {master_name name source x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $source
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# A trunk of repeaters at height y under the clock pins of the partitions,
+# west to east from the clock port, with one tap cell below each pin.
+# Returns the tap cells in the order of the pins.
+proc build_clock_trunk {port_net pins repeater tap y tap_y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set ordered {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] - px py
+    lappend ordered [list [expr {$px / double($dbu)}] $pin]
+  }
+  set source $port_net
+  set taps {}
+  set index 0
+  foreach entry [lsort -real -index 0 $ordered] {
+    lassign $entry x pin
+    set stage [make_clock_cell $repeater "clock_trunk$index" $source $x $y]
+    set source [[$stage findITerm Y] getNet]
+    set branch [make_clock_cell $tap "clock_tap$index" $source $x $tap_y]
+    $pin connect [[$branch findITerm Y] getNet]
+    lappend taps [list $pin $branch]
+    incr index
+  }
+  global_connect
+  return $taps
+}
+
+proc partition_insertion {inst corner} {
+  set master [[$inst getMaster] getName]
+  foreach view $::env(FLOW_BLOCK_VIEWS) {
+    if {[file tail $view] eq $master} {
+      set handle [open ${view}_${corner}.insertion]
+      lassign [read $handle] clock early late
+      close $handle
+      return [list $early $late]
+    }
+  }
+  error "no insertion file for $master"
+}
+
+# pin arrival plus the partition's own insertion, against the window
+proc check_partition_arrivals {taps limits} {
+  lassign $limits low high
+  set failed 0
+  foreach entry $taps {
+    lassign $entry pin tap
+    set inst [$pin getInst]
+    lassign [partition_insertion $inst slow] early late
+    set arrival [clock_arrival "[$inst getName]/[[$pin getMTerm] getName]"]
+    set first [expr {$arrival + $early}]
+    set last [expr {$arrival + $late}]
+    puts [format "clock: %s pin at %.1f ps, its registers %.1f to %.1f ps" [$inst getName] $arrival $first $last]
+    if {$first < $low || $last > $high} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    fail "partition registers outside the clock window"
   }
 }
