@@ -61,3 +61,29 @@ proc block_outline {utilization die_height margin} {
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
 }
+
+# A port that runs straight to a partition pin is put on the die edge at that
+# pin's height and layer, so that its wire is one short stub, and the net is
+# kept from buffering, since no row lies between the edge and the partition.
+proc face_partition_pins {patterns} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  foreach name [port_names $patterns] {
+    set net [[$block findBTerm $name] getNet]
+    set target ""
+    foreach pin [$net getITerms] {
+      if {[[[$pin getInst] getMaster] isBlock]} {
+        set target $pin
+      }
+    }
+    if {$target eq "" || [llength [$net getITerms]] != 1} {
+      error "port $name does not run straight to one partition pin"
+    }
+    set shape [lindex [[lindex [[$target getMTerm] getMPins] 0] getGeometry] 0]
+    set layer [[$shape getTechLayer] getName]
+    lassign [[$target getInst] getLocation] x y
+    set center [expr {($y + ([$shape yMin] + [$shape yMax]) / 2) / double($dbu)}]
+    place_pin -pin_name $name -layer $layer -location [list 0 $center] -force_to_die_boundary
+    set_dont_touch [$net getName]
+  }
+}

@@ -8,12 +8,13 @@ if {[llength $tracker] != 1 || [llength $slices] != 4} {
 }
 set partition_height [expr {[[$tracker getMaster] getHeight] / double($dbu)}]
 
-# Partition origins sit on the 48 nm grid of the M4 and M5 tracks, so that their
-# pins land on the top's tracks, and are rounded down to keep every channel within
-# its width. The tracker stands at the west core edge, where its own port buffers
-# serve the ingest and survivor ports.
-set grid 0.048
-set bottom [expr {floor($bus_channel / $grid) * $grid}]
+# Partition origins sit on the common grid of the M3 and M5 tracks in x (36 and
+# 48 nm) and of the M4 tracks in y, so that their pins land on the top's tracks,
+# and are rounded down to keep every channel within its width. The tracker
+# stands at the west core edge, where its own port buffers serve the ingest and
+# survivor ports.
+set grid 0.144
+set bottom [expr {floor($bus_channel / 0.048) * 0.048}]
 set die_height [expr {2 * $bottom + $partition_height}]
 set origins {}
 set x $core_margin
@@ -37,11 +38,10 @@ foreach partition [concat $tracker $slices] x $origins {
 
 # ports on the west, east and south edges only
 set partition_top [expr {$bottom + $partition_height}]
-set_io_pin_constraint -region left:$bottom-$partition_top -pin_names [port_names {ingest_* survivor_*}]
 set_io_pin_constraint -region right:$bus_channel-[expr {$die_height / 2}] -pin_names [port_names {result_*}]
 set_io_pin_constraint -region bottom:10-200 -pin_names [port_names {reg_* scan_*}]
-set_io_pin_constraint -group -order -pin_names [port_names {ingest_data*}]
 set_io_pin_constraint -group -order -pin_names [port_names {result_data*}]
+face_partition_pins {ingest_* survivor_*}
 place_pin -pin_name clk -layer M5 -location {4.0 0} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location {6.0 0} -force_to_die_boundary
 place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2

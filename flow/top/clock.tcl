@@ -1,0 +1,73 @@
+set insertion_limits {480 560}
+set window_center 520.0
+set hold_margin 20
+set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set skew_limit 40
+set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+set pad_tolerance 6.0
+
+set_wire_rc -clock -layer M5
+
+# the top's own registers
+set partition_pins {}
+foreach entry [detach_memory_clocks clk] {
+  lappend partition_pins [lindex $entry 0]
+}
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[tree_options $skew_limit]
+estimate_parasitics -placement
+
+# The tree's root is delayed so that the top's registers sit in the middle of
+# the window, where the partitions' registers are put too.
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
+set roots {}
+foreach pin [$port_net getITerms] {
+  lappend roots [$pin getInst]
+}
+lassign [insertion_range clk] early late
+set root [lindex $roots 0]
+set root_input "[$root getName]/[[[clock_input $root] getMTerm] getName]"
+set shift [expr {$window_center - ($early + $late) / 2.0}]
+set count [pad_clock_input $root [expr {[clock_arrival $root_input] + $shift}] $pad_cells $pad_tolerance]
+lassign [insertion_range clk] early late
+puts [format "clock: %d delay cells at the root, top registers %.1f to %.1f ps" $count $early $late]
+
+# Trunk along the south channel, one repeater under each partition's clock pin.
+# Each tap is then delayed so that the partition's registers, at its own
+# measured insertion, center on the window.
+set trunk_y [expr {$bus_channel / 2.0 - 1.0}]
+set tap_y [expr {$bus_channel - 3.0}]
+set partition_taps [build_clock_trunk $port_net $partition_pins BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $trunk_y $tap_y]
+
+create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
+set trunk_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clock_trunk* [$inst getName]]} {
+    set net [[$inst findITerm Y] getNet]
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    lappend trunk_nets [$net getName]
+  }
+}
+route_trunk $trunk_nets M6
+estimate_parasitics -placement
+
+foreach entry $partition_taps {
+  lassign $entry pin tap
+  set inst [$pin getInst]
+  lassign [partition_insertion $inst slow] early late
+  set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
+  set target [expr {$window_center - ($early + $late) / 2.0}]
+  set tap_input "[$tap getName]/A"
+  set count [pad_clock_input $tap [expr {[clock_arrival $tap_input] + $target - [clock_arrival $pin_name]}] \
+    $pad_cells $pad_tolerance]
+  puts [format "clock: %s pin at %.1f ps after %d delay cells, target %.1f" [$inst getName] \
+    [clock_arrival $pin_name] $count $target]
+}
+
+# repair must leave the trunk and the delays as they were set
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^clock_(trunk|tap)|_pad[0-9]+$} [$inst getName]]} {
+    set_dont_touch [$inst getName]
+  }
+}
