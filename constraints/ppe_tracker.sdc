@@ -27,16 +27,27 @@ set register_port [at_mean_arrival reg_clk]
 # budget plus the top's port buffer and channel route: 30 ps on the west edge, 50 ps for the
 # register port in the south channel.
 
+# The outputs run straight to the top's ports, whose reference is the top's own
+# registers. At the fast corner those are clocked up to 60 ps after the tracker's,
+# because the delay cells ahead of the tracker's clock pin shrink more than the
+# top's longer tree wires, so the outputs hold 60 ps past the tracker's own edge.
+set top_fast_lag -60
+
+# The top's ports take their reference from the top's registers at each corner,
+# which with on-chip variation can come up to 30 ps before the tracker's own at
+# the fast corner, so the inputs hold 30 ps more than the tracker alone needs.
+set top_fast_lead -30
+
 # ingest and survivor requests
 set ingest_inputs [get_ports -filter "direction == input" ingest_*]
 set_input_delay {*}$core -max 480 $ingest_inputs
-set_input_delay {*}$core -min 0 $ingest_inputs
+set_input_delay {*}$core -min $top_fast_lead $ingest_inputs
 set_output_delay {*}$core -max 530 [get_ports ingest_ready]
-set_output_delay {*}$core -min 0 [get_ports ingest_ready]
+set_output_delay {*}$core -min $top_fast_lag [get_ports ingest_ready]
 set_input_delay {*}$core -max 480 [get_ports survivor_ready]
-set_input_delay {*}$core -min 0 [get_ports survivor_ready]
+set_input_delay {*}$core -min $top_fast_lead [get_ports survivor_ready]
 set_output_delay {*}$core -max 530 [get_ports {survivor_valid survivor_req*}]
-set_output_delay {*}$core -min 0 [get_ports {survivor_valid survivor_req*}]
+set_output_delay {*}$core -min $top_fast_lag [get_ports {survivor_valid survivor_req*}]
 
 # register port
 set register_inputs [get_ports {reg_req reg_we reg_addr* reg_wdata* reg_rst_n}]

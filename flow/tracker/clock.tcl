@@ -1,5 +1,5 @@
 set insertion_limits {200 250}
-set hold_margin 5
+set hold_margin 20
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 30
 
