@@ -58,7 +58,8 @@
       "+test=faults",
       "+test=abort",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=contention"
     ]
   },
   "spec": "doc/spec.rst",

@@ -37,6 +37,8 @@ OP_WAIT_BEATS = 0x17
 OP_ANSWER = 0x18
 OP_SURVIVOR_READY = 0x19
 OP_WRITE_ASYNC = 0x1A
+OP_SHARES = 0x1B
+OP_WAIT_TRANSFERS = 0x1C
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -62,6 +64,7 @@ class Case:
         self.seed = 0
         self.interleave = 4
         self.unreadable = set()
+        self.optional = set()
         self.op(OP_LIMIT, limit)
 
     def op(self, code, fields=0):
@@ -98,18 +101,21 @@ class Case:
         self.op(OP_BEAT, kind | row << 2 | col << 8 | beat << 13 | int(error) << 18 | seed << 19)
         self._after()
 
-    def chunks(self, pairs, seed=None, stagger=False, kind=m.KIND_HOST):
+    def chunks(self, pairs, seed=None, stagger=False, kind=m.KIND_HOST, offset=1, group=1):
+        """Chunks beat by beat, in step or in groups each offset beats behind the previous group."""
         seed = self.seed if seed is None else seed
-        assert 1 <= len(pairs) <= 8
+        assert 1 <= len(pairs) <= 8 and 1 <= offset <= 15 and 1 <= group <= 8
         count = len(pairs)
-        rounds = m.BEATS + (count - 1 if stagger else 0)
-        for round_number in range(rounds):
+        offset = offset if stagger else 0
+        for round_number in range(m.BEATS + (count - 1) // group * offset):
             for index, (row, col) in enumerate(pairs):
-                beat = round_number - index if stagger else round_number
+                beat = round_number - index // group * offset
                 if 0 <= beat < m.BEATS:
                     data = self._data(seed, kind, row, col, beat, False)
                     self.engine.ingest(kind, row, col, beat, False, data)
-        fields = kind | seed << 2 | count << 10 | int(stagger) << 14
+        # an offset of 1 is encoded as 0, as before offsets were added
+        fields = kind | seed << 2 | count << 10 | int(stagger) << 14 | (offset if offset > 1 else 0) << 15
+        fields |= (group if group > 1 else 0) << 19
         for index, (row, col) in enumerate(pairs):
             fields |= (row << 5 | col) << (23 + 11 * index)
         self.op(OP_CHUNKS, fields)
@@ -205,11 +211,26 @@ class Case:
     def wait(self, cycles):
         self.op(OP_WAIT, cycles)
 
-    def wait_results(self, timeout=200000):
-        self.op(OP_WAIT_RESULTS, len(self.engine.results) * m.BEATS | timeout << 32)
+    def wait_results(self, timeout=200000, results=None):
+        results = len(self.engine.results) if results is None else results
+        self.op(OP_WAIT_RESULTS, results * m.BEATS | timeout << 32)
 
     def measure(self, delay):
         self.op(OP_MEASURE, delay)
+
+    def shares(self, window, minimum, maximum):
+        """Column parity beats of each slice among the next window result beats."""
+        fields = window
+        for index in range(4):
+            fields |= minimum[index] << (16 + 8 * index) | maximum[index] << (48 + 8 * index)
+        self.op(OP_SHARES, fields)
+
+    def wait_transfers(self, count, timeout=100000):
+        self.op(OP_WAIT_TRANSFERS, count | timeout << 32)
+
+    def results_optional(self, first):
+        """Results from index first on may be cut short by a core reset."""
+        self.optional.update(range(first, len(self.engine.results)))
 
     def core_reset(self, cycles):
         self.op(OP_CORE_RESET, cycles)
@@ -269,9 +290,10 @@ class Case:
             out.write(HEADER)
             for index, result in enumerate(self.engine.results):
                 slot = self.result_slots[index]
+                flags = 3 if index in self.optional else 1
                 for beat, data in enumerate(result.lines):
                     key = m.result_key(result.kind, result.row, result.col, beat)
-                    out.write(f"01{slot:04x}{key:010x}{data:064x}\n")
+                    out.write(f"{flags:02x}{slot:04x}{key:010x}{data:064x}\n")
         with open(CASES / f"{self.name}.requests.hex", "w") as out:
             out.write(HEADER)
             for index, request in enumerate(self.engine.requests):
@@ -374,10 +396,32 @@ def open_rows():
     case.ready(READY_HIGH)
     case.sync()
     case.read(m.FAULT)
-    for row in range(1, 32):
+
+    # rows 0 to 31 hold pool entries 0 to 31 and row 32 took entry 0 back, so the pointer
+    # is at bank 1; row 33 takes bank 9 and row 34 must fall back to bank 7, below the pointer
+    def complete(row, skip):
         for first in range(0, m.COLS, 4):
-            cols = [col for col in range(first, first + 4) if col != row]
+            cols = [col for col in range(first, first + 4) if col != skip]
             case.chunks([(row, col) for col in cols])
+
+    complete(9, 9)
+    case.sync()
+    case.wait_results()
+    case.poll(m.POOL_FREE)
+    case.chunks([(33, 0)])
+    case.sync()
+    complete(7, 7)
+    case.sync()
+    case.wait_results()
+    case.poll(m.POOL_FREE)
+    case.chunks([(34, 0)])
+    case.sync()
+    case.read(m.POOL_FREE)
+    for row in range(1, 32):
+        if row not in (7, 9):
+            complete(row, row)
+    for row in (33, 34):
+        complete(row, 0)
     case.sync()
     case.wait_results()
     case.poll(m.POOL_FREE)
@@ -466,6 +510,41 @@ def rebuild():
     rebuild_end(case)
     rebuild_setup(case, [])
     case.command(m.RUN)
+    rebuild_end(case)
+    case.read(m.STATUS)
+
+    # column 25 alone in a column pass, then its accumulator again in the next rebuild
+    case.set_backend(16, 4)
+    rebuild_setup(case, [(40, 25)], row_parity_bad=[40])
+    case.command(m.RUN)
+    rebuild_end(case)
+    rebuild_setup(case, [(41, 25), (41, 3)])
+    case.command(m.RUN)
+    rebuild_end(case)
+
+    # row parity 7 unreadable when read and column 3 parity marked, while row 20
+    # keeps the passes going; row 7 must not be tried again
+    case.set_backend(17, 4)
+    case.set_unreadable((m.KIND_ROW_PARITY, 7, 0))
+    rebuild_setup(case, [(7, 3), (20, 10), (20, 11)], col_parity_bad=[3])
+    case.command(m.RUN)
+    rebuild_end(case)
+    case.clear_unreadable()
+    case.write(m.FAULT, 0x3FF)
+
+    # the drain of (10, 5) in bank 1 of slice 1 while the survivors of (10, 21) keep that bank
+    # busy; after 256 cycles its updates are held, so the drain ends well within 800 cycles
+    case.set_backend(18, 4, hold=True)
+    rebuild_setup(case, [(10, 5), (10, 21)])
+    case.command(m.RUN)
+    case.wait_requests(64)
+    case.answer(64)
+    case.sync()
+    drained = len(case.engine.results)
+    case.wait_requests(128)
+    case.answer(64)
+    case.wait_results(timeout=800, results=drained)
+    case.set_backend(18, 4, hold=False)
     rebuild_end(case)
     case.read(m.STATUS)
     return case.finish()
@@ -590,6 +669,22 @@ def faults():
     case.sync()
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
+
+    # eight survivors of a column pass open in step, then each is sent again
+    case.set_backend(19, 8, hold=True)
+    rebuild_setup(case, [(10, 12), (10, 13)])
+    case.write(m.FAULT, 0x3FF)
+    case.command(m.RUN)
+    case.wait_requests(64)
+    case.answer(8)
+    case.sync()
+    for row in range(8):
+        case.beat(m.KIND_SURVIVOR, row, 12, 0)
+    case.sync()
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+    case.set_backend(19, 8, hold=False)
+    rebuild_end(case)
     return case.finish()
 
 
@@ -716,6 +811,38 @@ def core_reset():
     case.sync()
     case.wait_results()
     case.read(m.FAULT)
+
+    # a reset with updates in every bank, then sixteen rows that use every bank
+    case.rows(21, 4)
+    case.sync()
+    case.wait_results()
+    for beat in range(12):
+        for col in range(4, 12):
+            case.beat(m.KIND_HOST, 25, col, beat)
+    case.sync()
+    case.core_reset(20)
+    case.command(m.OPEN_WRITE)
+    case.rows(0, 16)
+    case.sync()
+    case.wait_results()
+    case.read(m.FAULT)
+    case.command(m.ABORT)
+    case.poll(m.STATUS)
+
+    # the shortest reset while a rebuilt chunk drains, at two phases of the drain
+    for delay, col in ((0, 5), (1, 21)):
+        case.set_backend(24, 4)
+        rebuild_setup(case, [(40, col)], row_parity_bad=[40])
+        first = len(case.engine.results)
+        case.command(m.RUN)
+        case.results_optional(first)
+        case.wait_transfers(1)
+        if delay:
+            case.wait(delay)
+        case.core_reset(3)
+        case.wait(8)
+        case.quiet(200)
+        case.read(m.STATUS)
     return case.finish()
 
 
@@ -745,6 +872,40 @@ def reg_reset():
     return case.finish()
 
 
+def contention():
+    case = Case("contention", 400000)
+    case.seed = 25
+    case.command(m.OPEN_WRITE)
+
+    # column accumulators: pairs of rows in step, each pair two beats behind the previous
+    for col in range(m.COLS):
+        for first in range(0, 32, 6):
+            case.chunks([(row, col) for row in range(first, min(first + 6, 32))], stagger=True, offset=2, group=2)
+
+    # row accumulators: pairs and single chunks two beats apart
+    for row in range(32, 63):
+        if row % 2:
+            groups = [(0, 6, 2), (6, 11, 1), (11, 17, 2), (17, 22, 1), (22, 28, 2), (28, 32, 1)]
+        else:
+            groups = [(0, 5, 1), (5, 11, 2), (11, 16, 1), (16, 22, 2), (22, 27, 1), (27, 32, 2)]
+        for first, last, group in groups:
+            case.chunks([(row, col) for col in range(first, last)], stagger=True, offset=2, group=group)
+    case.sync()
+    case.wait_results()
+
+    # the last row completes every column behind result backpressure; columns 0 to 15
+    # drain from all sixteen banks at once, so the merge gives the slices 1/8, 1/8, 1/4 and 1/2
+    case.ready(READY_LOW_FOR, 3000)
+    for first in range(0, m.COLS, 8):
+        case.chunks([(63, col) for col in range(first, first + 8)])
+    case.shares(64, [6, 6, 13, 29], [10, 10, 18, 35])
+    case.sync()
+    case.wait_results()
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+    return case.finish()
+
+
 RUNS = {
     "workload": workload,
     "conflicts": conflicts,
@@ -756,6 +917,7 @@ RUNS = {
     "abort": abort,
     "core_reset": core_reset,
     "reg_reset": reg_reset,
+    "contention": contention,
 }
 
 
