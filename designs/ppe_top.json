@@ -59,7 +59,8 @@
       "+test=abort",
       "+test=core_reset",
       "+test=reg_reset",
-      "+test=contention"
+      "+test=contention",
+      "+test=staged"
     ]
   },
   "spec": "doc/spec.rst",

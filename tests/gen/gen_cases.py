@@ -906,6 +906,27 @@ def contention():
     return case.finish()
 
 
+def staged():
+    case = Case("staged", 60000)
+
+    # a column pass on (row, 5), (row, mid) and (row, 21): the drain of (row, 5) waits behind
+    # result backpressure and after 256 cycles holds its bank, which column 21 shares, so
+    # survivors of (row, 21) pass the staging buffer while the abandoned target's survivors
+    # of column mid are still arriving and being discarded
+    for seed, row, mid, unreadable, low in ((26, 51, 14, [(6, 14)], 9000),
+                                            (27, 18, 8, [(4, 8), (58, 21)], 9000)):
+        case.set_backend(seed, 8)
+        for survivor in unreadable:
+            case.set_unreadable((m.KIND_SURVIVOR,) + survivor)
+        rebuild_setup(case, [(row, 5), (row, mid), (row, 21)])
+        case.ready(READY_LOW_FOR, low)
+        case.command(m.RUN)
+        rebuild_end(case)
+        case.clear_unreadable()
+        case.write(m.FAULT, 0x3FF)
+    return case.finish()
+
+
 RUNS = {
     "workload": workload,
     "conflicts": conflicts,
@@ -918,6 +939,7 @@ RUNS = {
     "core_reset": core_reset,
     "reg_reset": reg_reset,
     "contention": contention,
+    "staged": staged,
 }
 
 
