@@ -19,3 +19,8 @@ proc repair_routed {rules setup_margin hold_margin drc_report} {
     -extract_args [list -ext_model_file $rules]
   detailed_route -output_drc $drc_report
 }
+
+# estimates from the extraction rules, which the kit's set_wire_rc lines keep
+proc estimate_from_extraction {rules} {
+  set_extraction_rules_file -flow $rules
+}
