@@ -38,14 +38,27 @@ top_BLOCK_LIBS = $(foreach corner,$(VIEW_CORNERS),$(addsuffix _$(corner).lib,$(t
   $(addsuffix _$(corner).insertion,$(top_BLOCK_VIEWS)))
 top_BLOCK_GDS = $(BUILD)/tracker/final.gds $(BUILD)/slice/final.gds
 
-LEVELS := slice tracker top
+# the narrowed revision of the top: same netlist, 10 um channels, the base's pins
+narrow_TOP := ppe_top
+narrow_RTL = $(top_RTL)
+narrow_BOXES := $(top_BOXES)
+narrow_CLOCKS := $(top_CLOCKS)
+narrow_CORNERS := $(top_CORNERS)
+narrow_BLOCK_VIEWS = $(top_BLOCK_VIEWS)
+narrow_BLOCK_LEFS = $(top_BLOCK_LEFS)
+narrow_BLOCK_LIBS = $(top_BLOCK_LIBS) $(BUILD)/narrow/base_pins.tsv
+narrow_BLOCK_GDS = $(top_BLOCK_GDS)
+narrow_PIN_TABLE = $(BUILD)/narrow/base_pins.tsv
+narrow_EXTRA_FLOW = $(wildcard flow/top/*.tcl)
+
+LEVELS := slice tracker top narrow
 
 # a stage reruns only when the content of its inputs changes: its signature
 # file is rewritten, and so made newer, only when the hashes differ.
 sign = mkdir -p $(@D); { sha256sum $(1); echo '$(2)'; } > $@.new; \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/kit.mk tools/tools.mk
+FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/kit.mk tools/tools.mk $(PNR_HOOKS)
 
 .PHONY: FORCE
 FORCE:
@@ -57,7 +70,7 @@ $(1)_SDC_FILES := $$(wildcard constraints/$$($(1)_TOP)*.sdc)
 $(1)_NETLIST := $$($(1)_DIR)/synth.v
 $(1)_ENV = FLOW_LEVEL=$(1) FLOW_OUT=$$($(1)_DIR) FLOW_TOP=$$($(1)_TOP) FLOW_NETLIST=$$($(1)_NETLIST) \
   FLOW_SDC=$$($(1)_SDC) FLOW_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' FLOW_BLOCK_VIEWS='$$($(1)_BLOCK_VIEWS)' \
-  FLOW_CORNERS='$$($(1)_CORNERS)'
+  FLOW_CORNERS='$$($(1)_CORNERS)' $$(if $$($(1)_PIN_TABLE),FLOW_PIN_TABLE=$$($(1)_PIN_TABLE))
 
 $$($(1)_DIR)/synth.sig: $$($(1)_SDC) FORCE
 	@$$(call sign,$$($(1)_RTL) $$($(1)_SDC_FILES) tools/synth.tcl flow/kit.mk tools/tools.mk,$$($(1)_TOP) $$($(1)_BOXES))
@@ -72,14 +85,14 @@ $$($(1)_NETLIST): $$($(1)_DIR)/synth.sig
 	@grep -E '^(cells|registers|area|worst slack)' $$($(1)_DIR)/synth/results.rpt
 
 $$($(1)_DIR)/floorplan.sig: $$($(1)_NETLIST) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS) FORCE
-	@$$(call sign,$$($(1)_NETLIST) $$($(1)_SDC_FILES) flow/floorplan.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_NETLIST) $$($(1)_SDC_FILES) flow/floorplan.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $$($(1)_BLOCK_LEFS) $$($(1)_BLOCK_LIBS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/floorplan.odb: $$($(1)_DIR)/floorplan.sig
 	@echo "floorplan of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/floorplan.tcl $$($(1)_DIR)/floorplan.log
 
 $$($(1)_DIR)/place.sig: $$($(1)_DIR)/floorplan.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/floorplan.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/place.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@echo "place of $$($(1)_TOP)"
@@ -87,7 +100,7 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@cat $$($(1)_DIR)/place_summary.txt
 
 $$($(1)_DIR)/cts.sig: $$($(1)_DIR)/place.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@echo "clock tree of $$($(1)_TOP)"
@@ -95,7 +108,7 @@ $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
 	@cat $$($(1)_DIR)/cts_summary.txt
 
 $$($(1)_DIR)/route.sig: $$($(1)_DIR)/cts.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/cts.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/route.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@echo "routing of $$($(1)_TOP)"
@@ -103,7 +116,7 @@ $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@cat $$($(1)_DIR)/route_summary.txt
 
 $$($(1)_DIR)/eco.sig: $$($(1)_DIR)/route.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/route.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/eco.tcl $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/route.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/eco.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sig
 	@echo "routed repair of $$($(1)_TOP)"
@@ -111,7 +124,7 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sig
 	@cat $$($(1)_DIR)/eco_summary.txt
 
 $$($(1)_DIR)/final.sig: $$($(1)_DIR)/eco.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/eco.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/eco.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	@echo "fill and layout of $$($(1)_TOP)"
@@ -153,6 +166,15 @@ $(1)-equiv: $$($(1)_DIR)/$(EQUIV_STAGE).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+$(BUILD)/narrow/base_pins.tsv: $(top_DIR)/floorplan.odb
+	@mkdir -p $(@D)
+	@python3 scripts/pins/pins.py table $(top_DIR)/floorplan.def $@
+
+# the kept edges of the narrowed revision against the base
+.PHONY: check-pins
+check-pins: $(top_DIR)/final.gds $(narrow_DIR)/final.gds
+	python3 scripts/pins/pins.py compare $(top_DIR)/final.def $(narrow_DIR)/final.def --shift 20
 
 .PHONY: versions
 versions:

@@ -2,6 +2,7 @@ set flow $::env(FLOW_ROOT)/flow
 set out $::env(FLOW_OUT)
 source $flow/lib/checks.tcl
 source $flow/lib/report.tcl
+source $flow/lib/scan.tcl
 source $flow/lib/clock.tcl
 
 read_db $out/route.odb
@@ -23,6 +24,7 @@ extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $out/eco.spef
 read_spef $out/eco.spef
 report_placed $out eco
+check_insertion clk $insertion_limits
 
 write_db $out/eco.odb
 write_def $out/eco.def

@@ -59,7 +59,12 @@ def measure(level, corner, stage, tables):
     rc = Path(tables / f"{level}_rc.tcl")
     layer = clock_layer(level)
     rc.write_text(f"source {environment('KIT_RC')[0]}\n" + (f"set_wire_rc -clock -layer {layer}\n" if layer else ""))
-    settings = dict(os.environ, ARRIVAL_TECH_LEF=environment("KIT_TECH_LEF")[0], ARRIVAL_LEFS=" ".join(lefs),
+    # routed stages are timed on the parasitics extracted from their own wires
+    spef = ROOT / "build" / level / f"{'eco' if stage == 'final' else stage}.spef"
+    if stage in ("route", "eco", "final") and not spef.is_file():
+        raise InputError(f"missing parasitics {spef.relative_to(ROOT)}")
+    settings = dict(os.environ, ARRIVAL_SPEF=str(spef) if stage in ("route", "eco", "final") else "",
+                    ARRIVAL_TECH_LEF=environment("KIT_TECH_LEF")[0], ARRIVAL_LEFS=" ".join(lefs),
                     ARRIVAL_LIBS=" ".join(libs), ARRIVAL_DEF=str(layout), ARRIVAL_RC=str(rc), ARRIVAL_OUT=str(table),
                     ARRIVAL_SDC=str(ROOT / "constraints" / f"{LEVELS[level]}_func.sdc"), ARRIVAL_BLOCK_PINS=blocks)
     log = tables / f"{level}_{corner}.log"

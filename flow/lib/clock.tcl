@@ -1,25 +1,3 @@
-# tool-specific tree options come from a hook, when the make include names one
-proc tree_options {skew} {
-  return {}
-}
-proc even_clock_tree {skew} {
-}
-proc route_trunk {nets layer} {
-}
-
-# timing repair on a routed design, then the touched nets routed again
-proc repair_routed {rules setup_margin hold_margin drc_report} {
-  estimate_parasitics -global_routing
-  global_route -start_incremental
-  repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
-  detailed_placement
-  global_route -end_incremental
-  detailed_route -output_drc $drc_report
-}
-if {[info exists ::env(PNR_HOOKS)]} {
-  source $::env(PNR_HOOKS)
-}
-
 # Memory clock pins are taken off the net while the tree is built, so that
 # the builder does not give them a macro tree of their own.
 proc detach_memory_clocks {pin_name} {

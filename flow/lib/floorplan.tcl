@@ -87,3 +87,45 @@ proc face_partition_pins {patterns} {
     set_dont_touch [$net getName]
   }
 }
+
+# A pin whose size is an odd number of database units can't be centred
+# exactly, so its shape is set from its corners after placement.
+proc exact_pin_shape {name layer x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set corners {}
+  foreach value [list $x1 $y1 $x2 $y2] {
+    lappend corners [expr {round($value * $dbu)}]
+  }
+  set port [$block findBTerm $name]
+  set pins [$port getBPins]
+  set box [lindex [[lindex $pins 0] getBoxes] 0]
+  if {[llength $pins] == 1 && [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] eq $corners} {
+    return
+  }
+  foreach pin $pins {
+    odb::dbBPin_destroy $pin
+  }
+  set pin [odb::dbBPin_create $port]
+  odb::dbBox_create $pin [[[ord::get_db] getTech] findLayer $layer] {*}$corners
+  $pin setPlacementStatus FIRM
+}
+
+# Every signal pin where a table of another revision puts it, on the same layer
+# and with the same size. East pins move with the east edge.
+proc place_pins_from {table die_width} {
+  set handle [open $table]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  lassign [lindex $lines 0] - - reference_width
+  set shift [expr {$die_width - $reference_width}]
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line "\t"] name side layer x1 y1 x2 y2
+    set dx [expr {$side eq "east" ? $shift : 0.0}]
+    place_pin -pin_name $name -layer $layer \
+      -location [list [expr {($x1 + $x2) / 2 + $dx}] [expr {($y1 + $y2) / 2}]] \
+      -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]] -force_to_die_boundary
+    exact_pin_shape $name $layer [expr {$x1 + $dx}] $y1 [expr {$x2 + $dx}] $y2
+  }
+  puts [format "pins: %d placed as in %s, east pins moved %.3f um" [expr {[llength $lines] - 1}] [file tail $table] $shift]
+}

@@ -1,3 +1,4 @@
+source $::env(FLOW_ROOT)/flow/lib/hooks.tcl
 set_thread_count $::env(PNR_THREADS)
 
 proc corner_libs {corner} {

@@ -17,3 +17,7 @@ set scan_chains {
   {clk scan_in[3] scan_out[3]}
 }
 set scan_first_stages {}
+
+# clock arrival window of the registers, and root delay cells to reach it
+set insertion_limits {200 250}
+set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -1,7 +1,5 @@
-set insertion_limits {480 560}
 set window_center 520.0
 set hold_margin 20
-set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 40
 set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
 set pad_tolerance 6.0

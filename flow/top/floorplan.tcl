@@ -22,9 +22,24 @@ foreach partition [concat $tracker $slices] {
   set x [expr {ceil($x / $grid - 1e-9) * $grid}]
   lappend origins $x
   set right [expr {$x + [[$partition getMaster] getWidth] / double($dbu)}]
-  set x [expr {floor(($right + $partition_channel) / $grid + 1e-9) * $grid}]
+  set x [expr {floor(($right + $base_channel) / $grid + 1e-9) * $grid}]
 }
-set die_width [expr {$right + $east_channel}]
+
+# The narrowed revision gives back 20 um at the east edge. Slice k moves west
+# by k quarters of that, to the nearest grid step (5.040, 10.080, 14.976 and
+# 20.016 um), and the die by exactly 20 um. The base's east channel is short by
+# the last step's excess, so that the narrowed one is exactly its width.
+set give_back 20.0
+set last_move [expr {round($give_back / $grid) * $grid}]
+set die_width [expr {$right + $east_channel - ($last_move - $give_back)}]
+if {$narrowed} {
+  set moved {}
+  foreach x $origins step {0 1 2 3 4} {
+    lappend moved [expr {$x - round($step * $give_back / 4.0 / $grid) * $grid}]
+  }
+  set origins $moved
+  set die_width [expr {$die_width - $give_back}]
+}
 puts [format "outline: die %.3f x %.3f um" $die_width $die_height]
 initialize_floorplan -site $::env(KIT_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
@@ -36,15 +51,18 @@ foreach partition [concat $tracker $slices] x $origins {
   $partition setPlacementStatus FIRM
 }
 
-# ports on the west, east and south edges only
-set partition_top [expr {$bottom + $partition_height}]
-set_io_pin_constraint -region right:$bus_channel-[expr {$die_height / 2}] -pin_names [port_names {result_*}]
-set_io_pin_constraint -region bottom:10-200 -pin_names [port_names {reg_* scan_*}]
-set_io_pin_constraint -group -order -pin_names [port_names {result_data*}]
+# ports on the west, east and south edges only, or as the base revision has them
 face_partition_pins {ingest_* survivor_*}
-place_pin -pin_name clk -layer M5 -location {4.0 0} -force_to_die_boundary
-place_pin -pin_name rst_n -layer M5 -location {6.0 0} -force_to_die_boundary
-place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
+if {[info exists ::env(FLOW_PIN_TABLE)]} {
+  place_pins_from $::env(FLOW_PIN_TABLE) $die_width
+} else {
+  set_io_pin_constraint -region right:$bus_channel-[expr {$die_height / 2}] -pin_names [port_names {result_*}]
+  set_io_pin_constraint -region bottom:10-200 -pin_names [port_names {reg_* scan_*}]
+  set_io_pin_constraint -group -order -pin_names [port_names {result_data*}]
+  place_pin -pin_name clk -layer M5 -location {4.0 0} -force_to_die_boundary
+  place_pin -pin_name rst_n -layer M5 -location {6.0 0} -force_to_die_boundary
+  place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
+}
 
 # rows only in the bus channels, since the gaps between partitions are too narrow for taps
 tapcell -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \

@@ -1,5 +1,6 @@
 set bus_channel 15.0
-set partition_channel 15.0
+set base_channel 15.0
+set narrowed 0
 set east_channel 10.0
 set core_margin 1.08
 set halo 1.08
@@ -18,3 +19,7 @@ set scan_chains {
   {clk scan_in[24] scan_out[24]}
 }
 set scan_first_stages {*.meta*}
+
+# clock arrival window of the registers, and root delay cells to reach it
+set insertion_limits {480 560}
+set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}

@@ -1,6 +1,4 @@
-set insertion_limits {200 250}
 set hold_margin 20
-set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 30
 
 # M5 holds the trunk, which is far below the platform's average clock wire

@@ -18,3 +18,7 @@ set scan_chains {
   {reg_clk scan_in[4] scan_out[4]}
 }
 set scan_first_stages {*.meta*}
+
+# clock arrival window of the registers, and root delay cells to reach it
+set insertion_limits {200 250}
+set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
