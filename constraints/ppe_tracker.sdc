@@ -23,9 +23,12 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
-# The ingest, survivor and register pins face the top's own pins, so each takes the top's
-# budget plus the top's port buffer and channel route: 30 ps on the west edge, 50 ps for the
-# register port in the south channel.
+# The ingest and survivor pins face the top's own pins across a 1 um stub. Inputs
+# take the top's budget plus 80 ps: at the slow corner the top's reference registers
+# are timed late and the tracker's early, about 50 ps apart at 520 ps of insertion,
+# and the rest covers the difference between the two trees' extracted arrivals.
+# Outputs take the top's budget plus 30 ps, which the top's own timing confirms.
+# The register pins take the top's budget plus 50 ps for the south channel route.
 
 # The outputs run straight to the top's ports, whose reference is the top's own
 # registers. At the fast corner those are clocked up to 60 ps after the tracker's,
@@ -40,11 +43,11 @@ set top_fast_lead -30
 
 # ingest and survivor requests
 set ingest_inputs [get_ports -filter "direction == input" ingest_*]
-set_input_delay {*}$core -max 480 $ingest_inputs
+set_input_delay {*}$core -max 530 $ingest_inputs
 set_input_delay {*}$core -min $top_fast_lead $ingest_inputs
 set_output_delay {*}$core -max 530 [get_ports ingest_ready]
 set_output_delay {*}$core -min $top_fast_lag [get_ports ingest_ready]
-set_input_delay {*}$core -max 480 [get_ports survivor_ready]
+set_input_delay {*}$core -max 530 [get_ports survivor_ready]
 set_input_delay {*}$core -min $top_fast_lead [get_ports survivor_ready]
 set_output_delay {*}$core -max 530 [get_ports {survivor_valid survivor_req*}]
 set_output_delay {*}$core -min $top_fast_lag [get_ports {survivor_valid survivor_req*}]

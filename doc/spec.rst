@@ -542,8 +542,8 @@ tracker ``upd_ready``, ``rel_pulse``, ``rebuilt_left``, ``rst_n``      300      
 slice ``res_data``, ``res_tag`` and ``rel_pulse`` outputs              350          200 of route, about 110 of top select logic and 30 of setup
 tracker ``upd_*`` outputs                                              350          as above
 slice ``upd_row_ready``, ``upd_col_ready`` and ``res_valid`` outputs   650          up to 420 of top logic, 30 of setup and 200 of route
-tracker ``ingest_*`` and ``survivor_ready`` inputs                     480          top budget of 450 and 30 for the top's port buffer
-tracker ``ingest_ready`` and ``survivor_*`` outputs                    530          top budget of 500 and 30 for the top's port buffer
+tracker ``ingest_*`` and ``survivor_ready`` inputs                     530          top budget of 450, 50 of derates between the levels, 30 of margin
+tracker ``ingest_ready`` and ``survivor_*`` outputs                    530          top budget of 500 and 30 of margin
 tracker register port, both directions                                 2,550        top budget of 2,500 and 50 of route in the south channel
 tracker ``scan_in`` and ``scan_out``                                   top + 200    about 200 um of top route
 slice ``scan_in`` and ``scan_out``                                     top + 400    about 600 um of top route
@@ -558,6 +558,11 @@ In the tracker, ``ingest_ready``, ``survivor_valid`` and ``survivor_req`` have a
 113 ps from flop to pin, and they missed by 11 to 22 ps at the first synthesis. The
 placed tracker of the run record *First layouts of the three levels* meets every
 path with 42 ps to spare.
+
+These west-edge ports run straight to the top's pins, so their hold budgets count the
+difference between the two levels' clock trees at the fast corner, where the delay
+cells ahead of the tracker's clock pin shrink more than the top's longer tree wires.
+Inputs hold 30 ps and outputs 60 ps beyond the tracker's own edge.
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry
 10 fF at the top and 4 fF at a partition. The crossings between ``clk`` and

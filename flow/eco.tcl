@@ -14,8 +14,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 read_spef $out/route.spef
 
 # Paths that extraction moves past their margin are repaired on the routed
-# design. Hold keeps 10 ps in hand for the levels timed together.
-repair_routed $::env(KIT_RCX) 5 10 $out/eco_drc.rpt
+# design, with margins for the sign-off extraction and the levels timed together.
+repair_routed $::env(KIT_RCX) $eco_setup_margin $eco_hold_margin $out/eco_drc.rpt
 report_route_markers $out/eco_drc.rpt
 check_placement -verbose
 check_supplies

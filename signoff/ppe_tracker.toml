@@ -31,7 +31,7 @@ output_ns = [0.0, 0.53]
 [[timing.port]]
 name = ["ingest_valid", "ingest_data*", "ingest_row*", "ingest_col*", "ingest_beat*", "ingest_kind*", "ingest_error",
         "survivor_ready"]
-input_ns = [0.0, 0.48]
+input_ns = [0.0, 0.53]
 
 [[timing.port]]
 name = ["reg_ack", "reg_rdata*"]

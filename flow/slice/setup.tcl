@@ -21,3 +21,7 @@ set scan_first_stages {}
 # clock arrival window of the registers, and root delay cells to reach it
 set insertion_limits {200 250}
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+# margins of the repair on the routed design
+set eco_setup_margin 5
+set eco_hold_margin 10
