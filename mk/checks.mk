@@ -52,6 +52,12 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call four_state_rules,$(level))))
 
+# channels of the narrowed floorplan against the base revision's routed demand
+.PHONY: check-channels
+check-channels:
+	python3 scripts/channels/channels.py --floorplan $(narrow_DIR)/floorplan.def --base-floorplan $(top_DIR)/floorplan.def \
+	  --routed $(top_DIR)/final.def --tech $(KIT_TECH_LEF) --lef $(top_BLOCK_LEFS) --settings flow/top/setup.tcl
+
 .PHONY: scan four-state checks-print-%
 scan: $(addprefix scan-,$(LEVELS))
 four-state: $(addprefix four-state-,$(LEVELS))

@@ -1,0 +1,28 @@
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN chip ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 30000 24000 ) ;
+
+TRACKS Y 18 DO 666 STEP 36 LAYER M2 ;
+TRACKS X 18 DO 833 STEP 36 LAYER M3 ;
+TRACKS Y 24 DO 500 STEP 48 LAYER M4 ;
+TRACKS X 24 DO 625 STEP 48 LAYER M5 ;
+
+VIAS 1 ;
+    - via4_5_strap + VIARULE M5_M4 + CUTSIZE 24 24  + LAYERS M4 V4 M5  + CUTSPACING 24 24  + ENCLOSURE 0 0 12 12  + ROWCOL 1 4  ;
+END VIAS
+
+COMPONENTS 3 ;
+    - u_a blk + FIXED ( 1000 2000 ) N ;
+    - u_b blk + FIXED ( 16000 2000 ) N ;
+    - u_buf BUFx2 + PLACED ( 12000 1000 ) N ;
+END COMPONENTS
+
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M2 18 + SHAPE FOLLOWPIN ( 0 1000 ) ( 30000 1000 ) ;
+END SPECIALNETS
+
+END DESIGN
