@@ -47,7 +47,9 @@
       "+test=faults",
       "+test=abort",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=contention",
+      "+test=staged"
     ]
   },
   "spec": "doc/spec.rst",

@@ -59,7 +59,9 @@
       "+test=faults",
       "+test=abort",
       "+test=core_reset",
-      "+test=reg_reset"
+      "+test=reg_reset",
+      "+test=contention",
+      "+test=staged"
     ]
   },
   "spec": "doc/spec.rst",
