@@ -65,6 +65,7 @@ class Case:
         self.interleave = 4
         self.unreadable = set()
         self.optional = set()
+        self.optional_requests = set()
         self.op(OP_LIMIT, limit)
 
     def op(self, code, fields=0):
@@ -232,6 +233,10 @@ class Case:
         """Results from index first on may be cut short by a core reset."""
         self.optional.update(range(first, len(self.engine.results)))
 
+    def requests_optional(self, first):
+        """Requests from index first on may never be taken, as a core reset cancels them."""
+        self.optional_requests.update(range(first, len(self.engine.requests)))
+
     def core_reset(self, cycles):
         self.op(OP_CORE_RESET, cycles)
         self.engine.reset()
@@ -298,7 +303,7 @@ class Case:
             out.write(HEADER)
             for index, request in enumerate(self.engine.requests):
                 target = request.target
-                optional = target.abandoned and request.chunk != target.cause
+                optional = target.abandoned and request.chunk != target.cause or index in self.optional_requests
                 flags = 1 | (2 if optional else 0)
                 rebuild = self.request_rebuilds[index]
                 out.write(f"{flags:02x}{rebuild:02x}0000{request.word():08x}\n")
@@ -417,11 +422,30 @@ def open_rows():
     case.chunks([(34, 0)])
     case.sync()
     case.read(m.POOL_FREE)
+
+    # row 35 takes bank 13 and leaves the pointer at 14 with banks 12 and 14 free; rows 36
+    # and 37 then open on consecutive beats, so the pick made beside the take of bank 14
+    # finds nothing at or after bank 15 and must fall back to bank 12
+    complete(13, 13)
+    case.sync()
+    case.wait_results()
+    case.poll(m.POOL_FREE)
+    case.chunks([(35, 0)])
+    case.sync()
+    complete(12, 12)
+    complete(14, 14)
+    case.sync()
+    case.wait_results()
+    case.poll(m.POOL_FREE)
+    case.chunks([(36, 0), (37, 1)])
+    case.sync()
+    case.read(m.POOL_FREE)
     for row in range(1, 32):
-        if row not in (7, 9):
+        if row not in (7, 9, 12, 13, 14):
             complete(row, row)
-    for row in (33, 34):
+    for row in (33, 34, 35, 36):
         complete(row, 0)
+    complete(37, 1)
     case.sync()
     case.wait_results()
     case.poll(m.POOL_FREE)
@@ -547,6 +571,15 @@ def rebuild():
     case.set_backend(18, 4, hold=False)
     rebuild_end(case)
     case.read(m.STATUS)
+
+    # row pass targets in rows 48 to 62, the one in row 54 in the last column, and a column
+    # pass target in the last row, whose row parity is marked unreadable
+    case.set_backend(19, 4)
+    erased = [(row, 31 if row == 54 else (5 * row + 1) % 32) for row in range(48, 63)]
+    rebuild_setup(case, erased + [(63, 9)], row_parity_bad=[63])
+    case.command(m.RUN)
+    rebuild_end(case)
+    case.read(m.STATUS)
     return case.finish()
 
 
@@ -657,6 +690,12 @@ def faults():
     case.beat(m.KIND_SURVIVOR, 40, 3, 0)
     case.beat(m.KIND_SURVIVOR, 40, 3, 1)
     case.beat(m.KIND_ROW_PARITY, 9, 0, 0)
+    # every parity but the requested row 3 parity is unrequested
+    for col in range(m.COLS):
+        case.beat(m.KIND_COL_PARITY, 0, col, 0)
+    for row in range(m.ROWS):
+        if row != 3:
+            case.beat(m.KIND_ROW_PARITY, row, 0, 0)
     case.beat(m.KIND_HOST, 3, 4, 0)
     case.write(m.MARK_CHUNK, 4 | 4 << 6)
     case.command(m.OPEN_REBUILD)
@@ -843,6 +882,21 @@ def core_reset():
         case.wait(8)
         case.quiet(200)
         case.read(m.STATUS)
+
+    # a reset while the first survivor request waits for survivor_ready, which stays low
+    # until the reset has taken effect; the request must fall with the reset
+    case.set_backend(25, 4, hold=True)
+    rebuild_setup(case, [(30, 6)])
+    case.survivor_ready(READY_LOW)
+    first = len(case.engine.requests)
+    case.command(m.RUN)
+    case.requests_optional(first)
+    case.wait(100)
+    case.core_reset(20)
+    case.survivor_ready(READY_HIGH)
+    case.quiet(300)
+    case.read(m.STATUS)
+    case.read(m.ERASURES)
     return case.finish()
 
 
@@ -907,7 +961,7 @@ def contention():
 
 
 def staged():
-    case = Case("staged", 60000)
+    case = Case("staged", 80000)
 
     # a column pass on (row, 5), (row, mid) and (row, 21): the drain of (row, 5) waits behind
     # result backpressure and after 256 cycles holds its bank, which column 21 shares, so
@@ -924,6 +978,24 @@ def staged():
         rebuild_end(case)
         case.clear_unreadable()
         case.write(m.FAULT, 0x3FF)
+
+    # column 21 takes its first eight survivors while the drain of column 5 holds their bank,
+    # and the fifth is unreadable; its clear waits in the output register, and the discarded
+    # beats of the four chunks already open must leave without displacing it
+    case.set_backend(28, 8, hold=True)
+    case.set_unreadable((m.KIND_SURVIVOR, 4, 21))
+    rebuild_setup(case, [(40, 5), (40, 21)], row_parity_bad=[40])
+    case.ready(READY_LOW_FOR, 6000)
+    case.command(m.RUN)
+    case.wait_requests(64)
+    case.answer(64)
+    case.sync()
+    case.wait(400)
+    case.answer(8)
+    case.sync()
+    case.set_backend(28, 8, hold=False)
+    rebuild_end(case)
+    case.clear_unreadable()
     return case.finish()
 
 
