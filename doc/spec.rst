@@ -325,7 +325,11 @@ the sequence number starts at 0 at RUN.
 
 The tracker counts survivor chunks that have been requested and whose beat 31 has
 not yet arrived. A pass ends, and an ABORT completes, only when this count is zero
-and every accumulator of the pass has been released. A survivor chunk that is not
+and every accumulator of the pass has been released. The sequencer takes a pass as
+ended once the count is zero and no accumulator has a drain or clear pending, which
+covers the pass's own because each is issued by the time the last survivor of its
+target arrives. Until then STATUS shows FLUSH, ERASURES does not count the pass, and
+neither the next pass nor the return to IDLE begins. A survivor chunk that is not
 outstanding is dropped and flagged NOT_REQUESTED, so a late answer to an aborted
 rebuild never enters the next one. A survivor that arrives after the rebuild has
 ended is dropped as WRONG_KIND. The count is lost in a core reset, and the back end
