@@ -52,6 +52,15 @@ endef
 
 $(foreach level,$(LEVELS),$(eval $(call four_state_rules,$(level))))
 
+# setup and hold of a top level with its partitions' netlists and parasitics in
+# place; it reads the finished layouts and never builds them
+FLAT_LEVELS := top narrow
+
+.PHONY: flat-timing
+flat-timing:
+	@$(if $(filter $(FLAT_LEVELS),$(LEVEL)),,$(error LEVEL must be one of $(FLAT_LEVELS)))
+	python3 scripts/flat_timing/flat_timing.py --level $(LEVEL) --build $(BUILD) --out $(CHECKS_DIR)/flat
+
 # channels of the narrowed floorplan against the base revision's routed demand
 .PHONY: check-channels
 check-channels:

@@ -1,0 +1,33 @@
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+foreach netlist $::env(FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(FLAT_TOP)
+
+# each partition's extraction onto its instances, then the top's own
+foreach {instance spef} $::env(FLAT_SPEFS) {
+  if {$instance eq "-"} {
+    read_spef $spef
+  } else {
+    read_spef -path $instance $spef
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+foreach sdc $::env(FLAT_EXTRA_SDC) {
+  read_sdc $sdc
+}
+
+set out $::env(FLAT_OUT)
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $out.setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -fields {slew cap input_pins fanout} -digits 1 > $out.hold.rpt
+report_check_types -max_slew -max_capacitance -violators > $out.electrical.rpt
+report_parasitic_annotation -report_unannotated > $out.annotation.rpt
+
+report_worst_slack -max -digits 1 > $out.summary
+report_worst_slack -min -digits 1 >> $out.summary
+report_tns -max -digits 1 >> $out.summary
+report_tns -min -digits 1 >> $out.summary

@@ -1,0 +1,108 @@
+import importlib.util
+import subprocess
+import sys
+from pathlib import Path
+
+import pytest
+
+ROOT = Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases" / "flat"
+SCRIPT = ROOT / "scripts" / "flat_timing" / "flat_timing.py"
+
+spec = importlib.util.spec_from_file_location("flat_timing", SCRIPT)
+flat_timing = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(flat_timing)
+
+GATE = """module ppe_clock_gate (clk, en, gclk);
+ input clk;
+ input en;
+ output gclk;
+ ICGx1_ASAP7_75t_R cell (.CLK(clk), .ENA(en), .SE(1'b0), .GCLK(gclk));
+endmodule
+"""
+
+
+def netlist(top, body, *extra):
+    return "".join(extra) + f"module {top} (clk);\n input clk;\n{body}endmodule\n"
+
+
+def run(case):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "top", "--out", str(CASES / case), "--reports"],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_reports_match_their_generator(tmp_path):
+    subprocess.run([sys.executable, str(CASES / "make_cases.py"), str(tmp_path)], check=True, timeout=60)
+    made = sorted(str(path.relative_to(tmp_path)) for path in tmp_path.rglob("*") if path.is_file())
+    assert made == sorted(str(path.relative_to(CASES)) for path in CASES.rglob("*") if path.is_file() and path.parent != CASES)
+    for name in made:
+        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+
+
+def test_good_reports_pass():
+    code, output = run("good")
+    assert code == 0 and "FAIL" not in output, output
+    assert "PASS  flat/top/slow/hold: worst slack 3.5 ps" in output, output
+
+
+@pytest.mark.parametrize("case, words", [
+    ("setup", "FAIL  flat/top/slow/setup: worst slack -21.4 ps, total -21.4 ps; worst path u_merge1.head$_DFF_P_"),
+    ("hold", "FAIL  flat/top/fast/hold: worst slack -3.2 ps"),
+    ("bare", "FAIL  flat/top/slow: 1007 drivers have no parasitics"),
+    ("garbled", "FAIL  flat/top/fast: cannot run: "),
+    ("empty", "FAIL  flat/top/slow: cannot run: missing timing summary"),
+    ("missing", "FAIL  flat/top/fast: cannot run: missing timing summary"),
+])
+def test_bad_reports_fail(case, words):
+    code, output = run(case)
+    assert code == 1, output
+    assert words in output, output
+
+
+def test_missing_layouts_fail(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "--level", "narrow", "--build", str(tmp_path)],
+                            capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1, result.stdout
+    assert "FAIL  flat/narrow: cannot run: missing netlist" in result.stdout, result.stdout
+
+
+def test_distinct_modules_are_read_in_place(tmp_path):
+    paths = {"slice": tmp_path / "slice.v", "tracker": tmp_path / "tracker.v", "top": tmp_path / "top.v"}
+    paths["slice"].write_text(netlist("ppe_slice", ""))
+    paths["tracker"].write_text(netlist("ppe_tracker", ""))
+    paths["top"].write_text(netlist("ppe_top", " ppe_slice u_slice0 (.clk(clk));\n"))
+    resolved, renamed = flat_timing.resolve_modules(paths, "top", tmp_path)
+    assert resolved == paths and renamed == []
+
+
+def test_shared_wrapper_is_renamed_in_each_partition(tmp_path):
+    paths = {"slice": tmp_path / "slice.v", "tracker": tmp_path / "tracker.v", "top": tmp_path / "top.v"}
+    paths["slice"].write_text(netlist("ppe_slice", " ppe_clock_gate u_gate (.clk(clk), .en(1'b1), .gclk());\n", GATE))
+    paths["tracker"].write_text(netlist("ppe_tracker", " ppe_clock_gate u_gate0 (.clk(clk));\n ppe_clock_gate u_gate1 (.clk(clk));\n", GATE))
+    paths["top"].write_text(netlist("ppe_top", " ppe_clock_gate u_gate (.clk(clk));\n", GATE))
+    out = tmp_path / "out"
+    out.mkdir()
+    resolved, renamed = flat_timing.resolve_modules(paths, "top", out)
+    assert resolved["top"] == paths["top"]
+    slice_text, tracker_text = resolved["slice"].read_text(), resolved["tracker"].read_text()
+    assert "module slice__ppe_clock_gate (" in slice_text and " slice__ppe_clock_gate u_gate (" in slice_text
+    assert "module tracker__ppe_clock_gate (" in tracker_text and tracker_text.count(" tracker__ppe_clock_gate u_gate") == 2
+    assert "ppe_clock_gate" not in slice_text.replace("slice__ppe_clock_gate", "")
+    assert renamed == ["ppe_clock_gate in the slice netlist as slice__ppe_clock_gate (1 instances)",
+                       "ppe_clock_gate in the tracker netlist as tracker__ppe_clock_gate (2 instances)"]
+    assert flat_timing.modules(resolved["slice"]) == ["slice__ppe_clock_gate", "ppe_slice"]
+
+
+@pytest.mark.parametrize("top_text, words", [
+    (netlist("ppe_top", "", "module ppe_slice (clk);\n input clk;\nendmodule\n"), "ppe_slice is defined in the netlists of slice and top"),
+    (netlist("ppe_core", ""), "does not define ppe_top"),
+    ("", "defines no module"),
+])
+def test_unlinkable_netlists_fail(tmp_path, top_text, words):
+    paths = {"slice": tmp_path / "slice.v", "tracker": tmp_path / "tracker.v", "top": tmp_path / "top.v"}
+    paths["slice"].write_text(netlist("ppe_slice", ""))
+    paths["tracker"].write_text(netlist("ppe_tracker", ""))
+    paths["top"].write_text(top_text)
+    with pytest.raises(flat_timing.InputError, match=words):
+        flat_timing.resolve_modules(paths, "top", tmp_path)
