@@ -387,6 +387,7 @@ module ppe_tracker
     .offer_valid      (offer_valid),
     .offer_index      (offer_index),
     .col_pending      (col_pending),
+    .all_released     (all_released),
     .pool_take        (seq_take),
     .read_request     (seq_request),
     .read_address     (seq_address),

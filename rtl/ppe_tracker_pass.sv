@@ -40,6 +40,7 @@ module ppe_tracker_pass
   input  logic                offer_valid,
   input  logic [4:0]          offer_index,
   input  logic [31:0]         col_pending,
+  input  logic                all_released,
   output logic                pool_take,
 
   // chunk states
@@ -93,6 +94,7 @@ module ppe_tracker_pass
   logic [2:0]   found_position;
   logic [11:0]  outstanding;
   logic [7:0]   rebuilt_waiting;
+  logic         released;
   logic [15:0]  sequence_number;
   logic         changed_now;
   logic         changed_before;
@@ -333,7 +335,7 @@ module ppe_tracker_pass
             end
           end
           S_END: begin
-            if (outstanding == '0) begin
+            if (outstanding == '0 && released) begin
               state <= S_WAIT;
               passes <= passes + 8'd1;
               column_pass <= !column_pass;
@@ -371,14 +373,18 @@ module ppe_tracker_pass
     end
   end
 
-  // outstanding survivors and rebuilt chunks still in the engine
+  // outstanding survivors, rebuilt chunks still in the engine and pending releases; the
+  // release flag may lag a cycle, because a drain or clear is marked no later than the beat
+  // that retires the last survivor of its target, and the count falls a cycle after that
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding <= '0;
       rebuilt_waiting <= '0;
+      released <= 1'b0;
     end else begin
       outstanding <= outstanding + 12'(request_load) - 12'(survivor_retired);
       rebuilt_waiting <= rebuilt_waiting + 8'(rebuilt) - 8'(rebuilt_left);
+      released <= all_released;
     end
   end
 
