@@ -164,6 +164,39 @@ module tb_tracker;
     end
   end
 
+  // a pass that requests survivors while an accumulator is still held has started early
+  bit     watch_release = 1'b0;
+  int     watched_pass = 0;
+
+  function automatic int held_accumulators();
+    int held;
+    held = 0;
+    for (int acc = 0; acc < ACCS; acc++) begin
+      held += int'(u_slices.busy[acc]);
+    end
+    return held;
+  endfunction
+
+  function automatic int total_clears();
+    int count;
+    count = 0;
+    for (int acc = 0; acc < ACCS; acc++) begin
+      count += u_slices.clears[acc];
+    end
+    return count;
+  endfunction
+
+  always @(posedge clk) begin
+    if (watch_release && survivor_valid && survivor_ready && int'(survivor_req[31:26]) != watched_pass) begin
+      watched_pass = int'(survivor_req[31:26]);
+      if (held_accumulators() != 0) begin
+        $error("pass %0d requests survivors with %0d accumulators not released", watched_pass,
+               held_accumulators());
+        failures++;
+      end
+    end
+  end
+
   // rebuilt chunks become readable to the back end
   always @(posedge clk) begin
     while (u_slices.rebuilt_row.size() != 0) begin
@@ -414,6 +447,46 @@ module tb_tracker;
     rebuild(4, 1);
     expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the failed parity read");
     reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // the row and column parity reads of a lone erasure fail, so each pass ends with a clear,
+  // which is held here as behind a drain that result backpressure stops; the next pass and
+  // the return to IDLE must wait for its release
+  task automatic rebuild_held_release();
+    int old_release;
+    int clears;
+    old_release = release_delay;
+    release_delay = 2000;
+    open_rebuild();
+    mark_chunk(4, 4);
+    u_back_end.row_parity_lost[4] = 1'b1;
+    u_back_end.col_parity_lost[4] = 1'b1;
+    clears = total_clears();
+    watched_pass = 0;
+    watch_release = 1'b1;
+    reg_write(CTRL, 32'd3);
+
+    // row pass: its survivors have all arrived, but its clear is not yet released
+    while (total_clears() == clears) begin
+      @(posedge clk);
+    end
+    wait_source_idle();
+    repeat (100) @(posedge clk);
+    check(held_accumulators() == 1, $sformatf("%0d accumulators held after the row pass", held_accumulators()));
+    expect_register(ERASURES, 32'h00ff0000, 32'h0, "passes while the row pass clear is held");
+    expect_register(STATUS, 32'h7, 32'h4, "STATUS while the row pass clear is held");
+
+    // column pass and the end of the rebuild
+    wait_mode(0, 4000);
+    check(held_accumulators() == 0, $sformatf("rebuild ended with %0d accumulators not released",
+                                              held_accumulators()));
+    watch_release = 1'b0;
+    wait_source_idle();
+    expect_register(ERASURES, 32'h00ff0fff, 32'h00020001, "ERASURES after the held clears");
+    expect_register(STATUS, 32'h1f, 32'h08, "STATUS after the held clears");
+    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after the failed parity reads");
+    reg_write(FAULT, 32'h3ff);
+    release_delay = old_release;
   endtask
 
   // more survivor chunks open than the table holds: the extra ones count as unreadable
@@ -786,6 +859,7 @@ module tb_tracker;
     rebuild_chain();
     aborted_rebuild();
     rebuild_lost_parity();
+    rebuild_held_release();
     overloaded_rebuild();
     register_reset(1'b0);
     register_reset(1'b1);
