@@ -210,3 +210,17 @@ Second review
        port registers, which is the reference clock shared with the neighbours, so
        the insertion delay cancels and the window bounds only skew.
      - sign-off port budget and skew checks, not run yet
+   * - The row and column parity reads of a lone erasure fail, so each pass ends
+       with the clear of its target. The clear takes at least 32 cycles, and far
+       longer behind a drain in its bank that result backpressure holds. The
+       sequencer ended a pass on the survivor count alone, so ERASURES counted the
+       pass and the next pass or the return to IDLE began with the clear still
+       unreleased.
+     - medium
+     - A pass ends only once no survivor is outstanding and no accumulator has a
+       drain or clear pending. Every drain and clear of a pass is marked by the time
+       the last survivor of its target retires, so the registered release flag,
+       a cycle late, still covers them.
+     - Tracker unit bench ``tests/tracker``, step ``rebuild_held_release`` (that
+       case with both clears held for 2,000 cycles). No top-level run covers it
+       yet.
