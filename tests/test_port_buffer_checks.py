@@ -68,3 +68,12 @@ def test_partition_fails_on_its_own():
     code, output = run(["tracker"], tracker="flop_tracker.v")
     assert code == 1, output
     assert "FAIL  tracker/ingest_data[1]: meets state[0]$_DFF_P_ (SDFHx1_ASAP7_75t_R) at pin SI" in output, output
+
+
+def test_partition_ports_only_judges_partition_pins_alone():
+    code, output = run(["top", "--partition-ports-only"], top="two_cells_top.v")
+    assert code == 0, output
+    assert "left to the sign-off command" in output, output
+    code, output = run(["top", "--partition-ports-only"], tracker="flop_tracker.v")
+    assert code == 1, output
+    assert "FAIL  top/ingest_data[1]: meets u_tracker/ingest_data[1], and inside ppe_tracker the port meets " in output

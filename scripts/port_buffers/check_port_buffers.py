@@ -314,8 +314,9 @@ def buffer_cell(master):
 
 
 class Level:
-    def __init__(self, module, partitions):
+    def __init__(self, module, partitions, partition_ports_only=False):
         self.module = module
+        self.partition_ports_only = partition_ports_only
         self.results = {}
         nets = Nets(module)
         signal = [port for port in module.ports if port not in module.supplies]
@@ -337,6 +338,8 @@ class Level:
             return "fail", f"shares its net with port {others[0]}" + (f" and {len(others) - 1} more" if len(others) > 1 else "")
         pins = nets.pins.get(root, [])
         cells = sorted({index for index, _, _ in pins})
+        if self.partition_ports_only and not any(self.module.instances[index][0] in PARTITIONS for index in cells):
+            return "command", "meets no partition pin"
         if not cells:
             return "fail", "meets no cell"
         if len(cells) > 1:
@@ -386,6 +389,9 @@ def main():
     parser.add_argument("--netlist", action="append", default=[], metavar="LEVEL=PATH",
                         help="read this netlist for the level instead of build/LEVEL/final.v; tracker and slice "
                              "netlists also serve the partitions of a top level")
+    parser.add_argument("--partition-ports-only", action="store_true",
+                        help="at a level with partitions, judge only the ports that meet a partition pin, "
+                             "which the sign-off command reads through Liberty alone; it judges the others itself")
     arguments = parser.parse_args()
 
     paths = {level: ROOT / "build" / level / "final.v" for level in LEVELS}
@@ -407,7 +413,7 @@ def main():
                     for master in sorted(used):
                         result = check(PARTITIONS[master])
                         partitions[master] = result if isinstance(result, Level) else f"{result}"
-                checked[level] = Level(module, partitions)
+                checked[level] = Level(module, partitions, arguments.partition_ports_only and bool(partitions))
             except (NetlistError, OSError, UnicodeError) as error:
                 checked[level] = f"cannot read {paths[level]}: {error}"
         return checked[level]
@@ -428,6 +434,8 @@ def main():
         place = "the top" if LEVELS[level] == "ppe_top" else f"the {level}"
         summary = (f"{len(statuses)} ports checked, {statuses.count('here')} buffered at {place}, "
                    f"{statuses.count('inside')} buffered inside a partition, {len(failing)} failing")
+        if statuses.count("command"):
+            summary += f", {statuses.count('command')} meeting no partition pin and left to the sign-off command"
         print(f"{'FAIL' if failing or not statuses else 'PASS'}  {level}: {summary}"
               + ("" if statuses else "; the netlist has no signal port"))
         failed += bool(failing or not statuses)
