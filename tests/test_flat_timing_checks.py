@@ -49,7 +49,8 @@ def test_good_reports_pass():
 @pytest.mark.parametrize("case, words", [
     ("setup", "FAIL  flat/top/slow/setup: worst slack -21.4 ps, total -21.4 ps; worst path u_merge1.head$_DFF_P_"),
     ("hold", "FAIL  flat/top/fast/hold: worst slack -3.2 ps"),
-    ("bare", "FAIL  flat/top/slow: 1007 drivers have no parasitics"),
+    ("bare", "FAIL  flat/top/slow: 1007 drivers have no parasitics and 0 miss some of their loads"),
+    ("partial", "FAIL  flat/top/fast: 11 drivers have no parasitics and 3211 miss some of their loads"),
     ("garbled", "FAIL  flat/top/fast: cannot run: "),
     ("empty", "FAIL  flat/top/slow: cannot run: missing timing summary"),
     ("missing", "FAIL  flat/top/fast: cannot run: missing timing summary"),
@@ -106,3 +107,35 @@ def test_unlinkable_netlists_fail(tmp_path, top_text, words):
     paths["top"].write_text(top_text)
     with pytest.raises(flat_timing.InputError, match=words):
         flat_timing.resolve_modules(paths, "top", tmp_path)
+
+
+def stitch(tmp_path, partition, instance="u_slice0"):
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "flat_timing" / "stitch.py"), "--top", str(CASES / "stitch" / "top.spef"),
+                             "--partition", instance, str(CASES / "stitch" / partition), "--out", str(tmp_path / "boundary.spef")],
+                            capture_output=True, text=True, timeout=60)
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_nets_across_a_pin_are_joined(tmp_path):
+    code, output = stitch(tmp_path, "slice.spef")
+    assert code == 0, output
+    assert "stitched 1 nets; 1 partition pins reached by no net of the top (u_slice0:y)" in output
+    text = (tmp_path / "boundary.spef").read_text()
+    net = text[text.index("*D_NET"):].splitlines()
+    assert net[0] == "*D_NET n1 0.0615"
+    assert "*I u_slice0/b0:A I *D BUFx2_ASAP7_75t_R" in net and not any(line.startswith("*P") for line in net)
+    assert "5 u_slice0/a:1 u_slice0:y 0.001" in net
+    assert net[net.index("*RES"):] == ["*RES", "1 d0:Y u_slice0:a 1000", "2 u_slice0:a u_slice0/a:1 1000",
+                                       "3 u_slice0/a:1 u_slice0/b0:A 1000", "*END"]
+
+
+@pytest.mark.parametrize("partition, instance, words", [
+    ("slice_in_ff.spef", "u_slice0", "has '*C_UNIT 1 FF' where"),
+    ("slice_stray_node.spef", "u_slice0", "node stray of net a is neither a pin nor a port"),
+    ("slice.spef", "u_slice1", "reaches a partition pin"),
+    ("missing.spef", "u_slice0", "missing parasitics"),
+])
+def test_unjoinable_parasitics_fail(tmp_path, partition, instance, words):
+    code, output = stitch(tmp_path, partition, instance)
+    assert code == 1, output
+    assert "FAIL  cannot stitch: " in output and words in output, output

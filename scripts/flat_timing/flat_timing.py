@@ -10,12 +10,16 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
+sys.path.insert(0, str(HERE))
+
+import stitch  # noqa: E402
 TOPS = {"top": "ppe_top", "narrow": "ppe_top", "slice": "ppe_slice", "tracker": "ppe_tracker"}
 INSTANCES = {"u_slice0": "slice", "u_slice1": "slice", "u_slice2": "slice", "u_slice3": "slice", "u_tracker": "tracker"}
 CORNERS = ("slow", "fast")
 
 # tie cells and unloaded outputs have no extracted net; a parasitics file that
-# does not match its netlist leaves hundreds of drivers bare
+# does not match its netlist, or a net left unjoined at a partition pin, leaves
+# hundreds of drivers bare or partly annotated
 UNANNOTATED_LIMIT = 50
 MODULE = re.compile(r"^\s*module\s+(\\\S+|[A-Za-z_][\w$]*)", re.M)
 
@@ -78,12 +82,25 @@ def stamps(paths):
             for path in map(Path, paths)]
 
 
-def run_corner(level, corner, netlists, build, out):
+# OpenSTA keeps one parasitic network for a net that crosses into a partition,
+# the last one read, so the top's wire and the partition's wire behind the pin
+# are joined into one network and read last.
+def join_boundary(level, build, out):
+    loaded, partitions = {}, {}
+    for instance, part in INSTANCES.items():
+        path = build / part / "eco.spef"
+        partitions[instance] = loaded.setdefault(path, stitch.Spef(path))
+    target = out / f"{level}_boundary.spef"
+    joined, alone = stitch.stitch(stitch.Spef(build / level / "eco.spef"), partitions, target)
+    return target, joined, alone
+
+
+def run_corner(level, corner, netlists, build, out, boundary):
     libs = environment("KIT_SLOW_LIBS" if corner == "slow" else "KIT_FAST_LIBS")
     spefs = []
     for instance, part in INSTANCES.items():
         spefs += [instance, str(build / part / "eco.spef")]
-    spefs += ["-", str(build / level / "eco.spef")]
+    spefs += ["-", str(build / level / "eco.spef"), "-", str(boundary)]
     for path in spefs[1::2]:
         if not Path(path).is_file():
             raise InputError(f"missing parasitics {path}")
@@ -162,9 +179,9 @@ def evaluate(level, corners, out):
             print(f"FAIL  {name}: cannot run: {error}")
             results.append(False)
             continue
-        if bare > UNANNOTATED_LIMIT:
-            print(f"FAIL  {name}: {bare} drivers have no parasitics, more than {UNANNOTATED_LIMIT}; "
-                  f"see {prefix}.annotation.rpt")
+        if bare > UNANNOTATED_LIMIT or partial > UNANNOTATED_LIMIT:
+            print(f"FAIL  {name}: {bare} drivers have no parasitics and {partial} miss some of their loads, "
+                  f"more than {UNANNOTATED_LIMIT}; see {prefix}.annotation.rpt")
             results.append(False)
         seconds = Path(f"{prefix}.seconds").read_text().strip() if Path(f"{prefix}.seconds").is_file() else "?"
         for kind, side in (("setup", "max"), ("hold", "min")):
@@ -196,7 +213,10 @@ def main():
             netlists, renamed = resolve_modules(netlists, arguments.level, out)
             for line in renamed:
                 print(f"note  renamed {line}")
-        except (InputError, OSError) as error:
+            boundary, joined, alone = join_boundary(arguments.level, build, out)
+            print(f"note  joined {joined} nets across partition pins; {len(alone)} partition pins reached by no net of the top"
+                  + (f" ({', '.join(alone[:5])})" if alone else ""))
+        except (InputError, stitch.InputError, OSError) as error:
             print(f"FAIL  flat/{arguments.level}: cannot run: {error}")
             return 1
 
@@ -205,7 +225,7 @@ def main():
 
         def one(corner):
             try:
-                run_corner(arguments.level, corner, netlists, build, out)
+                run_corner(arguments.level, corner, netlists, build, out, boundary)
             except (InputError, subprocess.TimeoutExpired) as error:
                 print(f"note  {error}")
 

@@ -6,7 +6,8 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# each partition's extraction onto its instances, then the top's own
+# each partition's extraction onto its instances, then the top's own, then
+# the nets across partition pins joined from both
 foreach {instance spef} $::env(FLAT_SPEFS) {
   if {$instance eq "-"} {
     read_spef $spef
