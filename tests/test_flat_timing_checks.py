@@ -139,3 +139,44 @@ def test_unjoinable_parasitics_fail(tmp_path, partition, instance, words):
     code, output = stitch(tmp_path, partition, instance)
     assert code == 1, output
     assert "FAIL  cannot stitch: " in output and words in output, output
+
+
+def signed_build(tmp_path):
+    build = tmp_path / "build"
+    files = {"slice/ppe_slice_slow.lib": "library (ppe_slice) {}\n", "tracker/ppe_tracker_slow.lib": "library (ppe_tracker) {}\n",
+             "slice/final.odb": "slice database", "slice/eco.spef": "slice parasitics",
+             "tracker/final.odb": "tracker database", "tracker/eco.spef": "tracker parasitics", "top/route.odb": "top database"}
+    for name, text in files.items():
+        (build / name).parent.mkdir(parents=True, exist_ok=True)
+        (build / name).write_text(text)
+
+    def sign(signature, names):
+        (build / signature).write_text("".join(f"{flat_timing.digest(build / name)}  {build / name}\n" for name in names) + "8 slow fast\n")
+
+    sign("top/eco.sig", ["top/route.odb", "tracker/ppe_tracker_slow.lib", "slice/ppe_slice_slow.lib"])
+    sign("slice/abstract.sig", ["slice/final.odb", "slice/eco.spef"])
+    sign("tracker/abstract.sig", ["tracker/final.odb", "tracker/eco.spef"])
+    return build
+
+
+def test_matching_builds_pass(tmp_path):
+    flat_timing.check_builds("top", signed_build(tmp_path))
+
+
+@pytest.mark.parametrize("changed, words", [
+    ("slice/ppe_slice_slow.lib", "slice/ppe_slice_slow.lib changed after"),
+    ("tracker/eco.spef", "tracker/eco.spef changed after"),
+    ("top/eco.sig", "signs no partition file"),
+])
+def test_mixed_builds_fail(tmp_path, changed, words):
+    build = signed_build(tmp_path)
+    (build / changed).write_text("rebuilt\n")
+    with pytest.raises(flat_timing.InputError, match=words):
+        flat_timing.check_builds("top", build)
+
+
+def test_unsigned_build_fails(tmp_path):
+    build = signed_build(tmp_path)
+    (build / "slice" / "abstract.sig").unlink()
+    with pytest.raises(flat_timing.InputError, match="missing stage signature"):
+        flat_timing.check_builds("top", build)

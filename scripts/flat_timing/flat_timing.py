@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import os
 import re
 import subprocess
@@ -75,6 +76,38 @@ def resolve_modules(netlists, top_level, out):
         target.write_text(text)
         resolved[level] = target
     return resolved, renamed
+
+
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 22), b""):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+# Every stage signs the files it read. The top's routed repair must have read
+# the partition views that are there now, and each view must come from the
+# partition's database and extraction that are there now, or the run would
+# join layouts of different builds.
+def check_builds(level, build):
+    signed = [(build / level / "eco.sig", lambda path: "/slice/" in path or "/tracker/" in path)]
+    signed += [(build / part / "abstract.sig", lambda path: path.endswith(("final.odb", "eco.spef"))) for part in ("slice", "tracker")]
+    for signature, wanted in signed:
+        if not signature.is_file():
+            raise InputError(f"missing stage signature {signature}, so the build can't be matched")
+        checked = 0
+        for line in signature.read_text().splitlines():
+            words = line.split()
+            if len(words) != 2 or len(words[0]) != 64 or not wanted(words[1]):
+                continue
+            path = Path(words[1])
+            path = path if path.is_absolute() else ROOT / path
+            if not path.is_file() or digest(path) != words[0]:
+                raise InputError(f"{words[1]} changed after {signature} was written; the levels come from different builds")
+            checked += 1
+        if not checked:
+            raise InputError(f"{signature} signs no partition file")
 
 
 def stamps(paths):
@@ -213,6 +246,7 @@ def main():
             netlists, renamed = resolve_modules(netlists, arguments.level, out)
             for line in renamed:
                 print(f"note  renamed {line}")
+            check_builds(arguments.level, build)
             boundary, joined, alone = join_boundary(arguments.level, build, out)
             print(f"note  joined {joined} nets across partition pins; {len(alone)} partition pins reached by no net of the top"
                   + (f" ({', '.join(alone[:5])})" if alone else ""))
