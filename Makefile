@@ -99,11 +99,18 @@ $$($(1)_DIR)/place.odb: $$($(1)_DIR)/place.sig
 	@$$($(1)_ENV) $(PNR) flow/place.tcl $$($(1)_DIR)/place.log
 	@cat $$($(1)_DIR)/place_summary.txt
 
-$$($(1)_DIR)/cts.sig: $$($(1)_DIR)/place.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
+$$($(1)_DIR)/tree.sig: $$($(1)_DIR)/place.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/place.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/tree.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB),$(PNR_THREADS))
+
+$$($(1)_DIR)/tree.odb: $$($(1)_DIR)/tree.sig
+	@echo "clock tree of $$($(1)_TOP)"
+	@$$($(1)_ENV) $(PNR) flow/tree.tcl $$($(1)_DIR)/tree.log
+
+$$($(1)_DIR)/cts.sig: $$($(1)_DIR)/tree.odb FORCE
+	@$$(call sign,$$($(1)_DIR)/tree.odb $$($(1)_BLOCK_LIBS) $$($(1)_SDC_FILES) flow/cts.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $(PNR_HOOKS),$(PNR_THREADS) $$($(1)_CORNERS))
 
 $$($(1)_DIR)/cts.odb: $$($(1)_DIR)/cts.sig
-	@echo "clock tree of $$($(1)_TOP)"
+	@echo "repair after the clock tree of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/cts.tcl $$($(1)_DIR)/cts.log
 	@cat $$($(1)_DIR)/cts_summary.txt
 
@@ -143,10 +150,11 @@ $$($(1)_DIR)/$$($(1)_TOP).lef $$(foreach corner,$(VIEW_CORNERS),$$($(1)_DIR)/$$(
 	  $$($(1)_ENV) FLOW_VIEW_CORNER=$$$$corner $(PNR) flow/abstract.tcl $$($(1)_DIR)/abstract_$$$$corner.log || exit 1; \
 	done
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract $(1)-equiv $(1)-picture
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-tree $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract $(1)-equiv $(1)-picture
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_DIR)/floorplan.odb
 $(1)-place: $$($(1)_DIR)/place.odb
+$(1)-tree: $$($(1)_DIR)/tree.odb
 $(1)-cts: $$($(1)_DIR)/cts.odb
 $(1)-route: $$($(1)_DIR)/route.odb
 $(1)-eco: $$($(1)_DIR)/eco.odb
@@ -187,3 +195,5 @@ ci-flow: slice-place
 
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/ports.mk
+-include mk/release.mk

@@ -22,6 +22,11 @@ write_timing_model -library_name ${top}_${corner} $out/${top}_${corner}.lib
 # the top sets each partition's pin arrival from these
 source $flow/lib/scan.tcl
 source $flow/lib/report.tcl
+source $flow/lib/checks.tcl
+source $flow/$::env(FLOW_LEVEL)/setup.tcl
+if {$corner eq "slow"} {
+  check_insertion clk $insertion_limits
+}
 lassign [insertion_range clk] early late
 set handle [open $out/${top}_${corner}.insertion w]
 puts $handle [format "clk %.1f %.1f" $early $late]

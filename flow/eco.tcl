@@ -24,7 +24,7 @@ extract_parasitics -ext_model_file $::env(KIT_RCX)
 write_spef $out/eco.spef
 read_spef $out/eco.spef
 report_placed $out eco
-check_insertion clk $insertion_limits
+report_clock_latency -corner slow
 
 write_db $out/eco.odb
 write_def $out/eco.def

@@ -61,6 +61,8 @@ check-floorplan:
 	  --settings flow/tracker/setup.tcl flow/tracker/floorplan.tcl
 	python3 scripts/check_floorplan.py top --placed $(top_DIR)/place.def --settings flow/top/setup.tcl \
 	  --lef $(tracker_DIR)/ppe_tracker.lef $(slice_DIR)/ppe_slice.lef
+	python3 scripts/check_floorplan.py top --placed $(narrow_DIR)/place.def --settings flow/top/setup.tcl \
+	  --lef $(tracker_DIR)/ppe_tracker.lef $(slice_DIR)/ppe_slice.lef --revision narrowed
 
 check-clock:
 	python3 scripts/check_clock.py

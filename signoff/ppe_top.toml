@@ -1,10 +1,17 @@
 include = "signoff/ppe_top.limits.toml"
 design = "designs/ppe_top.json"
 
+# the base revision; the narrowed one is "-D revision=narrowed -D layout=narrow"
+name = "ppe_top-$revision"
+
+[vars]
+revision = "base"
+layout = "top"
+
 [files]
-synth = "build/top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+synth = "build/$layout/synth.v"
+def = "build/$layout/final.def"
+gds = "build/$layout/final.gds"
 
 [[macro]]
 name = "fakeram7_64x256"

@@ -115,13 +115,13 @@ proc leaf_driver {net} {
   return ""
 }
 
-# Leaves whose registers come before the window, or within 2 ps of it, get a
-# delay cell ahead of their driver, in up to two passes. Each cell is kept only
-# if its leaf's latest register stays 2 ps inside the window.
+# Leaves whose registers come before the window, or within 4 ps of it, get a
+# delay cell ahead of their driver, in up to three passes. Each cell is kept only
+# if its leaf's latest register stays 4 ps inside the window.
 proc delay_early_leaves {clock limits master_name} {
   lassign $limits low high
-  set guard 2.0
-  for {set pass 1} {$pass <= 2} {incr pass} {
+  set guard 4.0
+  for {set pass 1} {$pass <= 3} {incr pass} {
     set candidates {}
     dict for {leaf range} [leaf_arrivals $clock] {
       lassign $range early late
@@ -189,30 +189,42 @@ proc clock_arrival {pin_name} {
 }
 
 # Delay cells go ahead of a tree cell until its clock input is reached within
-# a tolerance of the target. Candidates are tried from the longest: one that
-# overshoots is taken out again and the next is tried.
+# a tolerance of the target. Each round keeps the candidate that comes nearest
+# to the target without passing it by more than the tolerance.
 proc pad_clock_input {inst target candidates tolerance} {
   set input "[$inst getName]/[[[clock_input $inst] getMTerm] getName]"
   set count 0
   while {[clock_arrival $input] < $target - $tolerance} {
-    set kept 0
+    set best ""
+    set best_error [expr {$target - [clock_arrival $input]}]
     foreach master_name $candidates {
-      set delay [insert_clock_delay $inst $master_name "[$inst getName]_pad$count"]
-      global_connect
+      set delay [insert_clock_delay $inst $master_name "[$inst getName]_trial"]
       estimate_parasitics -placement
-      if {[clock_arrival $input] <= $target + $tolerance} {
-        incr count
-        set kept 1
-        break
-      }
+      set arrival [clock_arrival $input]
       remove_clock_delay $delay
-      estimate_parasitics -placement
+      if {$arrival <= $target + $tolerance && abs($target - $arrival) < $best_error} {
+        set best $master_name
+        set best_error [expr {abs($target - $arrival)}]
+      }
     }
-    if {!$kept} {
+    if {$best eq ""} {
+      estimate_parasitics -placement
       break
     }
+    insert_clock_delay $inst $best "[$inst getName]_pad[clock_pad_index $inst]"
+    global_connect
+    estimate_parasitics -placement
+    incr count
   }
   return $count
+}
+
+proc clock_pad_index {inst} {
+  set index 0
+  while {[[ord::get_db_block] findInst "[$inst getName]_pad$index"] ne "NULL"} {
+    incr index
+  }
+  return $index
 }
 
 proc make_clock_cell {master_name name source x y} {
@@ -276,9 +288,10 @@ proc check_partition_arrivals {taps limits} {
     lassign $entry pin tap
     set inst [$pin getInst]
     lassign [partition_insertion $inst slow] early late
-    set arrival [clock_arrival "[$inst getName]/[[$pin getMTerm] getName]"]
-    set first [expr {$arrival + $early}]
-    set last [expr {$arrival + $late}]
+    set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
+    set first [expr {[get_property [get_pins $pin_name] arrival_min_rise] + $early}]
+    set last [expr {[clock_arrival $pin_name] + $late}]
+    set arrival [clock_arrival $pin_name]
     puts [format "clock: %s pin at %.1f ps, its registers %.1f to %.1f ps" [$inst getName] $arrival $first $last]
     if {$first < $low || $last > $high} {
       set failed 1

@@ -1,4 +1,9 @@
 read_sdc $::env(FLOW_SDC)
+
+# the clock tree is tuned on nominal delays, as its window is defined
+if {[info exists ::nominal_delays] && $::nominal_delays} {
+  unset_timing_derate
+}
 source $::env(KIT_RC)
 
 # placement estimates are made from the extraction rules where the tool can

@@ -83,7 +83,13 @@ proc check_port_tree {port max_fanout} {
 
 # Insertion is judged without derates, as the clock budget gives it, so the
 # derates are taken off for the count and read again with the constraints.
+# Earliest and latest register clock arrivals, without derates. Pin
+# properties mix the corners of a session with several, so only a session of
+# one corner can measure them.
 proc insertion_range {clock} {
+  if {[llength $::env(FLOW_CORNERS)] > 1} {
+    error "clock arrivals are measured in a session of one corner"
+  }
   set earliest 1e30
   set latest -1e30
   dict for {leaf range} [leaf_arrivals $clock] {
@@ -112,8 +118,8 @@ proc leaf_arrivals {clock} {
     }
     set leaf [[$inst findITerm CLK] getNet]
     set pin [get_pins "[$inst getName]/CLK"]
-    set early [get_property $pin arrival_max_rise]
-    set late $early
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
     set name [$inst getName]
     if {![dict exists $leaves $leaf]} {
       dict set leaves $leaf [list $early $late $name $name]

@@ -18,9 +18,15 @@ set scan_chains {
 }
 set scan_first_stages {}
 
-# clock arrival window of the registers, and root delay cells to reach it
+# clock arrival window of the registers, root delay cells to reach it, skew and hold margin
 set insertion_limits {200 250}
+
+# The tree is built to a window 12 ps higher at its early end, since extracted
+# arrivals come out about 11 ps below the placement estimates that it is built on.
+set tree_limits {212 250}
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+set skew_limit 30
+set hold_margin 20
 
 # margins of the repair on the routed design
 set eco_setup_margin 5

@@ -1,8 +1,10 @@
 set window_center 520.0
-set hold_margin 20
-set skew_limit 40
-set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
-set pad_tolerance 6.0
+
+# the top's own registers are padded 12 ps early, since evening the tree
+# afterwards adds about that much
+set register_center 508.0
+set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+set pad_tolerance 7.0
 
 set_wire_rc -clock -layer M5
 
@@ -16,24 +18,10 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[tree_options $skew_limit]
 estimate_parasitics -placement
 
-# The tree's root is delayed so that the top's registers sit in the middle of
-# the window, where the partitions' registers are put too.
-set port_net [[[ord::get_db_block] findBTerm clk] getNet]
-set roots {}
-foreach pin [$port_net getITerms] {
-  lappend roots [$pin getInst]
-}
-lassign [insertion_range clk] early late
-set root [lindex $roots 0]
-set root_input "[$root getName]/[[[clock_input $root] getMTerm] getName]"
-set shift [expr {$window_center - ($early + $late) / 2.0}]
-set count [pad_clock_input $root [expr {[clock_arrival $root_input] + $shift}] $pad_cells $pad_tolerance]
-lassign [insertion_range clk] early late
-puts [format "clock: %d delay cells at the root, top registers %.1f to %.1f ps" $count $early $late]
-
 # Trunk along the south channel, one repeater under each partition's clock pin.
 # Each tap is then delayed so that the partition's registers, at its own
 # measured insertion, center on the window.
+set port_net [[[ord::get_db_block] findBTerm clk] getNet]
 set trunk_y [expr {$bus_channel / 2.0 - 1.0}]
 set tap_y [expr {$bus_channel - 3.0}]
 set partition_taps [build_clock_trunk $port_net $partition_pins BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $trunk_y $tap_y]
@@ -50,12 +38,34 @@ foreach inst [[ord::get_db_block] getInsts] {
 route_trunk $trunk_nets M6
 estimate_parasitics -placement
 
+# The tree's root is delayed so that the top's registers sit in the middle of
+# the window, where the partitions' registers are put too. It is padded once
+# the trunk loads the port.
+foreach pin [$port_net getITerms] {
+  if {![string match clock_trunk* [[$pin getInst] getName]]} {
+    set root [$pin getInst]
+  }
+}
+set root_input "[$root getName]/[[[clock_input $root] getMTerm] getName]"
+set count 0
+for {set round 0} {$round < 4} {incr round} {
+  lassign [insertion_range clk] early late
+  set shift [expr {$register_center - ($early + $late) / 2.0}]
+  if {$shift < $pad_tolerance} {
+    break
+  }
+  incr count [pad_clock_input $root [expr {[clock_arrival $root_input] + $shift}] $pad_cells $pad_tolerance]
+}
+lassign [insertion_range clk] early late
+puts [format "clock: %d delay cells at the root, top registers %.1f to %.1f ps" $count $early $late]
+
 foreach entry $partition_taps {
   lassign $entry pin tap
   set inst [$pin getInst]
   lassign [partition_insertion $inst slow] early late
   set pin_name "[$inst getName]/[[$pin getMTerm] getName]"
-  set target [expr {$window_center - ($early + $late) / 2.0}]
+  set spread [expr {[clock_arrival $pin_name] - [get_property [get_pins $pin_name] arrival_min_rise]}]
+  set target [expr {$window_center - ($early + $late - $spread) / 2.0}]
   set tap_input "[$tap getName]/A"
   set count [pad_clock_input $tap [expr {[clock_arrival $tap_input] + $target - [clock_arrival $pin_name]}] \
     $pad_cells $pad_tolerance]

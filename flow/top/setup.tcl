@@ -20,9 +20,13 @@ set scan_chains {
 }
 set scan_first_stages {*.meta*}
 
-# clock arrival window of the registers, and root delay cells to reach it
+# clock arrival window of the registers, root delay cells to reach it, skew and hold margin
 set insertion_limits {480 560}
-set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
+
+# the clock script pads the root and the partition taps itself
+set root_delays {}
+set skew_limit 40
+set hold_margin 20
 
 # margins of the repair on the routed design
 set eco_setup_margin 20

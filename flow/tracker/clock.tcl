@@ -1,5 +1,3 @@
-set hold_margin 20
-set skew_limit 30
 
 # M5 holds the trunk, which is far below the platform's average clock wire
 set_wire_rc -clock -layer M5
