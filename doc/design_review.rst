@@ -12,10 +12,27 @@ misses a target, and medium where it costs throughput or margin.
 Bench runs are runs of the top-level testbench (``+test=NAME``). The slice unit
 bench ``tests/slice`` names its runs the same way. The tracker unit bench
 ``tests/tracker`` is a single run of steps, named below by their tasks, against a
-model of the back end and stand-ins for the slices. The slice unit bench runs marked
-as passed below have passed on the slice alone. Tracker unit bench steps carry no
-result here because the tracker RTL is still changing, and the top-level runs are
-marked not run yet or not passed yet.
+model of the back end and stand-ins for the slices, and it passes only if every step
+passes.
+
+The bench results below were run on commit 0493421. The twelve top-level runs
+passed through the sign-off command (``signoff run signoff/ppe_top.toml --only
+design,bench``), and ``+test=workload`` printed 1000. The eight runs of the slice
+unit bench and the tracker unit bench passed under Verilator, as the sign-off
+compiles them. Mutants were drawn by the sign-off command on the bench of commit
+d8d1aae (``signoff run ... --only bench,mutants`` at each level) and were not drawn
+again on 0493421.
+
+=======  ===================  ===================
+Level    Mutants caught, all  In control logic
+=======  ===================  ===================
+top      30 of 30             19 of 20
+tracker  28 of 30             19 of 20
+slice    27 of 30             19 of 20
+=======  ===================  ===================
+
+A finding that a layout run covers names the make target or sign-off check, and its
+figures are kept with the run records (see runs/).
 
 
 First review, serious findings
@@ -36,14 +53,14 @@ First review, serious findings
      - At most 32 open rows is an interface rule. With the pool empty, an opening
        beat waits if a drain is pending and is dropped and flagged POOL_EMPTY if
        none is. A row pass takes its accumulator before requesting survivors.
-     - ``+test=open_rows`` (32 rows complete, a 33rd is flagged), not run yet
+     - ``+test=open_rows`` (32 rows complete, a 33rd is flagged) passed.
    * - Two chunks of one row interleaved beat by beat read macros 0, 0, 1, 1, and a
        write due at a macro that is being read blocks the bank. The bank manages 800
        beats per 1,000 cycles, 571 with four chunks.
      - medium
      - Reads go first, and a result whose macro is being read waits in a one-entry
        write buffer per macro, which forwarding also searches.
-     - ``+test=workload`` must print 1000, not run yet. Slice unit bench run
+     - ``+test=workload`` printed 1000 and passed. Slice unit bench run
        ``interleave`` passed.
    * - With ``result_ready`` low at the end of a group, the next group's column
        updates change lines before the old parity is drained. A drain issued from
@@ -51,7 +68,7 @@ First review, serious findings
      - high
      - The drain rides on the beat that completes its accumulator, and the tracker
        sends no update to an accumulator between its drain and its release.
-     - ``+test=backpressure``, not run yet
+     - ``+test=backpressure`` passed.
    * - At one update a cycle both macros of a bank are always busy, so a drain in
        the bank of the row being filled waits 1,024 cycles, and a paused drain holds
        a result stream ordered by chunk.
@@ -60,22 +77,22 @@ First review, serious findings
        Once a drain has been active for 256 cycles, updates to its bank are held
        until its last line is issued. Result beats carry their own tag, so results
        interleave.
-     - ``+test=workload``, not run yet. Slice unit bench run ``starve`` (drain in a
-       busy bank) passed.
+     - ``+test=workload`` passed. Slice unit bench run ``starve`` (drain in a busy
+       bank) passed.
    * - Erasures at (0,0), (0,1) and (1,0). The row pass rebuilds (1,0), and the
        column pass requests (1,0) from NAND while the rebuilt chunk is still held by
        result backpressure.
      - high
      - A pass starts only after every chunk rebuilt in the previous pass has left
        on the result stream, and such a chunk is requested with the rebuilt bit.
-     - ``+test=rebuild`` (that pattern under backpressure), not run yet
+     - ``+test=rebuild`` (that pattern under backpressure) passed.
    * - ``rst_n`` alone at beat 10 of a host chunk. Beats 11 to 31 arrive after the
        reset, beat 31 completes the chunk, and both parities come out wrong without
        a flag.
      - high
      - An open-chunk table in flops (at most 8 chunks) holds the beat each chunk
        expects, and any other beat is dropped as OUT_OF_SEQUENCE.
-     - ``+test=core_reset``, not run yet
+     - ``+test=core_reset`` passed.
    * - A core reset clears the acknowledge and read data after the register side
        has seen the acknowledge, so zeros complete as a good read. A short register
        port reset lets the next access complete on a stale acknowledge.
@@ -83,13 +100,14 @@ First review, serious findings
      - The core side changes its acknowledge and read data only in step with the
        request and keeps them through its own reset. After a register port reset no
        access starts until the synchronized acknowledge is low.
-     - ``+test=core_reset``, ``+test=reg_reset``, not run yet
+     - ``+test=core_reset`` and ``+test=reg_reset`` passed.
    * - With die 7 lost, survivor (12,20) cannot be read. Ingest has no way to say
        so, and the pass either never ends or emits a wrong chunk.
      - high
      - An error bit on ingest abandons that target and marks the survivor erased.
        Firmware can mark a parity unreadable, and ABORT ends a group or a rebuild.
-     - ``+test=rebuild`` (unreadable survivor), ``+test=abort``, not run yet
+     - ``+test=rebuild`` (unreadable survivor), ``+test=abort`` and
+       ``+test=staged`` passed.
    * - Only an upper bound of 250 ps is set inside a partition, so the tracker
        builds about 150 ps and the slices about 240 ps. With pins matched and the
        spread inside each partition, flops lie up to 140 ps apart, and the top's own
@@ -97,8 +115,9 @@ First review, serious findings
      - high
      - Every flop lands between 480 and 560 ps at the slow corner, partitions keep
        200 to 250 ps inside, the top matches pin arrival plus measured insertion at
-       both corners, and the trunk uses double-width M6 with large inverters.
-     - clock insertion and skew script, not run yet
+       both corners, and the trunk uses double-width M6 with large repeaters.
+     - The clock stage of each level, which fails outside its window, and
+       ``make check-clock``. See runs/.
    * - The macros take 53,258 um2 and a slice about 5,800 scan flops before its
        write buffers, so at 53% a slice is at least 134 um wide and the row needs
        642 to 667 um, not 640. The result pins do not fit in the 15 um of east
@@ -107,8 +126,8 @@ First review, serious findings
      - The outline is derived from the synthesized cell area (695.9 by 262.2 um as
        built), and a 10 um east channel takes the result bus to pins spread along
        the southern east edge.
-     - floorplan and placement of the three levels (run record *First layouts of
-       the three levels*). Routing of the top not run yet.
+     - ``make check-floorplan``, and the sign-off checks ``placement`` and
+       ``routing`` of each level. See runs/.
 
 
 First review, lesser doubts
@@ -127,20 +146,20 @@ First review, lesser doubts
      - high
      - State changes go through a write queue that merges writes to one word and
        forwards to reads.
-     - ``+test=workload`` (every parity leaves), ``+test=faults`` (duplicate
-       chunk), not run yet
+     - ``+test=workload`` (every parity leaves) and ``+test=faults`` (duplicate
+       chunk) passed.
    * - The pin-to-pin clock match holds only at the slow corner unless it is also
        checked at the fast corner.
      - medium
      - The arrival window is checked at both corners.
-     - clock insertion and skew script, not run yet
+     - ``make check-clock`` at the slow and fast corners. See runs/.
    * - The narrowed top might have to squeeze the bus channels as well as the
        channels between partitions.
      - medium
      - No change. The bus channels lie between the partitions and the die edge and
        keep 15 um, because the north and south edges do not move. The track
        capacity comparison of the narrowed top covers them.
-     - floorplan run of the narrowed top, not run yet
+     - ``make check-channels`` and ``make check-pins``. See runs/.
 
 
 Second review
@@ -164,8 +183,8 @@ Second review
        line. The candidate is either written at that edge or stays in the write
        buffer, which forwarding searches before the read register.
      - Slice unit bench run ``distance`` (same-line updates at distances 1 to 6,
-       with and without contention, and this case) passed. ``+test=same_line``,
-       not run yet.
+       with and without contention, and this case) passed. ``+test=same_line``
+       passed.
    * - Five or more chunks of one row interleaved at distinct beats read five lines
        of one macro in successive cycles, and the one-entry write buffer overflows.
      - high, open part medium
@@ -177,8 +196,8 @@ Second review
        rate can fall below one beat a cycle (five chunks at a beat offset of 2
        settle at 5 beats every 8 cycles).
      - Slice unit bench run ``interleave`` (two to four chunks at offsets 0 to 2,
-       eight in step, five and eight at distinct beats) passed. ``+test=same_line``,
-       not run yet.
+       eight in step, five and eight at distinct beats) passed. ``+test=same_line``
+       and ``+test=contention`` passed.
    * - Survivors requested before an ABORT arrive after it. Their beats carry only
        row, column, beat and kind, so they are taken as data for the next rebuild.
      - high
@@ -189,8 +208,8 @@ Second review
        its outstanding reads.
      - Tracker unit bench ``tests/tracker``, steps ``aborted_rebuild`` (ABORT with
        survivors outstanding, then a new rebuild) and ``rebuild_unreadable``
-       (unrequested survivor). ``+test=abort`` and ``+test=rebuild``, not passed
-       yet.
+       (unrequested survivor) passed. ``+test=abort`` and ``+test=rebuild``
+       passed.
    * - (0,0) is the only erasure and the row 0 parity is unreadable. The column
        pass finds survivor (5,0) unreadable and marks it erased, rebuilds nothing,
        and the rebuild stops although row 5 and then column 0 could recover both.
@@ -200,8 +219,8 @@ Second review
        no early stop at zero erasures. A failed parity read marks that parity
        unreadable and is not a new erasure, so the passes still end.
      - Tracker unit bench ``tests/tracker``, step ``rebuild_unreadable`` (that case,
-       four passes and two chunks rebuilt). ``+test=abort`` and ``+test=rebuild``
-       (that case), not passed yet.
+       four passes and two chunks rebuilt) passed. ``+test=abort`` and
+       ``+test=rebuild`` (that case) passed.
    * - With every flop clocked 480 to 560 ps after ``clk`` at the pin, a survivor
        output referred to the clock at the port leaves no time within its 500 ps
        budget.
@@ -209,7 +228,8 @@ Second review
      - No design change. The port budgets count from the mean clock arrival at the
        port registers, which is the reference clock shared with the neighbours, so
        the insertion delay cancels and the window bounds only skew.
-     - sign-off port budget and skew checks, not run yet
+     - The sign-off checks ``sdc``, ``clocks`` and ``slack`` of each level, and
+       ``make flat-timing``. See runs/.
    * - The row and column parity reads of a lone erasure fail, so each pass ends
        with the clear of its target. The clear takes at least 32 cycles, and far
        longer behind a drain in its bank that result backpressure holds. The
@@ -222,5 +242,5 @@ Second review
        the last survivor of its target retires, so the registered release flag,
        a cycle late, still covers them.
      - Tracker unit bench ``tests/tracker``, step ``rebuild_held_release`` (that
-       case with both clears held for 2,000 cycles). No top-level run covers it
-       yet.
+       case with both clears held for 2,000 cycles) passed. No top-level run
+       covers it.
