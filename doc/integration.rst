@@ -11,45 +11,86 @@ signed-off databases and are reused unchanged in both top revisions.
 Revisions
 =========
 
-========  ================  ===========================  =========================
-Revision  Outline           Channels between partitions  Use
-========  ================  ===========================  =========================
-base      695.9 x 262.2 um  15 um                        full-chip trial floorplan
-narrowed  675.9 x 262.2 um  10 um                        final floorplan
-========  ================  ===========================  =========================
+========  =======  =======================  ===========================  =========================
+Revision  Level    Outline                  Channels between partitions  Use
+========  =======  =======================  ===========================  =========================
+base      top      about 696 x 262.2 um     15 um                        full-chip trial floorplan
+narrowed  narrow   20 um narrower           10 um                        final floorplan
+========  =======  =======================  ===========================  =========================
 
 The narrowed revision gives a strip 20 um wide, full height, along the east edge to
-the buffer manager. The slices move west by 5, 10, 15 and 20 um, and the east
-pins move 20 um west in the same order and spacing. The west, north and south pins
-and the clock entry keep their exact positions, which a pin comparison of the two
-revisions checks. The north and south bus channels stay 15 um tall and the east
-channel 10 um wide in both.
+the buffer manager. It is laid out as a level of its own (``narrow``) from the same
+netlist as the base. The slices move west by 5.040, 10.080, 14.976 and 20.016 um,
+which are multiples of the 144 nm grid that holds both the M3 and the M5 track
+pitch, and the die narrows by exactly 20 um. The base's east channel is 9.984 um
+wide so that the narrowed one is exactly 10 um. The north and south bus channels
+keep their height in both.
+
+Every pin of the narrowed top is placed from the base's floorplan, through the pin
+table ``build/narrow/base_pins.tsv`` that ``scripts/pins/pins.py`` writes, and the
+east pins are moved 20 um west in the same order and spacing. The west and south
+pins and the clock entry keep their exact positions. Two checks compare the
+revisions:
+
+* ``make check-pins`` fails unless the die narrows by exactly 20 um at the same
+  height, both revisions have the same pins, the west and south pins keep their
+  layer and shape, and the east pins move with the edge.
+* ``make check-channels`` compares the track capacity of each narrowed channel, less
+  the tracks under power straps, with the nets that cross that channel in the base's
+  routed layout, per layer and direction. Capacity and demand are counted as in
+  *Global Routing* (section Routing Capacity, Demand, and Congestion).
 
 
 Hand-off views
 ==============
 
 Every view is built by make from a clean checkout and the installed kit, into the
-build folder of its level (``build/tracker``, ``build/slice``, ``build/top`` and
-``build/top_narrowed`` for the narrowed top). ``make handoff`` builds all of them.
-None is kept in the repository.
+build folder of its level (``build/slice``, ``build/tracker``, ``build/top`` and
+``build/narrow``). ``make handoff`` copies the views of each level into
+``build/handoff/LEVEL``, each file named after the level's module, so the narrowed
+top's files are also ``ppe_top.*``. None is kept in the repository.
 
-=======  =========================================================  ======================================================================
-View     Files                                                      Content
-=======  =========================================================  ======================================================================
-GDS      ``final.gds``                                              merged layout, partitions included at the top
-LEF      ``ppe_tracker.lef``, ``ppe_slice.lef``, ``ppe_top.lef``    abstract with pins, blockages and supply pins
-Liberty  ``ppe_<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``  timing views at the three corners, one corner a file
-netlist  ``final.v``                                                routed netlist with the scan chains stitched
-SPEF     ``<corner>.spef``                                          parasitics of the routed level, one file a corner
-SDC      ``constraints/ppe_<level>_func.sdc``, ``_shift.sdc``       constraints of each mode, as committed, each reading ``ppe_<level>.sdc``
-=======  =========================================================  ======================================================================
+=======  ==========================================================  =====================================================================
+View     Files                                                       Content
+=======  ==========================================================  =====================================================================
+GDS      ``ppe_<module>.gds``                                        merged layout, partitions included at the top
+netlist  ``ppe_<module>.v``                                          routed netlist with the scan chains stitched
+DEF      ``ppe_<module>.def``                                        routed layout with fill
+SPEF     ``ppe_<module>.spef``                                       parasitics extracted after the routed repair
+SDC      ``ppe_<module>.sdc``, ``_func.sdc``, ``_shift.sdc``         constraints as committed, each mode's file reading the shared one
+LEF      ``ppe_tracker.lef``, ``ppe_slice.lef``                      partitions only, abstract with pins, blockages and supply pins
+Liberty  ``ppe_<module>_slow.lib``, ``_typical.lib``, ``_fast.lib``  partitions only, timing views at the three corners, one corner a file
+=======  ==========================================================  =====================================================================
 
 The slow corner is SS at 0.63 V and 100 C, and the fast corner FF. The SDC of the
 partitions and of the top refers to ports and leaf pins only, so it applies to the
 hardened views unchanged. The shared part takes its clock reference
 (``at_mean_arrival``) from the SDC helpers of the installed sign-off command, which
 must be present wherever the SDC is read.
+
+Each level passes through the same stages, each a make target of its own
+(``LEVEL-tree``, ``LEVEL-eco`` and so on).
+
+==========  ====================================  ==================================================================
+Stage       Corners                               Work
+==========  ====================================  ==================================================================
+tree        slow, nominal delays                  clock tree built and tuned to its window
+cts         slow and fast                         timing repair after the tree
+route       slow and fast                         routing
+eco         slow and fast                         repair on the routed design, then extraction
+final                                             fill, GDS merge
+abstract    one corner a session                  a partition's LEF, Liberty and measured insertion, from its routed database
+==========  ====================================  ==================================================================
+
+The routed repair keeps 10 ps of hold margin at every level, and a setup margin of
+5 ps in the partitions and 20 ps at the top, which leaves room for the sign-off
+extraction and for the levels timed together.
+
+``make signoff`` rebuilds what is out of date at every level and the hand-off views,
+runs the sign-off command on the slice, the tracker and both top revisions, and then
+the project's own checks (clock window, floorplan, pins, port buffers, flat timing of
+both tops, channels, scan shift and four-state reset). Every step runs even when an
+earlier one fails, and each leaves its log and result in ``build/release``.
 
 
 Pins
@@ -79,9 +120,16 @@ Clocks and resets
 
 ``clk`` enters at the southwest corner from the controller's clock spine. Every flop
 of the engine is clocked between 480 and 560 ps after ``clk`` at the pin at the slow
-corner. ``reg_clk`` enters on the south edge beside the register port and is
-asynchronous to ``clk``. The two clocks are not related, and the engine bounds
-every crossing between them itself.
+corner, centered on 520 ps. ``reg_clk`` enters on the south edge beside the register
+port and is asynchronous to ``clk``. The two clocks are not related, and the engine
+bounds every crossing between them itself.
+
+Each partition's views come with its measured clock insertion at each corner
+(``build/LEVEL/ppe_LEVEL_CORNER.insertion``, earliest and latest register arrival
+after its clock pin). The top pads each partition's clock tap until the pin arrival
+plus the slow corner's insertion centers on 520 ps. A partition rebuilt with another
+insertion therefore needs the top's tree stage again, which make reruns whenever
+these files change.
 
 Both resets are asynchronous and active low. They must each stay asserted for at
 least three cycles of their own clock, and either can be asserted alone.

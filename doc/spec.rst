@@ -501,21 +501,53 @@ block in the tracker. The two domains meet only in the register handshake.
 The requirements allow at most 600 ps of insertion delay and 100 ps of skew across
 every flop of every level. Both are met by one arrival window, in which every flop,
 the top's own included, is clocked between 480 and 560 ps at the slow corner. This
-leaves 40 ps below the insertion limit and 20 ps of the skew limit. Each partition
-builds its own tree with an internal insertion between 200 and 250 ps. The top
-delays each partition's clock pin so that the pin arrival plus that partition's
-measured internal insertion falls in the window. For a partition whose flops range
-from 200 to 250 ps inside, the pin arrival must lie between 280 and 310 ps. The
-same match is checked at the fast corner, where every flop must again lie within
-100 ps of every other.
+leaves 40 ps below the insertion limit and 20 ps of the skew limit, and every level
+aims at the window's center, 520 ps. The same match is checked at the fast corner,
+where every flop must again lie within 100 ps of every other.
+
+Each partition builds its own tree, with its registers between 200 and 250 ps after
+its clock pin at the slow corner, so the top must bring each partition pin to between
+280 and 310 ps. The top builds a trunk to the partition pins and a tree over its own
+registers.
+
+Trees are built in a layout stage of their own, at the slow corner alone and on
+nominal delays, because the window is defined there and pin arrivals read in a
+session of several corners mix them. The timing repair after the tree then runs at
+the slow and fast corners together.
+
+Partition trees
+---------------
+
+A partition's tree is built to a window raised at its early end, 210 to 250 ps in the
+tracker and 212 to 250 ps in the slice, because arrivals extracted after routing come
+out about 11 ps below the placement estimates that the tree is built on. The
+partition's views are written from its routed database, one corner a session. Each
+session measures the registers' earliest and latest arrival after the clock pin and
+writes them beside the views, and the slow corner's session fails when they lie
+outside 200 to 250 ps.
+
+Top tree
+--------
 
 The trunk runs east from the southwest corner in the south channel and taps up to
 the clock pin in the middle of each partition's south edge. An east-running trunk
 can use only M2, M4 and M6. A repeated M6 wire costs about 50 ps per 100 um at the
 slow corner, so the 580 um run to slice 3 alone would take about 290 ps and leave
-nothing for the root buffers within the 310 ps allowed at that pin. The trunk
-therefore uses double-width M6 with large inverters, and the taps of the nearer
-partitions are delayed to match.
+nothing for the root within the 310 ps allowed at that pin. The trunk nets are
+therefore routed on M6 at double width and double spacing.
+
+The top's tree is built in this order:
+
+1. A tree over the top's own registers.
+2. The trunk, a chain of ``BUFx12f_ASAP7_75t_SL`` repeaters near mid-height of the
+   south channel, one under each partition's clock pin, each with a
+   ``BUFx8_ASAP7_75t_SL`` tap up to the pin.
+3. Delay cells at the root of the top's own tree until its registers center near
+   508 ps, because evening the tree afterwards adds about 12 ps.
+4. Delay cells ahead of each tap, each the nearest fit within 7 ps, until the pin's
+   arrival plus the partition's measured insertion centers on 520 ps.
+
+Timing repair leaves the trunk, the taps and every delay cell as they were set.
 
 Port timing counts from the mean clock arrival at the port registers, which is the
 reference clock that the engine shares with its neighbours (the SDC's
@@ -546,7 +578,7 @@ tracker ``upd_ready``, ``rel_pulse``, ``rebuilt_left``, ``rst_n``      300      
 slice ``res_data``, ``res_tag`` and ``rel_pulse`` outputs              350          200 of route, about 110 of top select logic and 30 of setup
 tracker ``upd_*`` outputs                                              350          as above
 slice ``upd_row_ready``, ``upd_col_ready`` and ``res_valid`` outputs   650          up to 420 of top logic, 30 of setup and 200 of route
-tracker ``ingest_*`` and ``survivor_ready`` inputs                     530          top budget of 450, 50 of derates between the levels, 30 of margin
+tracker ``ingest_*`` and ``survivor_ready`` inputs                     530          top budget of 450 and 80 between the two levels' clock trees
 tracker ``ingest_ready`` and ``survivor_*`` outputs                    530          top budget of 500 and 30 of margin
 tracker register port, both directions                                 2,550        top budget of 2,500 and 50 of route in the south channel
 tracker ``scan_in`` and ``scan_out``                                   top + 200    about 200 um of top route
@@ -563,10 +595,17 @@ In the tracker, ``ingest_ready``, ``survivor_valid`` and ``survivor_req`` have a
 placed tracker of the run record *First layouts of the three levels* meets every
 path with 42 ps to spare.
 
-These west-edge ports run straight to the top's pins, so their hold budgets count the
-difference between the two levels' clock trees at the fast corner, where the delay
-cells ahead of the tracker's clock pin shrink more than the top's longer tree wires.
-Inputs hold 30 ps and outputs 60 ps beyond the tracker's own edge.
+The tracker's ingest and survivor pins face the top's own pins across a 1 um stub,
+so their budgets follow from the two levels' clock trees. At the slow corner the
+top's reference registers are timed late and the tracker's early, about 50 ps apart
+at 520 ps of insertion, and the rest of the inputs' 80 ps covers the difference
+between the two trees' extracted arrivals. At the fast corner the top's registers
+are clocked up to 60 ps after the tracker's, because the delay cells ahead of the
+tracker's clock pin shrink more than the top's longer tree wires, so the outputs hold
+60 ps past the tracker's own edge (a minimum output delay of -60 ps). With on-chip
+variation the top's registers can also come up to 30 ps before the tracker's at that
+corner, so the inputs hold 30 ps more than the tracker alone needs (a minimum input
+delay of -30 ps).
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry
 10 fF at the top and 4 fF at a partition. The crossings between ``clk`` and
@@ -605,11 +644,13 @@ die                                55.998 x 232.2     142.236 x 232.2
 =================================  =================  =================
 
 The row then needs 1.08 um of west margin, 56.0 + 4 x 142.2 = 624.9 um of partitions,
-four 15 um channels between them and the 10 um east channel. Partition origins are
-rounded to the 48 nm track grid, so the channels come out between 14.96 and
-14.99 um, and the outline is 695.9 um wide. The height is the 232.2 um partitions
-between two bus channels of 14.976 um, or 262.2 um, which makes the outline 2.65
-times as wide as it is tall.
+four 15 um channels between them and the 10 um east channel. Partition origins sit
+on a 144 nm grid, which holds both the M3 and the M5 track pitch (36 and 48 nm) so
+that partition pins land on the top's tracks, and are rounded so that no channel
+exceeds 15 um. The base's east channel is 9.984 um, so that the narrowed revision's
+is exactly 10 um. The outline comes out about 696 um wide. The height is the 232.2 um
+partitions between two bus channels of 14.976 um, or 262.2 um, which makes the
+outline 2.65 times as wide as it is tall.
 
 The outline is about 36 um wider than the 660 um first derived from estimated cell
 areas. The estimates assumed 6,000 scan flops a slice and 2,500 in the tracker, and
@@ -701,30 +742,34 @@ Narrowed revision
 
 The base outline goes into the full-chip trial floorplan, and a narrowed revision
 goes into the final one. The top-level owner takes a strip 20 um wide, full height,
-along the east edge, which makes the outline 675.9 by 262.2 um. The partitions are
-reused as signed off, and only the top is floorplanned again. Each of the four
-channels between partitions gives up 5 um, so slice ``k`` moves west by the 5 um of
-every channel to its west.
+along the east edge. The partitions are reused as signed off, and the narrowed top
+is laid out again from the same netlist as a level of its own (``narrow``). Each of
+the four channels between partitions gives up about 5 um, so slice ``k`` moves west by
+``k + 1`` quarters of 20 um, rounded to the 144 nm grid, and the die narrows by
+exactly 20 um.
 
 ============================  ================  ==========================================
 Item                          Base              Narrowed
 ============================  ================  ==========================================
-outline                       695.9 x 262.2 um  675.9 x 262.2 um
+outline width                 about 696 um      exactly 20 um less
 channels between partitions   15 um             10 um
-east channel                  10 um             10 um
+east channel                  9.984 um          10.000 um
 north and south bus channels  15 um             15 um
 tracker                       in place          in place
-slice 0, 1, 2, 3              in place          5, 10, 15, 20 um further west
+slice 0, 1, 2, 3              in place          5.040, 10.080, 14.976, 20.016 um further west
 east pins                     in place          20 um further west, same order and spacing
-west, north and south pins    in place          unchanged
+west and south pins           in place          unchanged
 clock entry                   southwest corner  unchanged
 ============================  ================  ==========================================
 
-The bus channels keep their height because they lie between the partitions and the
-die edge, and the north and south edges do not move. Their capacity is the same as
-in the base, so the narrowed top carries the buses as long as the table under
-Channels and routing holds. The channels between partitions carry no bus and lose
-only placement area for the top's cells.
+Every pin of the narrowed top is placed from the base's floorplan, with the east pins
+moved 20 um, and a pin comparison of the two layouts checks the result. The bus
+channels keep their height because they lie between the partitions and the die
+edge, and the north and south edges do not move. A channel check compares the track
+capacity of each narrowed channel, less the tracks under power straps, with the
+nets that cross it in the base's routed layout, per layer and direction, counted as
+in *Global Routing* (section Routing Capacity, Demand, and Congestion). The channels
+between partitions carry no bus and lose mainly placement area for the top's cells.
 
 
 Sizes
