@@ -25,7 +25,10 @@ scan-$(1): $$($(1)_DIR)/$(SCAN_STAGE).odb $$(patsubst %.v,%.odb,$$($(1)_SCAN_BLO
 	  --simulator '$$(simulator)' --out $(CHECKS_DIR)/scan/$(1)
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call scan_rules,$(level))))
+# the narrowed top holds the same netlist and chains as the base
+CHECK_LEVELS := slice tracker top
+
+$(foreach level,$(CHECK_LEVELS),$(eval $(call scan_rules,$(level))))
 
 # the top with its partitions' netlists in place of the stand-ins
 .PHONY: scan-chip
@@ -50,7 +53,7 @@ four-state-$(1):
 	  --simulator '$$(simulator)' --out $$(or $$(FOUR_STATE_OUT),$(CHECKS_DIR)/four_state/$(1))
 endef
 
-$(foreach level,$(LEVELS),$(eval $(call four_state_rules,$(level))))
+$(foreach level,$(CHECK_LEVELS),$(eval $(call four_state_rules,$(level))))
 
 # setup and hold of a top level with its partitions' netlists and parasitics in
 # place; it reads the finished layouts and never builds them
@@ -68,8 +71,8 @@ check-channels:
 	  --routed $(top_DIR)/final.def --tech $(KIT_TECH_LEF) --lef $(top_BLOCK_LEFS) --settings flow/top/setup.tcl
 
 .PHONY: scan four-state checks-print-%
-scan: $(addprefix scan-,$(LEVELS))
-four-state: $(addprefix four-state-,$(LEVELS))
+scan: $(addprefix scan-,$(CHECK_LEVELS)) scan-chip
+four-state: $(addprefix four-state-,$(CHECK_LEVELS))
 
 checks-print-%:
 	@echo '$($*)'

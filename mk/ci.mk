@@ -29,7 +29,7 @@ ci:
 	[ $$failed -eq 0 ]
 
 ci-step-signoff-top:
-	@$(call ci_step,signoff-top,signoff run signoff/ppe_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants --out $(CI_OUT)/s_top)
+	@$(call ci_step,signoff-top,signoff run signoff/ppe_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/s_top)
 
 ci-step-flow-slice:
 	@$(call ci_step,flow-slice,$(MAKE) --no-print-directory ci-flow)
