@@ -7,8 +7,12 @@ of it with only the flow changed (here: hold repaired at the fast corner too, an
 tracker's update strip). Timing is at the slow corner (SS, 0.63 V, 100 C) with
 the flow constraints (5% derates, 30 ps setup uncertainty), on parasitics estimated
 from placement up to the clock tree and extracted after routing. Hold is at the slow
-corner only. Overflow is the global router's count of gcell edges over capacity, and
-the DRC figure the detailed router's markers.
+corner only, and from 0493421 the worst of the slow and fast corners. Overflow is the
+global router's count of gcell edges over capacity, and the DRC figure the detailed
+router's markers. From 0493421 the global router reports edges over its adjusted
+capacity (6 in the slice, 195 in the tracker, 252 in the top, 241 in the narrowed
+top), all with free tracks, so no edge is over its real capacity. "repair" is the
+repair on the routed design, whose timing is on extracted parasitics.
 
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 Commit     Level    Stage        WNS ns   TNS ns   Hold ns  Overflow   DRC markers   Utilization
@@ -27,6 +31,22 @@ d08a51d    slice    route        +0.036   0        0.004    0          0        
 d08a51d    tracker  route        +0.028   0        0.009    0          0             57%
 d08a51d*   slice    route        +0.044   0        0.014    0          0             56%
 d08a51d*   tracker  route        +0.021   0        0.001    0          0             58%
+0493421    slice    placement    -0.026   -0.026   0.004    not run    not run       54%
+0493421    slice    clock tree   +0.051   0        0.020    not run    not run       54%
+0493421    slice    route        +0.061   0        0.003    0          0             56%
+0493421    slice    repair       +0.061   0        0.017    0          0             56%
+0493421    tracker  placement    +0.020   0        -0.027   not run    not run       56%
+0493421    tracker  clock tree   +0.004   0        0.018    not run    not run       59%
+0493421    tracker  route        +0.000   0        0.011    0          0             60%
+0493421    tracker  repair       +0.006   0        0.018    0          0             60%
+0493421    top      placement    -0.181   -5.011   -0.007   not run    not run       channels
+0493421    top      clock tree   +0.021   0        0.020    not run    not run       channels
+0493421    top      route        -0.101   -0.472   0.018    0          0             channels
+0493421    top      repair       +0.018   0        0.018    0          0             channels
+0493421    narrow   placement    -0.126   -3.441   -0.005   not run    not run       channels
+0493421    narrow   clock tree   +0.019   0        0.020    not run    not run       channels
+0493421    narrow   route        +0.015   0        0.013    0          0             channels
+0493421    narrow   repair       +0.015   0        0.013    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -36,3 +56,6 @@ Records of the runs that decided something:
 * ``r03_clock_tree_window.rst``: how the partition trees were brought into their
   insertion window.
 * ``r04_partitions_routed.rst``: routing, fill and layout of both partitions.
+* ``r05_tracker_signoff.rst``: the tracker's first whole sign-off run and what stopped it.
+* ``r06_full_pass.rst``: every level to GDS, the top's clock tree and routing, and
+  whole sign-off runs of 0493421.
