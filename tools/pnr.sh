@@ -17,5 +17,5 @@ if grep -E '\[WARNING STA-(0363|0364|0365|0366|0367|0471)\]' "$log"; then
   echo "constraints name objects that do not exist, see $log"
   exit 1
 fi
-grep -E '^(outline|macros|taps|supplies|scan|scan_en|constraints|clock|place|cts|pins):' "$log"
+grep -E '^(outline|floorplan|macros|taps|supplies|scan|scan_en|constraints|clock|place|cts|pins):' "$log"
 exit 0
