@@ -4,7 +4,7 @@ set window_center 520.0
 # afterwards adds about that much
 set register_center 508.0
 set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
-set pad_tolerance 7.0
+set pad_tolerance 9.0
 
 set_wire_rc -clock -layer M5
 

@@ -51,6 +51,26 @@ foreach partition [concat $tracker $slices] x $origins {
   $partition setPlacementStatus FIRM
 }
 
+# The update bus register broadcasts to all four slices, so it is held in the
+# middle of the north channel, within about 330 um of every slice's pins. Left
+# to the placer it sits beside the tracker, 450 um from slice 3.
+set payload_half_width 70.0
+set payload_region [odb::dbRegion_create $block update_payload]
+odb::dbBox_create $payload_region \
+  [expr {round(($die_width / 2 - $payload_half_width) * $dbu)}] \
+  [expr {round(($bottom + $partition_height + $halo) * $dbu)}] \
+  [expr {round(($die_width / 2 + $payload_half_width) * $dbu)}] \
+  [expr {round(($die_height - $core_margin) * $dbu)}]
+set payload_group [odb::dbGroup_create $payload_region update_payload]
+set payload_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_distribute.main_payload* [$inst getName]]} {
+    $payload_group addInst $inst
+    incr payload_count
+  }
+}
+puts "floorplan: $payload_count update bus registers held in the middle of the north channel"
+
 # ports on the west, east and south edges only, or as the base revision has them
 face_partition_pins {ingest_* survivor_*}
 if {[info exists ::env(FLOW_PIN_TABLE)]} {

@@ -11,11 +11,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# the V6 cuts of a via array need 45 nm between them, more than the default pitch leaves
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9}
 
 define_pdn_grid -name partitions -macro -cells {ppe_tracker ppe_slice} -halo 0.5
-add_pdn_connect -grid partitions -layers {M6 M7}
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.08 0.08}
 
 pdngen
