@@ -1,7 +1,7 @@
 TOOLS_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
 
 SYNTH_THREADS ?= 8
-PNR_THREADS ?= 8
+PNR_THREADS ?= 7
 
 # synthesis: settings come in through the environment
 SYNTH = gatesyn $(TOOLS_DIR)synth.tcl
