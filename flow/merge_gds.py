@@ -31,5 +31,8 @@ missing = sorted(cell.name for cell in layout.each_cell()
                  if cell.is_empty() and not cell.name.startswith("fakeram"))
 if missing:
     sys.exit("no layout for " + ", ".join(missing[:10]))
-layout.write(target)
+# no time stamps, so that a rebuild from the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(target, options)
 print(f"gds: {target} with {layout.cells()} cells")
