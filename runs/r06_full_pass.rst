@@ -91,6 +91,22 @@ shift simulation passes through every chain of the three levels and of the chip
 (``make scan SCAN_STAGE=final``), and the four-state check finds no unknown control
 output after reset at any level (``make four-state``).
 
+The top after its first whole run
+---------------------------------
+
+The base top's whole run of 0493421 failed DRC on V6 spacing in the grid's via arrays
+(66,844 markers, ``signoff_excerpts.rst``); commit 754d9f9 gives the M2 to M7 and M6 to
+M7 connections an 80 nm cut pitch. In the same commit the update bus register, which
+drives all four slices, is held in the middle of the north channel: the placer had put
+all 299 of its flops beside the tracker, 450 um from slice 3, and a rebuild of the
+narrowed top then missed setup by 120 ps on those paths after routing. Held in the
+middle, both tops route with positive slack (``runs.rst``, rows of 754d9f9).
+
+``make check-clock`` on the base top of 754d9f9 reads every register between 479 and
+578 ps (skew 99 ps) at the slow corner and 284 to 375 ps (skew 91 ps) at the fast one.
+The requirements' bounds hold, with 1 ps of skew to spare; the plan's window is missed
+at both ends, as listed.
+
 Not run or not met
 ------------------
 

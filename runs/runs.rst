@@ -47,6 +47,14 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 0493421    narrow   clock tree   +0.019   0        0.020    not run    not run       channels
 0493421    narrow   route        +0.015   0        0.013    0          0             channels
 0493421    narrow   repair       +0.015   0        0.013    0          0             channels
+754d9f9    top      placement    -0.213   -2.341   -0.009   not run    not run       channels
+754d9f9    top      clock tree   +0.011   0        0.020    not run    not run       channels
+754d9f9    top      route        +0.005   0        0.002    0          0             channels
+754d9f9    top      repair       +0.005   0        0.018    0          0             channels
+754d9f9    narrow   placement    -0.211   -2.709   0.005    not run    not run       channels
+754d9f9    narrow   clock tree   +0.016   0        0.020    not run    not run       channels
+754d9f9    narrow   route        +0.006   0        0.012    0          0             channels
+754d9f9    narrow   repair       +0.017   0        0.018    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
