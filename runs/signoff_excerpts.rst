@@ -27,6 +27,9 @@ ppe_slice, 0493421
     SIGNOFF PASS ppe_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels,
              goals, faults, record
 
+The slice's whole run was repeated on commit e1ce42a, with the GDS written without time
+stamps: ``SIGNOFF PASS ppe_slice: 27 passed``, with the same figures.
+
 ppe_tracker, 0493421
 --------------------
 
@@ -105,3 +108,4 @@ ppe_top, base revision, 754d9f9
     PASS  power        4 of 4 items passed
     PASS  mutants      2 of 2 items passed
     PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
