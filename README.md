@@ -51,11 +51,6 @@ the reports in `runs/signoff_excerpts.rst`.
 | Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,043 and 8,106 at first synthesis; 36,127, 26,966 and 13,986 routed | signoff size and placement at 0493421 | `PORT_QUEUE_DEPTH` is 2, set from first synthesis (`runs/r01_slice_sizing.rst`) |
 | Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 28/30, 19/20; slice 27/30, 19/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker) | signoff mutants and coverage | met, in CI for the top |
 
-The locked limits give `cells = 48000`, `38000` and `20000` for the slice, tracker and
-top, twice the requirements' estimates of 24,000, 19,000 and 10,000. The size check
-therefore allows more than the requirements intend. The project's own figures above are
-held to the requirements' estimates; the item is listed in `signoff/pending`.
-
 ## Outline
 
 The outline is fixed with the RTL freeze. The tracker is 56.376 um wide (its 3 macros
@@ -116,7 +111,6 @@ a reason from a report, a review or a failing test, recorded in `runs/`.
   that passed at 0493421.
 - Five or more chunks of one row interleaved at distinct beats sustain 5 beats per
   8 cycles.
-- The locked cell plan is twice the requirements' estimates.
 - Mutants that survive the draws: in the tracker's draw, 3 (`new_erasure` without its
   reset, cleared on the first reset edge before anything reads it), 30
   (`table_failed[6]` stuck at 1, which shows only if a chunk's error bit changes within
