@@ -64,7 +64,11 @@ check-floorplan:
 	python3 scripts/check_floorplan.py top --placed $(narrow_DIR)/place.def --settings flow/top/setup.tcl \
 	  --lef $(tracker_DIR)/ppe_tracker.lef $(slice_DIR)/ppe_slice.lef --revision narrowed
 
+# The partitions are measured here on their own final layouts. The top layouts
+# are judged on the arrival tables of the flat timing runs, which this rule
+# never starts: it fails while a table is missing or older than the layouts,
+# until make flat-timing LEVEL=top and LEVEL=narrow time them again.
 check-clock:
-	python3 scripts/check_clock.py
+	python3 scripts/check_clock.py --stage final --flat $(BUILD)/checks/flat --build $(BUILD)
 
 endif

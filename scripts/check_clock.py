@@ -8,9 +8,15 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
-LEVELS = {"slice": "ppe_slice", "tracker": "ppe_tracker", "top": "ppe_top"}
-PARTITIONS = {"u_tracker": "tracker", "u_slice0": "slice", "u_slice1": "slice", "u_slice2": "slice", "u_slice3": "slice"}
+sys.path.insert(0, str(ROOT / "scripts" / "flat_timing"))
+
+from flat_timing import digest, input_names  # noqa: E402
+
+LEVELS = {"slice": "ppe_slice", "tracker": "ppe_tracker"}
+LAYOUTS = ("top", "narrow")
+PARTITIONS = ("u_tracker", "u_slice0", "u_slice1", "u_slice2", "u_slice3")
 CORNERS = ("slow", "fast")
+RECORD_LINE = re.compile(r"([0-9a-f]{64})  (\S+)")
 
 # arrival targets in ps
 WINDOW_PS = (480.0, 560.0)
@@ -44,17 +50,6 @@ def measure(level, corner, stage, tables):
         raise InputError(f"missing layout {layout.relative_to(ROOT)}")
     libs = environment("KIT_SLOW_LIBS" if corner == "slow" else "KIT_FAST_LIBS")
     lefs = environment("KIT_CELL_LEFS") + environment("KIT_MACRO_LEFS")
-    blocks = ""
-    if level == "top":
-        for part in ("tracker", "slice"):
-            view = ROOT / "build" / part / f"{LEVELS[part]}_{corner}.lib"
-            lef = ROOT / "build" / part / f"{LEVELS[part]}.lef"
-            for path in (view, lef):
-                if not path.is_file():
-                    raise InputError(f"missing partition view {path.relative_to(ROOT)}")
-            libs.append(str(view))
-            lefs.append(str(lef))
-        blocks = " ".join([f"{instance}/clk" for instance in PARTITIONS] + ["u_tracker/reg_clk"])
     table = tables / f"{level}_{corner}.tsv"
     rc = Path(tables / f"{level}_rc.tcl")
     layer = clock_layer(level)
@@ -66,7 +61,7 @@ def measure(level, corner, stage, tables):
     settings = dict(os.environ, ARRIVAL_SPEF=str(spef) if stage in ("route", "eco", "final") else "",
                     ARRIVAL_TECH_LEF=environment("KIT_TECH_LEF")[0], ARRIVAL_LEFS=" ".join(lefs),
                     ARRIVAL_LIBS=" ".join(libs), ARRIVAL_DEF=str(layout), ARRIVAL_RC=str(rc), ARRIVAL_OUT=str(table),
-                    ARRIVAL_SDC=str(ROOT / "constraints" / f"{LEVELS[level]}_func.sdc"), ARRIVAL_BLOCK_PINS=blocks)
+                    ARRIVAL_SDC=str(ROOT / "constraints" / f"{LEVELS[level]}_func.sdc"))
     log = tables / f"{level}_{corner}.log"
     with open(log, "w") as handle:
         result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "clock_arrivals.tcl")],
@@ -99,12 +94,66 @@ def registers(rows, clock):
     return min(row[3] for row in found), max(row[4] for row in found), len(found)
 
 
+# The flat run reads every level's netlist and extraction from the build, and
+# records their digests. A table is only taken while each of them is unchanged.
+class Build:
+    def __init__(self, folder):
+        self.folder, self.digests = folder, {}
+
+    def digest(self, name):
+        if name not in self.digests:
+            path = self.folder / name
+            if not path.is_file():
+                raise InputError(f"missing layout file {path}")
+            self.digests[name] = digest(path)
+        return self.digests[name]
+
+    def match(self, record, layout):
+        if not record.is_file():
+            raise InputError(f"missing input record {record}, so the table can't be matched to the layouts")
+        found = {}
+        for number, line in enumerate(record.read_text().splitlines(), 1):
+            if line.startswith("#"):
+                continue
+            match = RECORD_LINE.fullmatch(line)
+            if not match:
+                raise InputError(f"{record}:{number} is not 'sha256  file'")
+            found[match[2]] = match[1]
+        expected = input_names(layout)
+        if sorted(found) != sorted(expected):
+            raise InputError(f"{record} names {', '.join(sorted(found)) or 'no file'}, not the inputs of a flat run of "
+                             f"the {layout} ({', '.join(expected)})")
+        for name in expected:
+            if found[name] != self.digest(name):
+                raise InputError(f"{self.folder / name} changed after the flat run that wrote the table "
+                                 f"(make flat-timing LEVEL={layout} times it again)")
+
+
+def read_flat(flat, build, layout, corner):
+    table = flat / f"{layout}_{corner}.arrivals.tsv"
+    rows = read_table(table)
+    build.match(flat / f"{layout}_{corner}.inputs", layout)
+    groups = {}
+    for pin, cell, clock, early, late in rows:
+        head = pin.split("/", 1)[0]
+        groups.setdefault((head if head in PARTITIONS else "top", clock), []).append((pin, cell, clock, early, late))
+    spans = {}
+    for name in ("top",) + PARTITIONS:
+        try:
+            spans[name] = registers(groups.get((name, "clk"), []), "clk")
+        except InputError:
+            where = "of the top's own" if name == "top" else f"under {name}/"
+            raise InputError(f"{table} holds no clk register {where}") from None
+    return rows, spans
+
+
 class Report:
     def __init__(self, pending):
-        self.pending, self.results = pending, []
+        self.pending, self.results, self.names = pending, [], set()
 
     def add(self, name, passed, text):
         key = f"clock/{name}"
+        self.names.add(key)
         if key in self.pending and passed:
             passed, text = False, f"{text}; passes, so its row in the pending list must be removed"
         elif key in self.pending:
@@ -128,77 +177,75 @@ def read_pending(path):
     return rows
 
 
-def evaluate(report, tables):
-    inside = {}
-    for level in ("slice", "tracker"):
+def evaluate_partitions(report, tables):
+    for level in LEVELS:
         for corner in CORNERS:
+            name = f"partition/{level}/{corner}"
             try:
-                inside[level, corner] = read_table(tables / f"{level}_{corner}.tsv")
+                early, late, count = registers(read_table(tables / f"{level}_{corner}.tsv"), "clk")
             except InputError as error:
-                report.cannot(f"partition/{level}/{corner}", error)
-                continue
-            try:
-                early, late, count = registers(inside[level, corner], "clk")
-            except InputError as error:
-                report.cannot(f"partition/{level}/{corner}", error)
+                report.cannot(name, error)
                 continue
             if corner == "slow":
                 low, high = PARTITION_WINDOW_PS
-                report.add(f"partition/{level}/{corner}", low <= early and late <= high,
+                report.add(name, low <= early and late <= high,
                            f"{count} clk registers between {early:.0f} and {late:.0f} ps (window {low:.0f} to {high:.0f})")
             else:
-                report.add(f"partition/{level}/{corner}", late - early <= SKEW_MAX_PS,
-                           f"{count} clk registers between {early:.0f} and {late:.0f} ps")
+                report.add(name, late - early <= SKEW_MAX_PS, f"{count} clk registers between {early:.0f} and {late:.0f} ps")
 
-    for corner in CORNERS:
-        try:
-            top = read_table(tables / f"top_{corner}.tsv")
-            pins = {row[0]: row for row in top}
-            spans = {"top": registers(top, "clk")[:2]}
-            for instance, level in PARTITIONS.items():
-                pin = pins.get(f"{instance}/clk")
-                if pin is None:
-                    raise InputError(f"the table has no arrival at {instance}/clk")
-                if (level, corner) not in inside:
-                    raise InputError(f"no arrival table for the {level} at {corner}")
-                early, late, _ = registers(inside[level, corner], "clk")
-                spans[instance] = (pin[3] + early, pin[4] + late)
-        except InputError as error:
-            report.cannot(f"levels/{corner}", error)
-            continue
-        early = min(span[0] for span in spans.values())
-        late = max(span[1] for span in spans.values())
-        text = ", ".join(f"{name} {span[0]:.0f} to {span[1]:.0f}" for name, span in spans.items())
-        problems = []
-        if late > INSERTION_MAX_PS:
-            problems.append(f"insertion {late:.0f} ps over {INSERTION_MAX_PS:.0f}")
-        if late - early > SKEW_MAX_PS:
-            problems.append(f"skew {late - early:.0f} ps over {SKEW_MAX_PS:.0f}")
-        if corner == "slow" and (early < WINDOW_PS[0] or late > WINDOW_PS[1]):
-            problems.append(f"registers outside {WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f} ps")
-        report.add(f"levels/{corner}", not problems, f"clk registers by level (ps): {text}; skew {late - early:.0f} ps"
-                   + (f"; {'; '.join(problems)}" if problems else ""))
 
-        try:
-            pin = pins.get("u_tracker/reg_clk")
-            tracker = inside.get(("tracker", corner))
-            if tracker is None:
-                raise InputError(f"no arrival table for the tracker at {corner}")
-            _, late, _ = registers(tracker, "reg_clk")
-            total = late + (pin[4] if pin else 0.0)
-            report.add(f"reg_clk/{corner}", pin is not None and total <= INSERTION_MAX_PS,
-                       f"reg_clk insertion {total:.0f} ps" if pin else "the table has no arrival at u_tracker/reg_clk")
-        except InputError as error:
-            report.cannot(f"reg_clk/{corner}", error)
+# every register of a top layout, flat, grouped by partition instance
+def evaluate_levels(report, flat, build, stage):
+    usable = True
+    for layout in LAYOUTS:
+        for corner in CORNERS:
+            try:
+                if stage != "final":
+                    raise InputError(f"the flat tables time the final layouts, not {stage}")
+                rows, spans = read_flat(flat, build, layout, corner)
+            except InputError as error:
+                report.cannot(f"levels/{layout}/{corner}", error)
+                report.cannot(f"reg_clk/{layout}/{corner}", error)
+                usable = False
+                continue
+
+            early = min(span[0] for span in spans.values())
+            late = max(span[1] for span in spans.values())
+            count = sum(span[2] for span in spans.values())
+            text = ", ".join(f"{name} {span[0]:.0f} to {span[1]:.0f}" for name, span in spans.items())
+            problems = []
+            if late > INSERTION_MAX_PS:
+                problems.append(f"insertion {late:.0f} ps over {INSERTION_MAX_PS:.0f}")
+            if late - early > SKEW_MAX_PS:
+                problems.append(f"skew {late - early:.0f} ps over {SKEW_MAX_PS:.0f}")
+            if corner == "slow" and (early < WINDOW_PS[0] or late > WINDOW_PS[1]):
+                problems.append(f"registers outside {WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f} ps")
+            report.add(f"levels/{layout}/{corner}", not problems,
+                       f"{count} clk registers by level (ps): {text}; skew {late - early:.0f} ps"
+                       + (f"; {'; '.join(problems)}" if problems else ""))
+
+            try:
+                _, late, count = registers(rows, "reg_clk")
+            except InputError as error:
+                report.cannot(f"reg_clk/{layout}/{corner}", error)
+                continue
+            report.add(f"reg_clk/{layout}/{corner}", late <= INSERTION_MAX_PS,
+                       f"{count} reg_clk registers, insertion {late:.0f} ps (at most {INSERTION_MAX_PS:.0f})")
+    return usable
 
 
 def main():
-    parser = argparse.ArgumentParser(description="clock insertion and skew across the levels")
-    parser.add_argument("--stage", default="cts", help="layout stage whose DEF is read (build/LEVEL/STAGE.def)")
-    parser.add_argument("--tables", help="read arrival tables from here instead of measuring them")
+    parser = argparse.ArgumentParser(description="clock insertion and skew of the partitions and of every top layout")
+    parser.add_argument("--stage", default="final", help="partition layout stage whose DEF is read (build/LEVEL/STAGE.def)")
+    parser.add_argument("--tables", help="read the partitions' arrival tables from here instead of measuring them")
+    parser.add_argument("--flat", default=str(ROOT / "build" / "checks" / "flat"),
+                        help="folder of the flat timing runs' arrival tables and input records")
+    parser.add_argument("--build", default=str(ROOT / "build"), help="build folder whose layouts the flat tables must match")
     parser.add_argument("--pending", default=str(ROOT / "signoff" / "pending"))
     arguments = parser.parse_args()
     report = Report(read_pending(Path(arguments.pending)))
+
+    usable = evaluate_levels(report, Path(arguments.flat), Build(Path(arguments.build)), arguments.stage)
 
     if arguments.tables:
         tables = Path(arguments.tables)
@@ -216,7 +263,13 @@ def main():
 
         with ThreadPoolExecutor(4) as pool:
             list(pool.map(one, [(level, corner) for level in LEVELS for corner in CORNERS]))
-    evaluate(report, tables)
+    evaluate_partitions(report, tables)
+
+    for key in sorted(set(report.pending) - report.names):
+        print(f"note: the pending list holds {key}, which no check here reports")
+    if not usable:
+        print(f"note: the levels are judged only on flat arrival tables in {arguments.flat} that match the layouts in "
+              f"{arguments.build}; make flat-timing LEVEL=top and LEVEL=narrow write them")
     failed, opened = report.results.count(False), report.results.count(None)
     if opened:
         print(f"{opened} open on the pending list")

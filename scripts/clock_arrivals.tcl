@@ -21,22 +21,11 @@ if {[info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) ne ""} {
 unset_timing_derate
 
 set out [open $::env(ARRIVAL_OUT) w]
-proc arrival_line {pin clock} {
-  set cell [get_cells -of_objects $pin]
-  return [join [list [get_full_name $pin] [get_property $cell ref_name] $clock \
-    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
-}
-
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
-    puts $out [arrival_line $pin [get_full_name $clock]]
-  }
-}
-
-# clock pins of hardened partitions, which are no registers here
-if {$::env(ARRIVAL_BLOCK_PINS) ne ""} {
-  foreach pin [get_pins $::env(ARRIVAL_BLOCK_PINS)] {
-    puts $out [arrival_line $pin -]
+    set cell [get_cells -of_objects $pin]
+    puts $out [join [list [get_full_name $pin] [get_property $cell ref_name] [get_full_name $clock] \
+      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
   }
 }
 close $out

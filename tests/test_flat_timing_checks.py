@@ -44,6 +44,8 @@ def test_good_reports_pass():
     code, output = run("good")
     assert code == 0 and "FAIL" not in output, output
     assert "PASS  flat/top/slow/hold: worst slack 3.5 ps" in output, output
+    assert f"PASS  flat/top/fast/arrivals: 2 register clock pins in {CASES / 'good' / 'top_fast'}.arrivals.tsv" in output, output
+    assert "6 passed, 0 failed" in output, output
 
 
 @pytest.mark.parametrize("case, words", [
@@ -54,6 +56,11 @@ def test_good_reports_pass():
     ("garbled", "FAIL  flat/top/fast: cannot run: "),
     ("empty", "FAIL  flat/top/slow: cannot run: missing timing summary"),
     ("missing", "FAIL  flat/top/fast: cannot run: missing timing summary"),
+    ("no_arrivals", "FAIL  flat/top/slow/arrivals: cannot run: missing arrival table"),
+    ("empty_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: missing arrival table"),
+    ("garbled_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: " + str(CASES / "garbled_arrivals" / "top_fast.arrivals.tsv:4")
+     + " is not 'pin, cell, clock, early, late'"),
+    ("no_record", "FAIL  flat/top/slow/arrivals: cannot run: missing input record"),
 ])
 def test_bad_reports_fail(case, words):
     code, output = run(case)

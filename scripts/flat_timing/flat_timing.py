@@ -128,7 +128,17 @@ def join_boundary(level, build, out):
     return target, joined, alone
 
 
-def run_corner(level, corner, netlists, build, out, boundary):
+# The netlists and extractions a run read, by their names in the build folder,
+# so that a reader of its arrival table can tell whether the layouts changed since.
+def input_names(level):
+    return [f"{part}/final.v" for part in ("slice", "tracker", level)] + [f"{part}/eco.spef" for part in ("slice", "tracker", level)]
+
+
+def input_record(level, build):
+    return "".join(f"{digest(build / name)}  {name}\n" for name in input_names(level))
+
+
+def run_corner(level, corner, netlists, build, out, boundary, record):
     libs = environment("KIT_SLOW_LIBS" if corner == "slow" else "KIT_FAST_LIBS")
     spefs = []
     for instance, part in INSTANCES.items():
@@ -152,6 +162,7 @@ def run_corner(level, corner, netlists, build, out, boundary):
     Path(f"{prefix}.seconds").write_text(f"{seconds:.0f}\n")
     if result.returncode != 0:
         raise InputError(f"the timing run of {level} at {corner} stopped with code {result.returncode}; see {prefix}.log")
+    Path(f"{prefix}.inputs").write_text(record)
 
 
 def read_summary(prefix):
@@ -199,6 +210,28 @@ def annotation(prefix):
     return counts.get("unannotated", 0), counts.get("partially unannotated", 0)
 
 
+def arrivals(prefix):
+    path = Path(f"{prefix}.arrivals.tsv")
+    if not path.is_file() or path.stat().st_size == 0:
+        raise InputError(f"missing arrival table {path}")
+    count = 0
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("#"):
+            continue
+        words = line.split("\t")
+        try:
+            if len(words) != 5:
+                raise ValueError
+            float(words[3]), float(words[4])
+        except ValueError:
+            raise InputError(f"{path}:{number} is not 'pin, cell, clock, early, late'") from None
+        count += 1
+    record = Path(f"{prefix}.inputs")
+    if not record.is_file() or not record.read_text().strip():
+        raise InputError(f"missing input record {record}, so the table can't be matched to the layouts")
+    return count
+
+
 def evaluate(level, corners, out):
     results = []
     for corner in corners:
@@ -223,6 +256,13 @@ def evaluate(level, corners, out):
             results.append(passed)
             print(f"{'PASS' if passed else 'FAIL'}  {name}/{kind}: worst slack {slack:.1f} ps, total {total:.1f} ps; "
                   f"worst path {paths[kind]}")
+        try:
+            count = arrivals(prefix)
+            results.append(True)
+            print(f"PASS  {name}/arrivals: {count} register clock pins in {prefix}.arrivals.tsv")
+        except InputError as error:
+            results.append(False)
+            print(f"FAIL  {name}/arrivals: cannot run: {error}")
         print(f"note  {name}: {bare} drivers without parasitics, {partial} partly annotated; {seconds} s")
     return results
 
@@ -254,18 +294,21 @@ def main():
             print(f"FAIL  flat/{arguments.level}: cannot run: {error}")
             return 1
 
-        inputs = [*netlists.values()] + [build / part / "eco.spef" for part in ("slice", "tracker", arguments.level)]
+        inputs = [*netlists.values()] + [build / name for name in input_names(arguments.level)]
         before = stamps(inputs)
+        record = input_record(arguments.level, build)
 
         def one(corner):
             try:
-                run_corner(arguments.level, corner, netlists, build, out, boundary)
+                run_corner(arguments.level, corner, netlists, build, out, boundary, record)
             except (InputError, subprocess.TimeoutExpired) as error:
                 print(f"note  {error}")
 
         with ThreadPoolExecutor(len(arguments.corners)) as pool:
             list(pool.map(one, arguments.corners))
         if stamps(inputs) != before:
+            for corner in arguments.corners:
+                Path(out / f"{arguments.level}_{corner}.inputs").unlink(missing_ok=True)
             print(f"FAIL  flat/{arguments.level}: the layouts were rewritten during the run, so its figures mix two builds")
             return 1
         print(f"note  flat/{arguments.level}: {' and '.join(arguments.corners)} took {time.monotonic() - start:.0f} s together")
