@@ -120,6 +120,7 @@ $$($(1)_DIR)/route.sig: $$($(1)_DIR)/cts.odb FORCE
 $$($(1)_DIR)/route.odb: $$($(1)_DIR)/route.sig
 	@echo "routing of $$($(1)_TOP)"
 	@$$($(1)_ENV) $(PNR) flow/route.tcl $$($(1)_DIR)/route.log
+	@$$(if $$(wildcard flow/$(1)/trim.tcl),$$($(1)_ENV) $(PNR) flow/$(1)/trim.tcl $$($(1)_DIR)/trim.log && grep '^clock:' $$($(1)_DIR)/trim.log)
 	@cat $$($(1)_DIR)/route_summary.txt
 
 $$($(1)_DIR)/eco.sig: $$($(1)_DIR)/route.odb FORCE
@@ -195,5 +196,4 @@ ci-flow: slice-place
 
 -include mk/ci.mk
 -include mk/checks.mk
--include mk/ports.mk
 -include mk/release.mk

@@ -1,5 +1,3 @@
-set window_center 520.0
-
 # the top's own registers are padded 12 ps early, since evening the tree
 # afterwards adds about that much
 set register_center 508.0

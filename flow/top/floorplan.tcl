@@ -11,13 +11,13 @@ set partition_height [expr {[[$tracker getMaster] getHeight] / double($dbu)}]
 # Partition origins sit on the common grid of the M3 and M5 tracks in x (36 and
 # 48 nm) and of the M4 tracks in y, so that their pins land on the top's tracks,
 # and are rounded down to keep every channel within its width. The tracker
-# stands at the west core edge, where its own port buffers serve the ingest and
-# survivor ports.
+# stands east of a strip of rows along the west edge, which holds the buffers
+# of the ingest and survivor ports.
 set grid 0.144
 set bottom [expr {floor($bus_channel / 0.048) * 0.048}]
 set die_height [expr {2 * $bottom + $partition_height}]
 set origins {}
-set x $core_margin
+set x [expr {$core_margin + $west_strip + $halo}]
 foreach partition [concat $tracker $slices] {
   set x [expr {ceil($x / $grid - 1e-9) * $grid}]
   lappend origins $x
@@ -84,8 +84,16 @@ if {[info exists ::env(FLOW_PIN_TABLE)]} {
   place_pins -hor_layers {M4 M6} -ver_layers M5 -corner_avoidance 2
 }
 
-# rows only in the bus channels, since the gaps between partitions are too narrow for taps
+source $::env(FLOW_ROOT)/flow/top/ports.tcl
+# the core reset meets the top's own synchronizer, which is no buffer
+set port_buffers [buffer_partition_ports BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL rst_n]
+
+# rows only in the bus channels and the west strip, since the gaps between
+# partitions are too narrow for taps
+set first_rows [lmap row [$block getRows] {list [[$row getBBox] yMin] [$row getOrient] [$row getSite]}]
 tapcell -tapcell_master $::env(KIT_TAP) -endcap_master $::env(KIT_TAP) \
   -distance 25 -halo_width_x $halo -halo_width_y $halo -row_min_width 14
+strip_rows $first_rows $core_margin [expr {[lindex $origins 0] - $halo}] $::env(KIT_TAP)
+place_beside_pins $port_buffers
 
 source $::env(FLOW_ROOT)/flow/top/grid.tcl

@@ -4,6 +4,7 @@ set narrowed 0
 set east_channel 10.0
 set core_margin 1.08
 set halo 1.08
+set west_strip 3.0
 set port_buffers 0
 set placement_density 0.50
 
@@ -22,6 +23,7 @@ set scan_first_stages {*.meta*}
 
 # clock arrival window of the registers, root delay cells to reach it, skew and hold margin
 set insertion_limits {480 560}
+set window_center 520.0
 
 # the clock script pads the root and the partition taps itself
 set root_delays {}
