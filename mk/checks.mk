@@ -70,6 +70,13 @@ check-channels:
 	python3 scripts/channels/channels.py --floorplan $(narrow_DIR)/floorplan.def --base-floorplan $(top_DIR)/floorplan.def \
 	  --routed $(top_DIR)/final.def --tech $(KIT_TECH_LEF) --lef $(top_BLOCK_LEFS) --settings flow/top/setup.tcl
 
+# cells that each flow step added, by kind, from the routed layouts; it never builds them
+CELL_LEVELS ?= slice tracker top narrow
+
+.PHONY: cell-kinds
+cell-kinds:
+	python3 scripts/cells/cell_kinds.py $(CELL_LEVELS) --build $(BUILD)
+
 .PHONY: scan four-state checks-print-%
 scan: $(addprefix scan-,$(CHECK_LEVELS)) scan-chip
 four-state: $(addprefix four-state-,$(CHECK_LEVELS))
