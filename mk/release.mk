@@ -35,28 +35,29 @@ handoff-check:
 # summary at the end lists them all.
 SIGNOFF_OUT := $(BUILD)/release
 SIGNOFF_STEPS := layouts signoff-slice signoff-tracker signoff-top signoff-narrow \
-  flat-timing clock floorplan pins channels scan four-state
+  flat-timing clock floorplan pins channels views scan four-state
 SIGNOFF_RECORD ?= --record
 
 release_step = mkdir -p $(SIGNOFF_OUT); if ( $(2) ) > $(SIGNOFF_OUT)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
   echo "$$result" > $(SIGNOFF_OUT)/$(1).result; printf '%-16s %s\n' $(1) $$result
 
-# The two tops run one after the other, since a whole run of each takes much
-# of the machine's memory. The narrowed revision follows the base, whose final
-# layout its frozen table starts from.
+# Whole runs go two at a time, the partitions and then the tops, since each
+# takes much of the machine's memory. The narrowed revision's frozen table
+# reads the base's final layout, which its run leaves as it is.
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
 	@$(call release_step,layouts,$(MAKE) --no-print-directory slice-abstract tracker-abstract top-final narrow-final handoff)
-	@$(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml $(SIGNOFF_RECORD))
-	@$(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml $(SIGNOFF_RECORD))
-	@$(call release_step,signoff-top,signoff run signoff/ppe_top.toml $(SIGNOFF_RECORD))
-	@$(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml $(SIGNOFF_RECORD))
+	@$(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml $(SIGNOFF_RECORD)) & \
+	  $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml $(SIGNOFF_RECORD)); wait
+	@$(call release_step,signoff-top,signoff run signoff/ppe_top.toml $(SIGNOFF_RECORD)) & \
+	  $(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml $(SIGNOFF_RECORD)); wait
 	@$(call release_step,flat-timing,$(MAKE) --no-print-directory flat-timing LEVEL=top && $(MAKE) --no-print-directory flat-timing LEVEL=narrow)
 	@$(call release_step,clock,$(MAKE) --no-print-directory check-clock)
 	@$(call release_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
 	@$(call release_step,pins,$(MAKE) --no-print-directory check-pins)
 	@$(call release_step,channels,$(MAKE) --no-print-directory check-channels)
+	@$(call release_step,views,$(MAKE) --no-print-directory handoff-check)
 	@$(call release_step,scan,$(MAKE) --no-print-directory scan SCAN_STAGE=final)
 	@$(call release_step,four-state,$(MAKE) --no-print-directory four-state)
 	@failed=$$(grep -l fail $(SIGNOFF_OUT)/*.result | wc -l); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(SIGNOFF_OUT)"; \
