@@ -141,6 +141,15 @@ with each entry holding a small chunk index and the beat number, and a table of
 open chunk descriptors (accumulator ids and tags) that frees an entry when its last
 beat leaves the buffer.
 
+Survivor beats of an abandoned target are dropped in the lookup and never reach the
+update bus. A chunk of that target that was open at the abandonment may still have
+beats in the buffer, so its next beat enters the buffer as an entry with no
+operation, which frees the chunk's descriptor behind those beats. Such an entry is
+dropped at once when the buffer is empty. Otherwise it leaves the buffer in the
+cycle in which it reaches the head, whether or not the output register is free,
+and it takes no cycle of the update bus. Every later beat of the chunk is dropped
+in the lookup.
+
 Group state
 -----------
 
@@ -346,6 +355,13 @@ chunks open is dropped and flagged TOO_MANY_OPEN, counts as arrived, and is trea
 as unreadable in the same way. A survivor with the error bit that arrives during an
 ABORT marks nothing.
 
+The error bit is judged on every beat of a survivor chunk, although the back end
+must keep it the same on all 32. A chunk fails at the first beat that carries the
+bit, and that beat is handled as the error beat above. It flags UNREADABLE, carries
+the clear if the target is still active, and marks the chunk or parity, so the
+earlier beats of the chunk are lost with the target. The bit on later beats, set or
+not, changes nothing, so a chunk fails and is flagged at most once.
+
 The rebuild stops after a row pass and a column pass in succession have neither
 rebuilt a chunk nor marked a new erasure. There is no early stop when no erasure is
 left, so a RUN with nothing erased runs one row pass and one column pass (two passes
@@ -464,8 +480,12 @@ low. The slice has 7,963 registers at the first synthesis, so a slice chain hold
 Latency
 =======
 
-From the ingest register to the macro write, without contention, a beat takes at
-most 12 edges. A beat that bypasses the staging buffer takes the 8 edges below.
+From its transfer on the ingest stream to the macro writes of both of its updates, a
+beat taken without contention takes at most 12 edges. A beat counts as taken without
+contention when its row and column updates land in different banks, and so do those
+of every beat taken in the 12 cycles before it, while no five chunks of one row are
+open at distinct beats and no drain or clear is held. A beat that bypasses the
+staging buffer takes the 8 edges below.
 
 ====  ========================================  =======
 Edge  Register                                  Level
@@ -483,8 +503,19 @@ Edge  Register                                  Level
 
 A beat that passes through the staging buffer takes 2 edges more. A beat 0 can wait
 one cycle for the status port, and a beat that opens a row right after another row
-opening waits one cycle for the allocator. Together these stay within the 12
-edges.
+opening waits one cycle for the allocator.
+
+The bound is measured at the write pins of the slice macros by the testbench's
+latency run (``+test=workload +latency``), which fails on a beat taken without
+contention that takes more than 12 edges and prints the worst as ``FIGURE
+ingest_to_write_cycles``. The run binds a write watch (``tb/ppe_tb_watch.sv``) to
+the macros, which the sign-off runs of the bench may not do, so it runs beside them.
+Its chunks are interleaved in step and its result stream is never held, so bank
+conflicts are its only contention. On the RTL its 61,344 beats taken without
+contention took at most 10 edges, and the 4,096 beats whose two updates share a bank
+at most 11. The same figures came from the top's synthesized and final netlists, as
+the sign-off's gate-level check flattens them, from three random starts and from all
+ones.
 
 A result that meets a read of its macro at edge 8 waits in the write buffer and is
 written at a later edge, but forwarding already gives it to every younger read of
@@ -595,11 +626,18 @@ In the tracker, ``ingest_ready``, ``survivor_valid`` and ``survivor_req`` have a
 placed tracker of the run record *First layouts of the three levels* meets every
 path with 42 ps to spare.
 
-The tracker's ingest and survivor pins face the top's own pins across a 1 um stub,
-so their budgets follow from the two levels' clock trees. At the slow corner the
-top's reference registers are timed late and the tracker's early, about 50 ps apart
-at 520 ps of insertion, and the rest of the inputs' 80 ps covers the difference
-between the two trees' extracted arrivals. At the fast corner the top's registers
+Each top port has a buffer of its own at the top level (``port_buffer_*``, a
+``BUFx6f_ASAP7_75t_SL``), placed in a strip of rows between the west edge and the
+tracker, or in the south or north channel beside its pin. The tracker's ingest and
+survivor pins therefore face the top's port buffers across a stub of about 4 um,
+and their budgets follow from the two levels' clock trees and that buffer. At the
+slow corner the top's reference registers are timed late and the tracker's early,
+about 50 ps apart at 520 ps of insertion. The rest of the inputs' 80 ps covers the
+top's port buffer and stub (about 15 ps) and the difference between the two trees'
+extracted arrivals. The outputs' 30 ps covers the top's port buffer into its 10 fF
+load and its stub (about 20 ps). The flat timing of both tops on their final
+layouts meets these paths at both corners, with the tracker's signed-off layout in
+place (``make flat-timing``, see the README). At the fast corner the top's registers
 are clocked up to 60 ps after the tracker's, because the delay cells ahead of the
 tracker's clock pin shrink more than the top's longer tree wires, so the outputs hold
 60 ps past the tracker's own edge (a minimum output delay of -60 ps). With on-chip

@@ -37,6 +37,8 @@ SIGNOFF_OUT := $(BUILD)/release
 SIGNOFF_STEPS := layouts signoff-slice signoff-tracker signoff-top signoff-narrow \
   flat-timing clock floorplan pins channels views scan four-state
 SIGNOFF_RECORD ?= --record
+# cores for each of the two runs side by side; more ran the machine out of memory
+SIGNOFF_JOBS ?= 6
 
 release_step = mkdir -p $(SIGNOFF_OUT); if ( $(2) ) > $(SIGNOFF_OUT)/$(1).log 2>&1; then result=pass; else result=fail; fi; \
   echo "$$result" > $(SIGNOFF_OUT)/$(1).result; printf '%-16s %s\n' $(1) $$result
@@ -48,10 +50,10 @@ release_step = mkdir -p $(SIGNOFF_OUT); if ( $(2) ) > $(SIGNOFF_OUT)/$(1).log 2>
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
 	@$(call release_step,layouts,$(MAKE) --no-print-directory slice-abstract tracker-abstract top-final narrow-final handoff)
-	@$(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml $(SIGNOFF_RECORD)) & \
-	  $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml $(SIGNOFF_RECORD)); wait
-	@$(call release_step,signoff-top,signoff run signoff/ppe_top.toml $(SIGNOFF_RECORD)) & \
-	  $(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml $(SIGNOFF_RECORD)); wait
+	@$(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & \
+	  $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); wait
+	@$(call release_step,signoff-top,signoff run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & \
+	  $(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); wait
 	@$(call release_step,flat-timing,$(MAKE) --no-print-directory flat-timing LEVEL=top && $(MAKE) --no-print-directory flat-timing LEVEL=narrow)
 	@$(call release_step,clock,$(MAKE) --no-print-directory check-clock)
 	@$(call release_step,floorplan,$(MAKE) --no-print-directory check-floorplan)

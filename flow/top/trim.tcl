@@ -1,11 +1,15 @@
 set flow $::env(FLOW_ROOT)/flow
 set out $::env(FLOW_OUT)
 source $flow/lib/clock.tcl
+source $flow/lib/report.tcl
+source $flow/lib/scan.tcl
 
-# The partition taps were padded on placement estimates, and the routed trunk
-# reaches the east end up to 30 ps later than estimated. Each tap's delay
-# cells are trimmed here on the routed extraction, by swapping their threshold
-# flavour, which keeps every cell's footprint and pins and so every wire.
+# The partition taps and the root of the top's own tree were padded on
+# placement estimates. The routed trunk reaches the east end up to 30 ps later
+# than estimated, and evening the top's tree moves its registers by up to
+# 30 ps. Their delay cells are trimmed here on the routed extraction, by
+# swapping their threshold flavour, which keeps every cell's footprint and
+# pins and so every wire.
 set ::env(FLOW_CORNERS) slow
 set ::nominal_delays 1
 read_db $out/route.odb
@@ -26,6 +30,47 @@ proc flavours {master_name} {
     }
   }
   return $found
+}
+
+# greedy flavour swaps on a chain of cells while they bring a measure nearer its target
+proc trim_chain {chain measure target} {
+  foreach cell $chain {
+    $cell setDoNotTouch 0
+  }
+  set swaps 0
+  while {$swaps < 8} {
+    set error [expr {abs([eval $measure] - $target)}]
+    set best ""
+    foreach cell $chain {
+      set current [$cell getMaster]
+      foreach master [flavours [$current getName]] {
+        if {$master eq $current} {
+          continue
+        }
+        $cell swapMaster $master
+        set trial [expr {abs([eval $measure] - $target)}]
+        $cell swapMaster $current
+        if {$trial < $error - 0.5} {
+          set error $trial
+          set best [list $cell $master]
+        }
+      }
+    }
+    if {$best eq ""} {
+      break
+    }
+    [lindex $best 0] swapMaster [lindex $best 1]
+    incr swaps
+  }
+  foreach cell $chain {
+    $cell setDoNotTouch 1
+  }
+  return $swaps
+}
+
+proc register_center {} {
+  lassign [insertion_range clk] early late
+  return [expr {($early + $late) / 2.0}]
 }
 
 set block [ord::get_db_block]
@@ -53,42 +98,24 @@ foreach tap [$block getInsts] {
       lappend chain $cell
     }
   }
-
-  foreach cell $chain {
-    $cell setDoNotTouch 0
-  }
   set before [clock_arrival $pin_name]
-  set swaps 0
-  while {$swaps < 8} {
-    set error [expr {abs([clock_arrival $pin_name] - $target)}]
-    set best ""
-    foreach cell $chain {
-      set current [$cell getMaster]
-      foreach master [flavours [$current getName]] {
-        if {$master eq $current} {
-          continue
-        }
-        $cell swapMaster $master
-        set trial [expr {abs([clock_arrival $pin_name] - $target)}]
-        $cell swapMaster $current
-        if {$trial < $error - 0.5} {
-          set error $trial
-          set best [list $cell $master]
-        }
-      }
-    }
-    if {$best eq ""} {
-      break
-    }
-    [lindex $best 0] swapMaster [lindex $best 1]
-    incr swaps
-  }
-  foreach cell $chain {
-    $cell setDoNotTouch 1
-  }
+  set swaps [trim_chain $chain [list clock_arrival $pin_name] $target]
   puts [format "clock: %s pin from %.1f to %.1f ps on the routed extraction, target %.1f, %d flavour swaps" \
     [$inst getName] $before [clock_arrival $pin_name] $target $swaps]
 }
+
+# the top's own registers, centred in the window by the delay cells at their root
+set chain {}
+foreach cell [$block getInsts] {
+  if {[regexp {^clkbuf_0_clk_pad[0-9]+$} [$cell getName]]} {
+    lappend chain $cell
+  }
+}
+set before [register_center]
+set swaps [trim_chain $chain register_center $window_center]
+lassign [insertion_range clk] early late
+puts [format "clock: top registers centred from %.1f to %.1f ps (%.1f to %.1f), target %.1f, %d flavour swaps" \
+  $before [register_center] $early $late $window_center $swaps]
 
 write_db $out/route.odb
 write_def $out/route.def
