@@ -85,8 +85,7 @@ if {[info exists ::env(FLOW_PIN_TABLE)]} {
 }
 
 source $::env(FLOW_ROOT)/flow/top/ports.tcl
-# the core reset meets the top's own synchronizer, which is no buffer
-set port_buffers [buffer_partition_ports BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL rst_n]
+set port_buffers [buffer_ports_at_top BUFx6f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL]
 
 # rows only in the bus channels and the west strip, since the gaps between
 # partitions are too narrow for taps

@@ -1,24 +1,27 @@
-# A top port that runs straight to a partition pin gets one buffer of its own,
-# so that chip integration sees the top's own cell at the port, not the
-# partition's pin. The stub between port and buffer is kept from further
-# buffering; the net on to the partition may be repaired, since a scan port can
-# lie far from its partition's pin. Other ports named here are buffered the
-# same way, whatever they meet.
-proc buffer_partition_ports {input_master output_master {others {}}} {
+# Every top port that does not already meet one buffer of the top gets one of
+# its own, so that chip integration sees the top's own cell at the port, not a
+# partition's pin or a register. The stub between port and buffer is kept from
+# further buffering; the net on to its loads may be repaired, since a scan port
+# can lie far from its partition's pin. The scan enable gets its buffer tree
+# once the scan flops are swapped in.
+proc buffer_ports_at_top {input_master output_master} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set buffers {}
   foreach port [$block getBTerms] {
     set net [$port getNet]
-    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] eq "clk"} {
+    if {$net eq "NULL" || [$port getSigType] ne "SIGNAL" || [$port getName] in {clk scan_en}} {
       continue
     }
     set pins [$net getITerms]
-    if {[lsearch -exact $others [$port getName]] < 0} {
-      if {[llength $pins] != 1 || [llength [$net getBTerms]] != 1} {
-        continue
-      }
-      if {![[[[lindex $pins 0] getInst] getMaster] isBlock]} {
+    if {[llength $pins] == 0} {
+      continue
+    }
+    if {[llength $pins] == 1 && [llength [$net getBTerms]] == 1} {
+      set pin [lindex $pins 0]
+      set master [[$pin getInst] getMaster]
+      set wanted [expr {[$port getIoType] eq "INPUT" ? "A" : "Y"}]
+      if {![$master isBlock] && [regexp {^(BUF|INV|HB)} [$master getName]] && [[$pin getMTerm] getName] eq $wanted} {
         continue
       }
     }
@@ -46,7 +49,7 @@ proc buffer_partition_ports {input_master output_master {others {}}} {
   foreach entry $buffers {
     dict incr kinds [regsub {\[.*} [[lindex $entry 1] getName] {}]
   }
-  puts "floorplan: [llength $buffers] ports that meet a partition pin buffered at the top ($kinds)"
+  puts "floorplan: [llength $buffers] ports buffered at the top ($kinds)"
   return $buffers
 }
 
@@ -87,15 +90,36 @@ proc strip_rows {rows x1 x2 tap_master} {
   puts "floorplan: $count rows with taps in the west strip"
 }
 
-# Each port buffer goes to the free sites nearest its pin: at the pin's height
-# for a pin on the west or east edge, in the lowest rows above it for one on
-# the south edge.
+# Each port buffer goes to the free site nearest its pin, by the distance along
+# both axes, searched outward from the pin's projection onto each row.
+proc free_site_near {spans x_min x_max step width target} {
+  set start [expr {$x_min + max(0, min(($x_max - $width - $x_min) / $step, round(double($target - $x_min) / $step))) * $step}]
+  for {set offset 0} {$offset <= $x_max - $x_min} {incr offset $step} {
+    foreach x [list [expr {$start - $offset}] [expr {$start + $offset}]] {
+      if {$x < $x_min || $x + $width > $x_max} {
+        continue
+      }
+      set free 1
+      foreach span $spans {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        return $x
+      }
+    }
+  }
+  return ""
+}
+
 proc place_beside_pins {buffers} {
   set block [ord::get_db_block]
   set rows {}
   foreach row [$block getRows] {
     set box [$row getBBox]
-    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth] [$box yMax]]
   }
   set taken {}
   foreach inst [$block getInsts] {
@@ -104,49 +128,37 @@ proc place_beside_pins {buffers} {
       dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
     }
   }
-  set die [$block getDieArea]
   foreach entry $buffers {
     lassign $entry buffer port
     set box [[lindex [[lindex [$port getBPins] 0] getBoxes] 0] getBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     set width [[$buffer getMaster] getWidth]
-    if {[$box yMin] <= [$die yMin]} {
-      set ranked [lsort -integer -index 0 $rows]
-    } else {
-      set ranked [lsort -integer -index 0 [lmap row $rows {list [expr {abs([lindex $row 0] - $pin_y)}] {*}$row}]]
-      set ranked [lmap row $ranked {lrange $row 1 end}]
-    }
-    set placed 0
-    foreach row $ranked {
-      lassign $row y x_min x_max orient step
-      set best ""
-      for {set x $x_min} {$x + $width <= $x_max} {incr x $step} {
-        set free 1
-        if {[dict exists $taken $y]} {
-          foreach span [dict get $taken $y] {
-            if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-              set free 0
-              break
-            }
-          }
-        }
-        if {$free && ($best eq "" || abs($x + $width / 2 - $pin_x) < abs($best + $width / 2 - $pin_x))} {
-          set best $x
-        }
+    set best ""
+    foreach row $rows {
+      lassign $row y x_min x_max orient step y_max
+      set dy [expr {$pin_y < $y ? $y - $pin_y : ($pin_y > $y_max ? $pin_y - $y_max : 0)}]
+      if {$best ne "" && $dy >= [lindex $best 0]} {
+        continue
       }
-      if {$best ne ""} {
-        $buffer setOrient $orient
-        $buffer setLocation $best $y
-        $buffer setPlacementStatus FIRM
-        dict lappend taken $y [list $best [expr {$best + $width}]]
-        set placed 1
-        break
+      set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
+      set x [free_site_near $spans $x_min $x_max $step $width [expr {$pin_x - $width / 2}]]
+      if {$x eq ""} {
+        continue
+      }
+      set cost [expr {$dy + abs($x + $width / 2 - $pin_x)}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $x $y $orient]
       }
     }
-    if {!$placed} {
+    if {$best eq ""} {
       error "no free site for [$buffer getName]"
     }
+    lassign $best - x y orient
+    $buffer setOrient $orient
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
   }
   puts "floorplan: [llength $buffers] port buffers placed beside their pins"
 }
