@@ -100,7 +100,14 @@ First review, serious findings
      - The core side changes its acknowledge and read data only in step with the
        request and keeps them through its own reset. After a register port reset no
        access starts until the synchronized acknowledge is low.
-     - ``+test=core_reset`` and ``+test=reg_reset`` passed.
+     - ``+test=reg_reset`` (its second and third ``reg_rst_n`` pulses fall while
+       ingest streams, and each is followed by a request raised in the first
+       ``reg_clk`` cycle after it) and ``+test=core_reset`` (its last ``rst_n``
+       pulse falls while beats are taken and row parities leave, and a STATUS read
+       raised in the first ``reg_clk`` cycle after it is held through INIT and
+       executed) passed. The earlier core resets of that run are also followed by
+       an access in the first ``reg_clk`` cycle, but fall with no transfer at the
+       ports.
    * - With die 7 lost, survivor (12,20) cannot be read. Ingest has no way to say
        so, and the pass either never ends or emits a wrong chunk.
      - high
@@ -197,7 +204,10 @@ Second review
        settle at 5 beats every 8 cycles).
      - Slice unit bench run ``interleave`` (two to four chunks at offsets 0 to 2,
        eight in step, five and eight at distinct beats) passed. ``+test=same_line``
-       and ``+test=contention`` passed.
+       and ``+test=contention`` passed. ``+test=contention`` writes eight rows as
+       five chunks at a beat offset of 2, prints ``FIGURE
+       row_interleave_beats_per_kcycle`` over 4,096 cycles once the staging buffer
+       has filled, and fails below 625 (5 beats per 8 cycles). It printed 676.
    * - Survivors requested before an ABORT arrive after it. Their beats carry only
        row, column, beat and kind, so they are taken as data for the next rebuild.
      - high
@@ -242,5 +252,10 @@ Second review
        the last survivor of its target retires, so the registered release flag,
        a cycle late, still covers them.
      - Tracker unit bench ``tests/tracker``, step ``rebuild_held_release`` (that
-       case with both clears held for 2,000 cycles) passed. No top-level run
-       covers it.
+       case with both clears held for 2,000 cycles) passed. ``+test=rebuild``
+       passed with a column target abandoned at its first survivor, whose clear
+       waits behind the drain of the other target in its bank while the result
+       stream is held, and with STATUS and ERASURES read once every survivor has
+       arrived. The drain ahead of the clear is held as well, so that run alone
+       does not tell a pass end that waits for drains only from one that also
+       waits for clears.

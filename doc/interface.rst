@@ -336,9 +336,12 @@ survivor abandons its target, whose accumulator is cleared, and marks that
 survivor erased, which raises its counts and ERASURES. An unreadable parity
 abandons its target and marks that parity unreadable, which is not a new erasure.
 The remaining requests of an abandoned target are not issued, and its survivors
-already requested are still awaited and discarded. A requested survivor whose
-beat 0 finds 8 chunks open is dropped and flagged TOO_MANY_OPEN, counts as arrived,
-and is treated as unreadable. A survivor with the error bit is flagged UNREADABLE and
+already requested are still awaited and discarded. A discarded survivor is taken at
+the ingest port like any other beat, but it is never sent to the slices and never
+waits for them. While the slices hold back updates, discarded survivors are still
+taken until the beats with updates waiting in the engine fill it. A requested
+survivor whose beat 0 finds 8 chunks open is dropped and flagged TOO_MANY_OPEN,
+counts as arrived, and is treated as unreadable. A survivor with the error bit is flagged UNREADABLE and
 marked even when its target has already been abandoned, but during an ABORT it is
 only flagged.
 
@@ -418,6 +421,7 @@ A command in a mode that does not take it                           ignored, cou
 ABORT in the cycle in which a group or a rebuild ends               the order is free, so the ABORT takes effect or is ignored and flags BAD_COMMAND
 A register read while the engine changes that register              the value of the cycle in which the read is executed
 A survivor of an abandoned target or of an aborted rebuild          discarded, flagging UNREADABLE only if it has the error bit
+A survivor chunk whose error bit changes between beats              unreadable from its first beat with the bit, which alone flags UNREADABLE
 A chunk rebuilt in one pass and needed in the next                  requested with the rebuilt bit, only after it has left on the result stream
 Beats of a host chunk that is open at an ABORT                      dropped, as WRONG_KIND outside WRITE or as OUT_OF_SEQUENCE in a new group
 A survivor that arrives after its rebuild has ended                 dropped as WRONG_KIND

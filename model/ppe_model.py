@@ -225,6 +225,9 @@ class Engine:
         self.previous_changed = True
         self.aborting = False
         self.erasure_count = 0
+        self.results_held = False
+        self.held_drains = 0
+        self.pass_waiting = False
 
     # register port
 
@@ -248,7 +251,8 @@ class Engine:
     def reg_read(self, addr):
         if addr == STATUS:
             ready = 1 if self.mode in (IDLE, SETUP) else 0
-            return self.mode | ready << 3 | (1 if self.recovered else 0) << 4
+            mode = FLUSH if self.pass_waiting else self.mode
+            return mode | ready << 3 | (1 if self.recovered else 0) << 4
         if addr == FAULT:
             return self.fault
         if addr == FAULT_COUNT:
@@ -331,6 +335,7 @@ class Engine:
 
     def _abort(self):
         # survivors already requested are still awaited, then discarded
+        self.pass_waiting = False
         for target in self.targets:
             target.abandoned = True
         survivors = {}
@@ -373,6 +378,10 @@ class Engine:
             if beat != entry.next_beat:
                 return self._drop(OUT_OF_SEQUENCE)
             entry.next_beat += 1
+            if error and kind != KIND_HOST and not entry.error:
+                # a survivor fails at its first beat with the error bit, later ones change nothing
+                entry.error = True
+                self._unreadable(chunk, self._target_of(chunk))
         else:
             if beat != 0:
                 return self._drop(OUT_OF_SEQUENCE)
@@ -472,7 +481,15 @@ class Engine:
             if waiting_chunk in self.open:
                 self.open[waiting_chunk].discard = True
 
+    def _target_of(self, chunk):
+        # none during an ABORT, which marks nothing
+        for target in self.targets:
+            if chunk in target.waiting:
+                return target
+        return None
+
     def _survivor_beat(self, entry, beat, data):
+        # a discarded beat is taken but never sent to the slices, so it never waits for them
         if entry.discard or entry.error:
             return
         for target in self.targets:
@@ -492,11 +509,16 @@ class Engine:
                     self._rebuilt(target)
                 break
         if not self._survivors_pending():
-            self._end_pass()
+            if self.held_drains and not self.aborting:
+                self.pass_waiting = True
+            else:
+                self._end_pass()
 
     def _rebuilt(self, target):
         self.results.append(Result(RESULT_REBUILT, target.row, target.col, target.lines,
                                    self.pass_number))
+        if self.results_held:
+            self.held_drains += 1
         self.state[target.row][target.col] = REBUILT
         self.row_count[target.row] -= 1
         self.col_count[target.col] -= 1
@@ -505,7 +527,6 @@ class Engine:
 
     def _start_pass(self):
         column_pass = self.pass_number % 2 == 1
-        self.passes += 1
         self.pass_changed = False
         self.targets = []
         if column_pass:
@@ -544,6 +565,7 @@ class Engine:
             self.mode = IDLE
             return
         self.targets = []
+        self.passes += 1
         stop = not self.pass_changed and not self.previous_changed
         self.previous_changed = self.pass_changed
         if stop:
@@ -552,6 +574,24 @@ class Engine:
             return
         self.pass_number += 1
         self._start_pass()
+
+    # result stream held at the port
+
+    def hold_results(self):
+        """Result backpressure from here on; a drain issued now cannot be released.
+
+        A pass whose survivors have all arrived then waits for the release of its
+        drains, and of any clear queued behind one of them in its bank, so it has
+        not ended: STATUS shows FLUSH and ERASURES does not count it.
+        """
+        self.results_held = True
+
+    def release_results(self):
+        self.results_held = False
+        self.held_drains = 0
+        if self.pass_waiting:
+            self.pass_waiting = False
+            self._end_pass()
 
 
 def requests_of_pass(requests, pass_number):

@@ -198,6 +198,41 @@ def test_unreadable_parity():
     assert engine.reg_read(m.ERASURES) == 4 << 16
 
 
+def test_pass_waits_for_held_drain():
+    engine = m.Engine()
+    engine.reg_write(m.CTRL, m.OPEN_REBUILD)
+    for row, col in [(40, 5), (40, 21)]:
+        engine.reg_write(m.MARK_CHUNK, row | col << 6)
+    engine.reg_write(m.MARK_ROW_PARITY, 40)
+    engine.hold_results()
+    engine.reg_write(m.CTRL, m.RUN)
+    backend = m.BackEnd(engine, 20, [(m.KIND_SURVIVOR, 0, 21)])
+    backend.serve()
+    assert len(engine.requests) == 128
+    assert engine.reg_read(m.STATUS) == m.FLUSH
+    assert engine.reg_read(m.ERASURES) == 2 | 1 << 16
+    engine.release_results()
+    backend.serve()
+    assert [(r.row, r.col, r.pass_number) for r in engine.results] == [(40, 5, 1), (0, 21, 2), (40, 21, 3)]
+    assert engine.reg_read(m.ERASURES) == 6 << 16
+    assert engine.reg_read(m.STATUS) == 0x18
+
+
+def test_clear_alone_does_not_hold_a_pass():
+    engine = m.Engine()
+    engine.hold_results()
+    rebuild(engine, [(7, 3)])
+    backend = m.BackEnd(engine, 9, [(m.KIND_ROW_PARITY, 7, 0)])
+    backend.serve(limit=32)
+    assert engine.reg_read(m.STATUS) == m.REBUILD
+    assert engine.reg_read(m.ERASURES) == 1 | 1 << 16
+    backend.serve()
+    assert engine.reg_read(m.STATUS) == m.FLUSH
+    assert engine.reg_read(m.ERASURES) == 1 << 16
+    engine.release_results()
+    assert engine.reg_read(m.ERASURES) == 4 << 16
+
+
 def test_unrecoverable():
     engine = m.Engine()
     rebuild(engine, [(0, 0), (0, 1), (1, 0), (1, 1)])

@@ -76,4 +76,4 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 top = "ppe_slice_tb"
 files = ["tests/slice/ppe_slice_tb.sv"]
 plusargs = ["+test=random", "+test=distance", "+test=interleave", "+test=conflict", "+test=backpressure",
-            "+test=starve", "+test=clear", "+test=reset"]
+            "+test=starve", "+test=starve_row", "+test=rewrite", "+test=clear", "+test=reset"]

@@ -106,3 +106,9 @@ reason = "the raw register port reset also clears the handshake flops at the nex
 scheme = "reset"
 from = ["reg_rst_n"]
 reason = "the register port reset arrives asynchronously and is synchronized in the reg_clk domain"
+
+[[extra_bench]]
+top = "tb_tracker"
+files = ["tests/tracker/tracker_tb_pkg.sv", "tests/tracker/tracker_slice_stub.sv", "tests/tracker/tracker_back_end.sv",
+         "tests/tracker/tb_tracker.sv"]
+plusargs = ["+test=error_change"]

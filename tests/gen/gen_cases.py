@@ -161,8 +161,9 @@ class Case:
     def gap(self, cycles):
         self.op(OP_GAP, cycles)
 
-    def sync(self, timeout=200000):
-        self.op(OP_SYNC, timeout)
+    def sync(self, timeout=200000, backend=False):
+        """Wait for every beat to be taken, and with backend for every request taken to be answered."""
+        self.op(OP_SYNC, timeout | int(backend) << 32)
 
     def wait_beats(self, count):
         self.op(OP_WAIT_BEATS, count)
@@ -188,6 +189,10 @@ class Case:
         self.op(OP_READ, addr | expected << 6 | mask << 38)
         return expected
 
+    def expect(self, addr, value, mask):
+        """A read whose masked value the model cannot give, such as a count of beats dropped after a reset."""
+        self.op(OP_READ, addr | value << 6 | mask << 38)
+
     def poll(self, addr, mask=ALL, tries=400):
         expected = self.engine.reg_read(addr)
         self.op(OP_POLL, addr | expected << 6 | mask << 38 | tries << 70)
@@ -204,7 +209,13 @@ class Case:
     # streams and resets
 
     def ready(self, mode, cycles=0):
+        # a drain cannot be released while the result stream is held low
+        if mode == READY_LOW:
+            self.engine.hold_results()
+        elif mode == READY_HIGH:
+            self.engine.release_results()
         self.op(OP_READY, mode | cycles << 2)
+        self._after()
 
     def survivor_ready(self, mode):
         self.op(OP_SURVIVOR_READY, mode)
@@ -216,8 +227,9 @@ class Case:
         results = len(self.engine.results) if results is None else results
         self.op(OP_WAIT_RESULTS, results * m.BEATS | timeout << 32)
 
-    def measure(self, delay):
-        self.op(OP_MEASURE, delay)
+    def measure(self, delay, window=0, minimum=0, row_interleave=False):
+        """Beats taken per 1,000 cycles over window cycles (4,096 if 0), from delay cycles on."""
+        self.op(OP_MEASURE, delay | window << 32 | minimum << 48 | int(row_interleave) << 64)
 
     def shares(self, window, minimum, maximum):
         """Column parity beats of each slice among the next window result beats."""
@@ -580,6 +592,24 @@ def rebuild():
     case.command(m.RUN)
     rebuild_end(case)
     case.read(m.STATUS)
+
+    # a held clear at the end of a pass: (0, 21) is unreadable, so column 21 is abandoned and its clear
+    # queues behind the drain of (40, 5) in bank 1 of slice 1, which the held result stream stops; with every
+    # survivor in, the pass must still show FLUSH and not be counted until both are released
+    case.set_backend(20, 4)
+    case.set_unreadable((m.KIND_SURVIVOR, 0, 21))
+    rebuild_setup(case, [(40, 5), (40, 21)], row_parity_bad=[40])
+    case.ready(READY_LOW)
+    case.command(m.RUN)
+    case.wait_requests(128)
+    case.sync(backend=True)
+    case.wait(200)
+    case.read(m.STATUS)
+    case.read(m.ERASURES)
+    case.ready(READY_HIGH)
+    rebuild_end(case)
+    case.read(m.STATUS)
+    case.clear_unreadable()
     return case.finish()
 
 
@@ -897,6 +927,32 @@ def core_reset():
     case.quiet(300)
     case.read(m.STATUS)
     case.read(m.ERASURES)
+
+    # a reset while four row parities leave and beats of row 12 are being taken, with a STATUS read
+    # raised in the first reg_clk cycle after it, which is held through INIT and then executed; the
+    # beats left over arrive in IDLE and are dropped as WRONG_KIND, as many as the reset left
+    case.command(m.OPEN_WRITE)
+    first = len(case.engine.results)
+    case.ready(READY_LOW)
+    case.rows(8, 4)
+    case.sync()
+    case.results_optional(first)
+    for beat in range(16):
+        for col in range(4, 8):
+            case.beat(m.KIND_HOST, 12, col, beat, model=False)
+    case.ready(READY_HIGH)
+    case.wait_transfers(8)
+    case.core_reset(4)
+    case.read(m.STATUS)
+    case.sync()
+    case.expect(m.FAULT, m.WRONG_KIND, m.WRONG_KIND)
+    case.write(m.FAULT, 0x3FF)
+    case.command(m.OPEN_WRITE)
+    case.rows(16, 1)
+    case.sync()
+    case.wait_results(results=len(case.engine.results) - len(case.optional))
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
     return case.finish()
 
 
@@ -953,6 +1009,23 @@ def contention():
     for first in range(0, m.COLS, 8):
         case.chunks([(63, col) for col in range(first, first + 8)])
     case.shares(64, [6, 6, 13, 29], [10, 10, 18, 35])
+    case.sync()
+    case.wait_results()
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+
+    # five chunks of one row at a beat offset of 2, row after row, measured once the staging buffer
+    # has filled; after the reset row r takes pool bank r, so its two columns in that bank wait until
+    # the end and no beat of the window puts both updates in one bank
+    case.core_reset(20)
+    case.command(m.OPEN_WRITE)
+    case.measure(2000, window=4096, minimum=625, row_interleave=True)
+    for row in range(8):
+        cols = [col for col in range(m.COLS) if col % 16 != row]
+        for first in range(0, len(cols), 5):
+            case.chunks([(row, col) for col in cols[first:first + 5]], stagger=True, offset=2)
+    for row in range(8):
+        case.chunks([(row, row), (row, row + 16)])
     case.sync()
     case.wait_results()
     case.read(m.FAULT)

@@ -637,6 +637,52 @@ module ppe_slice_tb;
         random_traffic(300, 0, 5);
       end
 
+      "starve_row": begin
+        // a column drain in bank 1 behind row updates to the other accumulator of bank 1
+        for (int b = 0; b < 31; b++) begin
+          push(col_beat(col_acc(0, 1), b));
+        end
+        for (int i = 0; i < 8; i++) begin
+          push(row_beat(row_acc(1, 1), i));
+        end
+        push(pair_beat(row_acc(1, 1), col_acc(0, 1), 31, OP_UPDATE, OP_DRAIN));
+        for (int i = 0; i < 600; i++) begin
+          push(row_beat(row_acc(1, 1), i % 32));
+        end
+        settle();
+        // the drain meets a row update in its bank, goes by the second conflict, and is then held
+        begin
+          int span;
+          span = release_cycle[col_acc(0, 1)] - request_cycle[col_acc(0, 1)];
+          $display("FIGURE held_column_drain_cycles %0d", span);
+          if (span < 256 || span > 256 + 32 + 24) begin
+            fail($sformatf("column drain behind row updates took %0d cycles", span));
+          end
+        end
+      end
+
+      "rewrite": begin
+        // lines 0 0 3 7 3 on one accumulator: the second line 3 meets the first in the
+        // write buffer with no read of macro 1, so it is written and empties the buffer;
+        // the next read of that macro is then never held and the bank keeps one update a
+        // cycle
+        for (int bank = 0; bank < 4; bank++) begin
+          for (int shift = 0; shift < 2; shift++) begin
+            settle();
+            start_measure();
+            for (int round = 0; round < 20; round++) begin
+              push(row_beat(row_acc(0, bank), 0 + shift));
+              push(row_beat(row_acc(0, bank), 0 + shift));
+              push(row_beat(row_acc(0, bank), 3 + shift));
+              push(row_beat(row_acc(0, bank), 7 + shift));
+              push(row_beat(row_acc(0, bank), 3 + shift));
+            end
+            settle();
+            measure($sformatf("rewrite_bank_%0d_macro_%0d", bank, 1 - shift), 100, 2);
+          end
+        end
+      end
+
       default: begin
         fail($sformatf("unknown test %s", test));
       end

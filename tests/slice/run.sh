@@ -2,9 +2,9 @@
 set -eu
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
-build="$root/build/slice/bench"
+build="${BUILD:-$root/build}/slice/bench"
 cell_model="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
-tests="random distance interleave conflict backpressure starve clear reset"
+tests="random distance interleave conflict backpressure starve starve_row rewrite clear reset"
 
 mkdir -p "$build"
 cat > "$build/files.f" <<LIST

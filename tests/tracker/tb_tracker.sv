@@ -61,6 +61,7 @@ module tb_tracker;
   int failures = 0;
   longint cycle = 0;
   longint ingest_stalls = 0;
+  longint update_beats = 0;
 
   always #0.5 clk = !clk;
   always #2.5 reg_clk = !reg_clk;
@@ -70,9 +71,12 @@ module tb_tracker;
     if (ingest_valid && !ingest_ready) begin
       ingest_stalls <= ingest_stalls + 1;
     end
+    if (upd_valid && upd_ready) begin
+      update_beats <= update_beats + 1;
+    end
   end
 
-  ppe_tracker u_tracker (
+  ppe_tracker dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .reg_clk        (reg_clk),
@@ -115,6 +119,7 @@ module tb_tracker;
 
   tracker_back_end u_back_end (
     .clk            (clk),
+    .rst_n          (rst_n),
     .interleave     (interleave),
     .ready_percent  (source_ready),
     .ingest_valid   (ingest_valid),
@@ -710,6 +715,7 @@ module tb_tracker;
     int col_results;
     int old_ready;
     int old_interleave;
+    longint staged;
     old_ready = update_ready;
     old_interleave = interleave;
     update_ready = 30;
@@ -717,6 +723,7 @@ module tb_tracker;
     col_results = u_slices.col_parities;
     reg_write(CTRL, 32'd1);
     wait_mode(1, 100);
+    staged = update_beats - u_back_end.accepted;
     for (int row = 0; row < 64; row++) begin
       for (int col = 0; col < 32; col++) begin
         u_back_end.push(0, row, col);
@@ -725,7 +732,9 @@ module tb_tracker;
     wait_source_idle();
     update_ready = 3;
     wait_mode(0, 200);
-    check(u_tracker.u_stage.occupancy > 64, "staging buffer nearly empty at the group end");
+    // beats taken and not yet sent, of which up to four are still ahead of the buffer
+    staged += u_back_end.accepted - update_beats;
+    check(staged > 68, $sformatf("staging buffer nearly empty at the group end (%0d beats staged)", staged));
     reg_write(CTRL, 32'd1);
     interleave = 8;
     for (int col = 0; col < 32; col++) begin
@@ -741,6 +750,43 @@ module tb_tracker;
     wait_mode(0, 2000);
     expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after a group opened behind the buffer");
     reg_write(FAULT, 32'h3ff);
+  endtask
+
+  // survivors whose error bit changes partway: a chunk fails at its first beat with the bit,
+  // and the bit on its later beats changes nothing
+  task automatic error_change();
+    int old_interleave;
+    int old_ready;
+    old_interleave = interleave;
+    old_ready = source_ready;
+    interleave = 8;
+    source_ready = 100;
+
+    // eight survivors of row 2 open at once, one in each open-chunk entry, each failing
+    // from a later beat; the first failure abandons (2,9), and every one is marked erased
+    open_rebuild();
+    mark_chunk(2, 9);
+    for (int col = 0; col < 8; col++) begin
+      u_back_end.error_first[2][col] = 16 + col;
+      u_back_end.error_last[2][col] = 31 - col;
+    end
+    reg_write(CTRL, 32'd3);
+    finish_rebuild(4, 9);
+    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after survivors that fail partway");
+    reg_write(FAULT, 32'h3ff);
+
+    // a survivor sent with the error bit on beats 0 to 7 only stays unreadable
+    open_rebuild();
+    mark_chunk(5, 3);
+    u_back_end.error_first[5][0] = 0;
+    u_back_end.error_last[5][0] = 7;
+    reg_write(CTRL, 32'd3);
+    finish_rebuild(4, 2);
+    expect_register(FAULT, 32'h3ff, 32'h080, "FAULT after a survivor whose error bit falls");
+    reg_write(FAULT, 32'h3ff);
+
+    interleave = old_interleave;
+    source_ready = old_ready;
   endtask
 
   // protocol faults outside a group
@@ -813,8 +859,13 @@ module tb_tracker;
     reg_write(FAULT, 32'h3ff);
   endtask
 
+  string test;
+
   initial begin
     logic [31:0] data;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
     reset_both();
     fork
       begin
@@ -830,6 +881,16 @@ module tb_tracker;
     join
     expect_register(POOL_FREE, 32'h3f, 32'd32, "POOL_FREE after reset");
 
+    if (test != "all") begin
+      if (test == "error_change") begin
+        error_change();
+      end else begin
+        check(1'b0, $sformatf("unknown test %s", test));
+      end
+      finish_bench();
+    end
+
+    // the whole sequence, without plusargs
     idle_faults();
     access_after_open();
     command_ready();
@@ -866,21 +927,30 @@ module tb_tracker;
     core_reset();
     update_ready = 100;
     interleave = 4;
+    error_change();
+    finish_bench();
+  end
 
+  task automatic finish_bench();
     $display("results: %0d row parities, %0d column parities, %0d rebuilt, %0d updates, %0d survivor requests",
              u_slices.row_parities, u_slices.col_parities, u_slices.rebuilds, u_slices.updates,
              u_back_end.requests);
     failures += u_slices.errors + u_back_end.errors;
     if (failures != 0) begin
-      $fatal(1, "tracker bench failed: %0d errors", failures);
+      $display("tracker bench failed: %0d errors", failures);
+      $display("BENCH FAIL");
+    end else begin
+      $display("tracker bench passed");
+      $display("BENCH PASS");
     end
-    $display("tracker bench passed");
     $finish;
-  end
+  endtask
 
   initial begin
     #8ms;
-    $fatal(1, "tracker bench timed out");
+    $display("tracker bench timed out");
+    $display("BENCH FAIL");
+    $finish;
   end
 
 endmodule

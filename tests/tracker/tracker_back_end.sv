@@ -3,6 +3,7 @@ module tracker_back_end
   import tracker_tb_pkg::*;
 (
   input  logic                clk,
+  input  logic                rst_n,
   input  int                  interleave,
   input  int                  ready_percent,
 
@@ -26,7 +27,8 @@ module tracker_back_end
     int col;
     int beat;
     int last;
-    bit error;
+    int error_first;
+    int error_last;
   } chunk_t;
 
   chunk_t waiting [$];
@@ -43,6 +45,10 @@ module tracker_back_end
   bit row_parity_marked [64];
   bit col_parity_marked [32];
 
+  // beats of a survivor sent with the error bit, for a chunk that fails partway
+  int error_first [64][32];
+  int error_last [64][32];
+
   int errors;
   int requests;
   int rebuilt_requests;
@@ -56,24 +62,31 @@ module tracker_back_end
     chunk.col = col;
     chunk.beat = first;
     chunk.last = last;
-    chunk.error = error;
+    chunk.error_first = error ? 0 : -1;
+    chunk.error_last = error ? 31 : -1;
     waiting.push_back(chunk);
   endfunction
 
+  function automatic void push_window(input int row, input int col, input int first_error, input int last_error);
+    push(1, row, col);
+    waiting[$].error_first = first_error;
+    waiting[$].error_last = last_error;
+  endfunction
+
+  function automatic bit error_beat(input chunk_t chunk);
+    return chunk.beat >= chunk.error_first && chunk.beat <= chunk.error_last;
+  endfunction
+
   function automatic void forget();
-    for (int row = 0; row < 64; row++) begin
-      row_parity_lost[row] = 1'b0;
-      row_parity_marked[row] = 1'b0;
-      for (int col = 0; col < 32; col++) begin
-        unreadable[row][col] = 1'b0;
-        erased[row][col] = 1'b0;
-        rebuilt[row][col] = 1'b0;
-      end
-    end
-    for (int col = 0; col < 32; col++) begin
-      col_parity_lost[col] = 1'b0;
-      col_parity_marked[col] = 1'b0;
-    end
+    row_parity_lost = '{default: 1'b0};
+    row_parity_marked = '{default: 1'b0};
+    unreadable = '{default: '{default: 1'b0}};
+    error_first = '{default: '{default: -1}};
+    error_last = '{default: '{default: -1}};
+    erased = '{default: '{default: 1'b0}};
+    rebuilt = '{default: '{default: 1'b0}};
+    col_parity_lost = '{default: 1'b0};
+    col_parity_marked = '{default: 1'b0};
     sequence_expected = 0;
   endfunction
 
@@ -81,8 +94,8 @@ module tracker_back_end
     case (chunk.kind)
       2: return row_parity(chunk.row, chunk.beat);
       3: return col_parity(chunk.col, chunk.beat);
-      default: return chunk.error ? ~chunk_data(chunk.row, chunk.col, chunk.beat) :
-                                    chunk_data(chunk.row, chunk.col, chunk.beat);
+      default: return error_beat(chunk) ? ~chunk_data(chunk.row, chunk.col, chunk.beat) :
+                                          chunk_data(chunk.row, chunk.col, chunk.beat);
     endcase
   endfunction
 
@@ -127,7 +140,7 @@ module tracker_back_end
       ingest_col <= COL_W'(chunk.col);
       ingest_beat <= BEAT_W'(chunk.beat);
       ingest_kind <= 2'(chunk.kind);
-      ingest_error <= chunk.error;
+      ingest_error <= error_beat(chunk);
     end else begin
       ingest_valid <= 1'b0;
     end
@@ -166,6 +179,9 @@ module tracker_back_end
           if (unreadable[row][col] && !was_rebuilt) begin
             erased[row][col] = 1'b1;
             push(1, row, col, 0, 31, 1'b1);
+          end else if (error_first[row][col] >= 0 && !was_rebuilt) begin
+            erased[row][col] = 1'b1;
+            push_window(row, col, error_first[row][col], error_last[row][col]);
           end else begin
             push(1, row, col);
           end
@@ -192,7 +208,7 @@ module tracker_back_end
         end
       endcase
     end
-    survivor_ready <= $urandom_range(99) < ready_percent;
+    survivor_ready <= rst_n && $urandom_range(99) < ready_percent;
   end
 
 endmodule
