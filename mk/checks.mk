@@ -64,6 +64,20 @@ flat-timing:
 	@$(if $(filter $(FLAT_LEVELS),$(LEVEL)),,$(error LEVEL must be one of $(FLAT_LEVELS)))
 	python3 scripts/flat_timing/flat_timing.py --level $(LEVEL) --build $(BUILD) --out $(CHECKS_DIR)/flat
 
+# ingest to macro write latency of the workload run with the write watch bound
+# to the macros, on the RTL and on the synthesized and final netlists of the top
+# and its partitions; it reads the netlists and never builds them, and takes the
+# registers and clock gate from scripts/latency/sequential_cells.v
+LATENCY_THREADS ?= 4
+LATENCY_OUT ?= $(CHECKS_DIR)/latency
+
+.PHONY: latency
+latency:
+	python3 scripts/latency/latency.py --out $(LATENCY_OUT) --threads $(LATENCY_THREADS) \
+	  --rtl $(top_RTL) $(slice_RTL) $(tracker_RTL) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --netlist synth $(top_DIR)/synth.v $(slice_DIR)/synth.v $(tracker_DIR)/synth.v \
+	  --netlist final $(top_DIR)/final.v $(slice_DIR)/final.v $(tracker_DIR)/final.v
+
 # channels of the narrowed floorplan against the base revision's routed demand
 .PHONY: check-channels
 check-channels:

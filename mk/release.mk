@@ -35,7 +35,7 @@ handoff-check:
 # summary at the end lists them all.
 SIGNOFF_OUT := $(BUILD)/release
 SIGNOFF_STEPS := layouts signoff-slice signoff-tracker signoff-top signoff-narrow \
-  flat-timing clock floorplan pins channels views scan four-state
+  flat-timing clock floorplan pins channels views latency scan four-state
 SIGNOFF_RECORD ?= --record
 # cores for each of the two runs side by side; more ran the machine out of memory
 SIGNOFF_JOBS ?= 6
@@ -50,16 +50,17 @@ release_step = mkdir -p $(SIGNOFF_OUT); if ( $(2) ) > $(SIGNOFF_OUT)/$(1).log 2>
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
 	@$(call release_step,layouts,$(MAKE) --no-print-directory slice-abstract tracker-abstract top-final narrow-final handoff)
-	@$(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & \
-	  $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); wait
-	@$(call release_step,signoff-top,signoff run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)) & \
-	  $(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); wait
+	@{ $(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); } & \
+	  { $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); }; wait
+	@{ $(call release_step,signoff-top,signoff run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); } & \
+	  { $(call release_step,signoff-narrow,signoff run signoff/ppe_top_narrowed.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); }; wait
 	@$(call release_step,flat-timing,$(MAKE) --no-print-directory flat-timing LEVEL=top && $(MAKE) --no-print-directory flat-timing LEVEL=narrow)
 	@$(call release_step,clock,$(MAKE) --no-print-directory check-clock)
 	@$(call release_step,floorplan,$(MAKE) --no-print-directory check-floorplan)
 	@$(call release_step,pins,$(MAKE) --no-print-directory check-pins)
 	@$(call release_step,channels,$(MAKE) --no-print-directory check-channels)
 	@$(call release_step,views,$(MAKE) --no-print-directory handoff-check)
+	@$(call release_step,latency,$(MAKE) --no-print-directory latency)
 	@$(call release_step,scan,$(MAKE) --no-print-directory scan SCAN_STAGE=final)
 	@$(call release_step,four-state,$(MAKE) --no-print-directory four-state)
 	@failed=$$(grep -l fail $(SIGNOFF_OUT)/*.result | wc -l); echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed, logs in $(SIGNOFF_OUT)"; \
