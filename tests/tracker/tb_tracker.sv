@@ -828,7 +828,25 @@ module tb_tracker;
     check(data == 32'd32, "first read after the register port reset");
   endtask
 
-  // core reset alone in mid-chunk, with a read in flight
+  // Core reset alone in mid-chunk, with a read in flight. The reset runs in a
+  // process of its own, not a fork, because the simulator's split functions
+  // lose a fork's join inside this long initial sequence.
+  logic core_reset_busy = 1'b0;
+
+  always @(posedge core_reset_busy) begin
+    repeat (3) @(posedge clk);
+    #0.2;
+    rst_n = 1'b0;
+    repeat (10) @(posedge clk);
+    #0.2;
+    rst_n = 1'b1;
+    for (int wait_cycle = 0; wait_cycle < 256; wait_cycle++) begin
+      @(posedge clk);
+      check(!ingest_ready, "ingest ready before the status clear ended");
+    end
+    core_reset_busy = 1'b0;
+  end
+
   task automatic core_reset();
     logic [31:0] data;
     reg_write(CTRL, 32'd1);
@@ -836,23 +854,9 @@ module tb_tracker;
     u_back_end.push(0, 0, 0);
     u_back_end.push(0, 0, 1);
     repeat (30) @(posedge clk);
-    fork
-      begin
-        reg_read(STATUS, data);
-      end
-      begin
-        repeat (3) @(posedge clk);
-        #0.2;
-        rst_n = 1'b0;
-        repeat (10) @(posedge clk);
-        #0.2;
-        rst_n = 1'b1;
-        for (int wait_cycle = 0; wait_cycle < 256; wait_cycle++) begin
-          @(posedge clk);
-          check(!ingest_ready, "ingest ready before the status clear ended");
-        end
-      end
-    join
+    core_reset_busy = 1'b1;
+    reg_read(STATUS, data);
+    wait (!core_reset_busy);
     check(data[3:0] == 4'h8, $sformatf("read across the core reset gave %0h", data));
     wait_source_idle();
     expect_register(FAULT, 32'h3ff, 32'h002, "FAULT after the core reset");
