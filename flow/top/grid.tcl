@@ -8,7 +8,9 @@ define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
+# A pair of M8 straps lies in each bus channel, since the north channel's
+# rows, which hold the update bus, dropped 11 mV on VSS 14 um from the nearest.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 20.592 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 # the V6 cuts of a via array need 45 nm between them, more than the default pitch leaves
