@@ -15,20 +15,19 @@ bench ``tests/slice`` names its runs the same way. The tracker unit bench
 model of the back end and stand-ins for the slices, and it passes only if every step
 passes.
 
-The bench results below were run on commit 0493421. The twelve top-level runs
-passed through the sign-off command (``signoff run signoff/ppe_top.toml --only
-design,bench``), and ``+test=workload`` printed 1000. The eight runs of the slice
-unit bench and the tracker unit bench passed under Verilator, as the sign-off
-compiles them. Mutants were drawn by the sign-off command on the bench of commit
-d8d1aae (``signoff run ... --only bench,mutants`` at each level) and were not drawn
-again on 0493421.
+The bench results below come from the whole sign-off runs of commits b6fc39b (slice),
+b505c2e (tracker) and f4839b9 (both tops). The twelve top-level runs passed through
+the sign-off command in each, and ``+test=workload`` printed 1000. The slice unit
+bench (ten runs) and the tracker unit bench (the whole sequence and
+``+test=error_change``) ran as second benches of their levels' runs. Mutants were
+drawn by the sign-off command in the same runs.
 
 =======  ===================  ===================
 Level    Mutants caught, all  In control logic
 =======  ===================  ===================
 top      30 of 30             19 of 20
-tracker  28 of 30             19 of 20
-slice    27 of 30             19 of 20
+tracker  29 of 30             19 of 20
+slice    29 of 30             20 of 20
 =======  ===================  ===================
 
 A finding that a layout run covers names the make target or sign-off check, and its

@@ -3,12 +3,14 @@ Cells added by the flow, by kind
 
 The engine comes out of first synthesis with 24,047 cells in a slice, 19,043 in the
 tracker and 8,106 in the top, 123,337 in all, near the requirements' estimate of
-125,000. Routed, the same levels hold 36,127, 26,966 and 14,003 cells (the narrowed
-top 14,529), 185,477 in the base engine. The added cells were counted by kind with
-``make cell-kinds`` (``scripts/cells/cell_kinds.py``) on the layouts in ``build/`` at
-commit 1580908. The slice and tracker layouts are the ones signed off at 0493421 (the
-slice's sign-off report names the same ``final.def``), and both tops were built from
-the files of 1580908, the top with its own port buffers and trimmed partition taps.
+125,000. Routed, the same levels hold 36,127, 26,966 and 14,030 cells (the narrowed
+top 13,876), 185,504 in the base engine. The added cells were counted by kind with
+``make cell-kinds`` (``scripts/cells/cell_kinds.py``). The partition columns and the
+hold analysis below were made on the layouts of commit 1580908, whose slice and
+tracker are the ones signed off at 0493421 and again at b6fc39b (the same
+``final.def``). The top and narrow columns were counted again on the layouts of
+b6fc39b, with a port buffer at every top port and the clock trim after routing; the
+analysis of the tops' hold buffers further down is of 1580908.
 
 How the cells are counted
 -------------------------
@@ -50,21 +52,21 @@ Kind                                   slice     tracker   top       narrow
 first synthesis                        24,047    19,043    8,106     8,106
 taps                                   1,029     441       3,047     3,047
 end caps                               1,704     1,704     186       186
-fill (not in the cell count)           420,208   148,676   556,593   539,112
+fill (not in the cell count)           420,208   148,676   557,296   540,890
 decaps                                 0         0         0         0
-port buffers                           592       779       445       445
-clock tree: builder buffers            427       575       168       183
-clock tree: delay and pad cells        634       485       17        14
+port buffers                           592       779       453       453
+clock tree: builder buffers            427       575       161       169
+clock tree: delay and pad cells        634       485       17        17
 clock tree: memory clock buffers       8         3         0         0
 clock tree: trunk and partition taps   0         0         10        10
-scan enable tree                       431       248       95        122
-electrical repair                      3,949     1,214     3,921     3,947
-setup repair: buffers                  92        1         343       384
-setup repair: rebuilt logic            146       116       13        30
-hold buffers                           6,150     4,703     899       1,319
+scan enable tree                       431       248       117       111
+electrical repair                      3,949     1,214     3,824     3,946
+setup repair: buffers                  92        1         225       261
+setup repair: rebuilt logic            146       116       12        23
+hold buffers                           6,150     4,703     1,121     805
 tie cells                              0         12        0         0
-removed from synthesis                 349       213       14        31
-routed cells                           36,127    26,966    14,003    14,529
+removed from synthesis                 349       213       16        25
+routed cells                           36,127    26,966    14,030    13,876
 =====================================  ========  ========  ========  ========
 
 Resizing changes no count: 1,473 slice cells, 3,037 tracker cells and 1,531 top cells
@@ -78,7 +80,7 @@ The stage logs give the same counts for taps, end caps, fill, port buffers, the 
 builder's buffers, the flow's delay and memory clock cells, and hold buffers at every
 level. The setup buffers that the logs count and the layout lacks are in the scan
 enable tree (the slice's 156 are 92 plus 64) or were removed later. The placer's
-electrical repair has no count in the logs, only its area (282 um2 in the slice), so
+electrical repair has no count in the logs, only its area (3,824     3,946
 its 3,949 slice cells rest on the placed DEF alone. The top's ``reg_clk`` port buffer
 is the one added cell outside the clock kinds that drives a clock net.
 
@@ -157,6 +159,12 @@ the final slack above the margin. Six of the tracker's ingest inputs missed hold
 2 ps at the fast corner while its margin was 5 ps, before their budgets were set
 (*First full pass to GDS at every level*), so those paths want a look of their own.
 The top was not estimated, because no sign-off timing of its present layout exists.
+
+The smaller margins were not tried for this release. They change both partitions'
+layouts, which both top revisions read through the same signed-off views, so each
+level would be built and signed off again; the release kept the partitions that had
+passed. The estimate stands as the next step for the engine's size, and is listed in
+the README with this reason.
 
 What was read
 -------------

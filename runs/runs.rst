@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below was made with ``make`` with 8 threads, from a clean checkout of the
+Every run below was made with ``make`` with 8 threads (7 from 1d81f4d on), from a clean checkout of the
 commit named or, where the commit is marked with a star, from the working tree on top
 of it with only the flow changed (here: hold repaired at the fast corner too, and the
 tracker's update strip). Timing is at the slow corner (SS, 0.63 V, 100 C) with
@@ -11,7 +11,8 @@ corner only, and from 0493421 the worst of the slow and fast corners. Overflow i
 global router's count of gcell edges over capacity, and the DRC figure the detailed
 router's markers. From 0493421 the global router reports edges over its adjusted
 capacity (6 in the slice, 195 in the tracker, 252 in the top, 241 in the narrowed
-top), all with free tracks, so no edge is over its real capacity. "repair" is the
+top; 345 and 745 in the two tops at 5d6f2e7), all with free tracks, so no edge is
+over its real capacity. "repair" is the
 repair on the routed design, whose timing is on extracted parasitics.
 
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
@@ -55,6 +56,14 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 754d9f9    narrow   clock tree   +0.016   0        0.020    not run    not run       channels
 754d9f9    narrow   route        +0.006   0        0.012    0          0             channels
 754d9f9    narrow   repair       +0.017   0        0.018    0          0             channels
+5d6f2e7    top      placement    -0.343   -11.309  0.003    not run    not run       channels
+5d6f2e7    top      clock tree   -0.018   -0.018   0.020    not run    not run       channels
+5d6f2e7    top      route        -0.045   -0.089   0.007    0          0             channels
+5d6f2e7    top      repair       +0.015   0        0.018    0          0             channels
+5d6f2e7    narrow   placement    -0.264   -6.888   -0.008   not run    not run       channels
+5d6f2e7    narrow   clock tree   +0.004   0        0.020    not run    not run       channels
+5d6f2e7    narrow   route        +0.013   0        0.015    0          0             channels
+5d6f2e7    narrow   repair       +0.013   0        0.018    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -67,3 +76,9 @@ Records of the runs that decided something:
 * ``r05_tracker_signoff.rst``: the tracker's first whole sign-off run and what stopped it.
 * ``r06_full_pass.rst``: every level to GDS, the top's clock tree and routing, and
   whole sign-off runs of 0493421.
+* ``r07_cell_kinds.rst``: the cells that each flow step adds, by kind, and why hold
+  buffers are most of them in the partitions.
+* ``r08_channel_prediction.rst``: the channel check's prediction for the narrowed top
+  beside its routed use per layer.
+* ``r09_port_buffers_and_clock_trim.rst``: a buffer at every top port, and the clock
+  window held on the routed, flat arrivals.

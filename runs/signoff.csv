@@ -1,5 +1,6 @@
 name,figure,value
 ppe_slice,bench_ingest_beats_per_kcycle,1000
+ppe_slice,bench_row_interleave_beats_per_kcycle,676
 ppe_slice,cell_area_um2,5543.08
 ppe_slice,core_area_um2,32223.1
 ppe_slice,die_area_um2,33027.2
@@ -27,6 +28,7 @@ ppe_top-base,synth_cells,8106
 ppe_top-base,timed_endpoints,13676
 ppe_top-base,wire_length_um,443163
 ppe_tracker,bench_ingest_beats_per_kcycle,1000
+ppe_tracker,bench_row_interleave_beats_per_kcycle,676
 ppe_tracker,cell_area_um2,3929.27
 ppe_tracker,core_area_um2,12471.8
 ppe_tracker,die_area_um2,13090.5
