@@ -304,20 +304,16 @@ sign-off runs and ``make flat-timing``.
 Open items
 ==========
 
-* No level of the hand-off is signed off. The hand-off of 1580908 was built from a
-  work tree with changes (``-dirty`` in its manifest).
-* The plan's clock window of 480 to 560 ps was missed on the layouts of 754d9f9,
-  with registers between 479 and 578 ps at the slow corner and 99 ps of skew against
-  the 100 ps limit (``make check-clock``). The check on the handed-off layouts is
-  TBD.
+* The base top's own registers are clocked 486 to 561 ps at the slow corner, 1 ps
+  past the plan's window of 480 to 560 ps (``make check-clock``, layouts of
+  f4839b9). Insertion (561 of 600 ps) and skew (75 ps at SS, 86 ps at FF, of 100)
+  hold, and every register of the narrowed top lies inside the window.
 * In the shift mode, with ``scan_en`` held at 1, OpenSTA disables the ``CLK`` to
   ``GCLK`` arc of the kit's integrated clock gates as constant, so ``clk`` stops at
   every gate and each top's shift-mode session leaves 2,225 endpoints unconstrained
-  at every corner (``make handoff-check`` on the hand-off of 1580908). The
-  functional mode is clean.
-* The narrowed top's whole sign-off run on the layouts of 754d9f9 stopped before
-  its IR, DRC and LVS checks, so its static drop is TBD.
-* Five or more chunks of one row interleaved at distinct beats sustain 5 beats per
-  8 cycles, not one a cycle.
+  at every corner. ``make handoff-check`` notes them, and the sign-off command times
+  them in its own runs. The functional mode is clean.
+* Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
+  1,000 cycles, not one a cycle.
 * The SRAM macros have a typical-only Liberty model derated by 10% at every corner,
   so all timing on macro paths is an estimate.

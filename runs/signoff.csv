@@ -14,19 +14,35 @@ ppe_slice,synth_cells,24047
 ppe_slice,timed_endpoints,36702
 ppe_slice,wire_length_um,461826
 ppe_top-base,bench_ingest_beats_per_kcycle,1000
-ppe_top-base,cell_area_um2,1915.58
-ppe_top-base,core_area_um2,180206
-ppe_top-base,die_area_um2,182448
+ppe_top-base,bench_row_interleave_beats_per_kcycle,676
+ppe_top-base,cell_area_um2,1955.67
+ppe_top-base,core_area_um2,181243
+ppe_top-base,die_area_um2,183505
 ppe_top-base,excepted_endpoints,8
 ppe_top-base,exceptions,6
-ppe_top-base,hold_slack_ns,0.016871
+ppe_top-base,hold_slack_ns,0.01527
 ppe_top-base,max_delays_ns,6
 ppe_top-base,period_ns,1
-ppe_top-base,power_mw,303.304
-ppe_top-base,setup_slack_ns,0.02212
+ppe_top-base,power_mw,274.865
+ppe_top-base,setup_slack_ns,0.014824
 ppe_top-base,synth_cells,8106
 ppe_top-base,timed_endpoints,13676
-ppe_top-base,wire_length_um,443163
+ppe_top-base,wire_length_um,454194
+ppe_top-narrowed,bench_ingest_beats_per_kcycle,1000
+ppe_top-narrowed,bench_row_interleave_beats_per_kcycle,676
+ppe_top-narrowed,cell_area_um2,1994.35
+ppe_top-narrowed,core_area_um2,176054
+ppe_top-narrowed,die_area_um2,178262
+ppe_top-narrowed,excepted_endpoints,8
+ppe_top-narrowed,exceptions,6
+ppe_top-narrowed,hold_slack_ns,0.017512
+ppe_top-narrowed,max_delays_ns,6
+ppe_top-narrowed,period_ns,1
+ppe_top-narrowed,power_mw,303.812
+ppe_top-narrowed,setup_slack_ns,0.011067
+ppe_top-narrowed,synth_cells,8106
+ppe_top-narrowed,timed_endpoints,13676
+ppe_top-narrowed,wire_length_um,444009
 ppe_tracker,bench_ingest_beats_per_kcycle,1000
 ppe_tracker,bench_row_interleave_beats_per_kcycle,676
 ppe_tracker,cell_area_um2,3929.27

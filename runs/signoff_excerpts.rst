@@ -1,13 +1,125 @@
 Sign-off report excerpts
 ========================
 
-Lines copied from the console output of whole ``signoff run`` runs, with notes left
-out. The partitions were built at commit 0493421; their layouts (DEF) are the same at
-every later commit up to 9f87efe, which only stopped the GDS merge from writing time
-stamps.
+Lines copied from the console output of whole ``signoff run`` runs, with most notes
+left out. The runs of release 1.0 come first; the runs of earlier commits follow under
+their own heading.
+
+Release 1.0
+-----------
+
+ppe_slice, make signoff of b6fc39b
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run by ``make signoff`` from a clean clone of b6fc39b, with ``--record``. The clone
+stood outside the project's usual folder, so the lock was not compared there
+(``signoff lock`` passes in the project).
+
+::
+
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  coverage     3 of 3 items passed
+            note: lines: 100.0% by the design's own bench alone
+            note: branches: 100.0% by the design's own bench alone
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    figures: synth_cells=24047 die_area_um2=33027 cell_area_um2=5543.1 power_mw=66.835
+             setup_slack_ns=0.06324 hold_slack_ns=0.016388 timed_endpoints=36702
+             bench_row_interleave_beats_per_kcycle=676
+    SIGNOFF PASS ppe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt,
+             levels, faults, record
+
+ppe_tracker, make signoff of b6fc39b and whole run of b505c2e
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In ``make signoff`` of b6fc39b the tracker failed one check, whose build could not
+compile the new unit bench step for a core reset (the simulator lost a fork's join
+in a split function)::
+
+    ERROR coverage     1 of 2 items passed
+            error run: make exited with 2: Vbench___024root__72.cpp:2834:82: error:
+            '__Vfork_2__sync' was not declared in this scope
+    SIGNOFF FAIL ppe_tracker (not signed off): 26 passed; failed: coverage
+
+b505c2e runs that step's reset in a process of its own. The whole run of b505c2e, in
+the project with ``--record`` (the tracker's layout is the same DEF)::
+
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+            note: lines: 98.8% by the design's own bench alone
+            note: branches: 97.4% by the design's own bench alone
+    PASS  bench        16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 3 (all): rtl/ppe_tracker_lookup.sv:742: u_control.rst_n stuck
+            at 1 in 'if (!rst_n) begin', in the logic of u_lookup.new_erasure
+            note: survivor 93 (control): rtl/ppe_tracker_lookup.sv:277: 'head_kind !=
+            KIND_ROW_PARITY' stuck at 1, in the logic of u_lookup.rebuild_active
+    figures: synth_cells=19043 die_area_um2=13091 cell_area_um2=3929.3 power_mw=28.96
+             setup_slack_ns=0.01351 hold_slack_ns=0.015018 timed_endpoints=23310
+    SIGNOFF PASS ppe_tracker: 28 passed; not applicable: frozen, antenna, rebuilt,
+             levels, faults, record
+
+ppe_top, narrowed revision, f4839b9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ppe_top_narrowed.toml --record``, in the project's folder, on
+the layouts of f4839b9::
+
+    PASS  lock         1 of 1 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    figures: synth_cells=8106 die_area_um2=1.7826e+05 cell_area_um2=1994.4 power_mw=303.81
+             setup_slack_ns=0.011067 hold_slack_ns=0.017512 timed_endpoints=13676
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults,
+             record
+
+ppe_top, base revision, f4839b9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole run of the base top started while the tracker's run of b505c2e was
+still writing its report folder, and its levels check found no finished tracker run::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       1 of 2 items passed
+            fail ppe_tracker: no run of its own has judged this GDS
+    PASS  goals        2 of 2 items passed
+    figures: synth_cells=8106 die_area_um2=1.8351e+05 cell_area_um2=1955.7 power_mw=274.86
+             setup_slack_ns=0.014824 hold_slack_ns=0.01527 timed_endpoints=13676
+    SIGNOFF FAIL ppe_top-base (not signed off): 28 passed; failed: levels
+
+``signoff run signoff/ppe_top.toml --only levels`` then gave ``PASS levels 2 of 2
+items passed``, and the whole run was repeated:
+
+The repeated whole run had not ended when this file was written.
+
+Earlier runs
+------------
 
 ppe_slice, 0493421
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -31,7 +143,7 @@ The slice's whole run was repeated on commit e1ce42a, with the GDS written witho
 stamps: ``SIGNOFF PASS ppe_slice: 27 passed``, with the same figures.
 
 ppe_tracker, 0493421
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -51,7 +163,7 @@ ppe_tracker, 0493421
              goals, faults, record
 
 ppe_top, base revision, 0493421
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 
@@ -79,7 +191,7 @@ between the partitions' M6 pins and the M7 straps. Commit 754d9f9 gives both an 
 pitch.
 
 ppe_top, narrowed revision, 754d9f9 (cut short)
------------------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The run stopped when the machine ran out of memory with four runs side by side; the
 checks that had finished:
@@ -94,7 +206,7 @@ checks that had finished:
     PASS  grid         7 of 7 items passed
 
 ppe_top, base revision, 754d9f9
--------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ::
 

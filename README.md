@@ -13,68 +13,99 @@ review of the plan is `doc/design_review.rst`.
 
 ![routed narrowed top](runs/narrow_final.png)
 
-The picture is the routed and filled narrowed top at commit 0493421
-(`make narrow-picture PICTURE_STAGE=final`): the tracker at the west end and slices 0 to 3
-running east, with the bus channels north and south.
+The picture is the routed and filled narrowed top of commit f4839b9
+(`make narrow-picture PICTURE_STAGE=final`): the tracker at the west end behind the
+strip of port buffers, and slices 0 to 3 running east, with the bus channels north
+and south.
 
-**Status: not signed off.** Both partitions gave SIGNOFF PASS in whole runs at 0493421,
-whose layouts later commits keep unchanged. The base top's whole run at 0493421 failed
-DRC on V6 spacing in its grid's via arrays, mended in 754d9f9, and is open on one item
-that is a fault of the command (see Open items). Both tops route with no marker and
-positive slack at 754d9f9; their whole runs on that layout are described in
-`runs/signoff_excerpts.rst`, as far as they ran. RTL freeze is declared at 4fd5d0b.
-Every known miss is listed in `signoff/pending`.
+**Status: not signed off as a whole.** The installed sign-off command gives SIGNOFF PASS
+for the slice (`make signoff` of b6fc39b), the tracker (whole run of b505c2e) and the
+narrowed top (whole run of f4839b9), and the base top passes every check in its whole run of f4839b9 but levels, which failed only because the run started while the tracker's run was still writing its report (`--only levels` passes alone); its whole run is being repeated. The partitions' layouts are
+the same DEF at all three commits, and the tops' layouts are those of f4839b9. Of the
+project's own checks on those layouts, flat timing, the scan shift simulation, the
+four-state check, the pin comparison, the channel check, the floorplan check, the
+hand-off read-back and the latency check pass. `make check-clock` fails by 1 ps: the
+base top's own registers reach 561 ps at the slow corner against the plan's 560 ps
+(listed). `make signoff` was not run again from a clean checkout after b6fc39b; the
+runs after it are listed in `runs/r10_release_runs.rst`. Every known miss is listed in
+`signoff/pending`. RTL freeze is declared at 4fd5d0b.
 
 ## Targets against measured results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. "signoff"
-means the installed `signoff` command, run whole on the commit named; the layouts of
-0493421 are recorded in `runs/r06_full_pass.rst` and `runs/runs.rst`, and excerpts of
-the reports in `runs/signoff_excerpts.rst`.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
+"signoff" is the installed `signoff` command run whole on the commit named, with
+`--record` (figures in `runs/signoff.csv`, excerpts in `runs/signoff_excerpts.rst`).
+The partitions' layouts are the same (same DEF) from 0493421 to f4839b9. The tops'
+layouts are those of f4839b9; the partition runs read the same layouts at b6fc39b
+(slice) and b505c2e (tracker), whose later commits change no file that the partitions
+are built from.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +63 ps, hold +16 ps (slice); +14 ps, +15 ps (tracker); +22 ps, +17 ps (base top) | signoff at 0493421 | met at every level signed off |
-| Flat timing across the levels | top +31.6 ps setup, +22.0 ps hold (SS), +240.5 and +17.3 ps (FF); narrowed +23.0, +33.9, +228.4, +13.0 ps | `make flat-timing` at 0493421 | met |
-| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000 | bench run workload, signoff bench at 0493421 | met for up to four chunks of one row interleaved; five or more at distinct beats give 5 beats per 8 cycles (listed) |
-| Ingest to macro write at most 12 cycles | 10 edges by construction | `doc/spec.rst`, Latency | not measured by a test |
-| Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker at 0493421 | met |
-| Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports | signoff slack, top at 0493421 | met |
-| Insertion at most 600 ps, skew within 100 ps | 479 to 578 ps, skew 99 ps (SS); 284 to 375 ps, skew 91 ps (FF), base top and partitions | `make check-clock` (`scripts/check_clock.py --stage final`) at 754d9f9 | met, with 1 ps of skew to spare; the plan's window of 480 to 560 ps is missed at both ends (listed) |
-| SLVT at most 25% of cells | slice 3.1%, tracker 9.3%, top 12.3% | `make check-floorplan` on the routed layouts at 0493421 | met |
-| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 56.1% and 59.8% routed | signoff placement and `check_floorplan.py` at 0493421 | met |
-| Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `check_floorplan.py top` at 0493421 | met |
-| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower | `make check-pins` at 754d9f9 | met |
-| Channel capacity of the narrowed top against the base's demand | smallest margin 347 tracks across the east channel, 75 on one layer (M7) | `make check-channels` at 754d9f9 | met |
-| Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing at 0493421 | met |
-| Static IR drop within 3% (1.5% a level) | slice 0.65%, tracker 0.50%; base top passes its 1.5% | signoff ir at 0493421 | estimates: the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,043 and 8,106 at first synthesis; 36,127, 26,966 and 13,986 routed | signoff size and placement at 0493421 | `PORT_QUEUE_DEPTH` is 2, set from first synthesis (`runs/r01_slice_sizing.rst`) |
-| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 28/30, 19/20; slice 27/30, 19/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker) | signoff mutants and coverage | met, in CI for the top |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +63 ps, hold +16 ps (slice); +14, +15 ps (tracker); base and narrowed top +14.8 and +11.1 ps setup, +15.3 and +17.5 ps hold | signoff slack (slice b6fc39b, tracker b505c2e, tops f4839b9) | met at every level |
+| Flat timing across the levels | base top +18.6 ps setup, +42.9 ps hold (SS), +226.7 and +16.3 ps (FF); narrowed +21.6, +42.9, +224.9, +17.3 ps | `make flat-timing` on the layouts of f4839b9 | met |
+| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 676 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 676 per 1000 (listed) |
+| Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict | `make latency` (5fcb3eb) on the RTL and on the synthesized and final netlists of the layouts of b6fc39b | met |
+| Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker b505c2e and tops f4839b9 | met |
+| Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, tops f4839b9 | met |
+| Insertion at most 600 ps, skew within 100 ps | base 486 to 561 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals of f4839b9 | met; the plan's window of 480 to 560 ps is missed by 1 ps by the base top's own registers (listed) |
+| SLVT at most 25% of cells | slice 2.4%, tracker 10.6%, base top 17.2%, narrowed 20.4% (routed) | `make check-floorplan` (partitions, placed) and the routed repair's summary (tops), f4839b9 | met |
+| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` at f4839b9 | met |
+| Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
+| Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` at f4839b9 | met |
+| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen at f4839b9 | met |
+| Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks across the east channel | `make check-channels` at f4839b9; predicted and routed use in `runs/r08_channel_prediction.rst` | met |
+| Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
+| Static IR drop within 3% (1.5% a level) | slice 0.65%, tracker 0.50%, base top 1.32%, narrowed top 1.39% | signoff ir | met; estimates, since the macro power is the specification's figure |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,043 and 8,106 at first synthesis; 36,127, 26,966, 14,030 and 13,876 routed | signoff size, `make cell-kinds` (`runs/r07_cell_kinds.rst`) | met at synthesis; hold buffers are half the added cells of the partitions (listed) |
+| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker) | signoff mutants and coverage | met, in CI for the top |
+
+## Release 1.0
+
+Release 1.0 is not tagged yet. Its `make signoff` from a clean checkout ran at
+b6fc39b and found two faults, mended in b505c2e (the tracker's coverage build) and
+f4839b9 (the base top's static drop), whose levels were then signed off one run at a
+time (`runs/r10_release_runs.rst`). The release wants one more `make signoff` from a
+clean checkout of the release commit, `signoff run --release` on each level with
+nothing open, and the tag.
+
+| Level | Verdict | Run |
+| --- | --- | --- |
+| ppe_slice | SIGNOFF PASS, 27 passed | `make signoff` of b6fc39b |
+| ppe_tracker | SIGNOFF PASS, 28 passed | whole run of b505c2e (FAIL on coverage in `make signoff` of b6fc39b) |
+| ppe_top, base | SIGNOFF FAIL, 28 passed, failed: levels (the tracker's run was not finished when it started); `--only levels` then PASS; whole run repeated | whole runs of f4839b9 |
+| ppe_top, narrowed | SIGNOFF PASS, 30 passed (frozen against the base: ports and pin order) | whole run of f4839b9 |
 
 ## Outline
 
 The outline is fixed with the RTL freeze. The tracker is 56.376 um wide (its 3 macros
 and its cells at 54% starting utilization) and each slice 142.236 um (8 macros and its
-cells at 53%), all 232.2 um tall. Partition origins lie on the 144 nm grid that holds
-the M3 and M5 track pitches, with channels of 15 um rounded down to it, a 1.152 um west
-margin and a 9.984 um east channel. Bus channels of 14.976 um lie north and south. The
-base die is 695.964 x 262.152 um (2.65 to 1), 36 um wider than the plan's 660 um
-because the slices take 142 um at 53%. The narrowed die is 675.964 um wide.
+cells at 53%), all 232.2 um tall (33,027 and 13,091 um2, under the goals of 33,100 and
+13,150). At the top, a strip of rows 3.024 um wide along the west edge holds the
+buffers of the west ports, and the tracker stands east of it. Partition origins lie on
+the 144 nm grid that holds the M3 and M5 track pitches, with channels of 15 um rounded
+down to it and a 9.984 um east channel. Bus channels of 14.976 um lie north and south.
+The base die is 699.996 x 262.152 um (183,505 um2, under the goal of 184,000), 40 um
+wider than the plan's 660 um because the slices take 142 um at 53% and the port buffer
+strip 4 um. The narrowed die is 679.996 um wide (178,262 um2).
 
 ## Building
 
 ```
 make top-final narrow-final        # every level to GDS, each stage saved under build/
-make handoff                       # GDS, LEF, Liberty, netlist, SPEF and SDC of each level
+make handoff                       # views of every level and a manifest (build/handoff)
+make handoff-check                 # reads the views back
 make signoff                       # every level from sources, the sign-off runs and own checks
 make ci                            # the test command that .ci/run calls
 ```
 
-Every stage reruns only when the content of its inputs changes. `build/` is never
-committed. The tools each step runs, with their versions, are listed in
-`tools/README.rst`. The project needs the installed `signoff` command, the kit under
-`$FLOW_HOME/platforms/asap7`, OpenROAD, KLayout, Verilator and the four team tools named
-there.
+Every stage reruns only when the content of its inputs changes, and the layout stages
+repeat exactly at the default thread count (7). `build/` is never committed. The tools
+each step runs, with their versions, are listed in `tools/README.rst`. The project
+needs the installed `signoff` command, the kit under `$FLOW_HOME/platforms/asap7`,
+OpenROAD, KLayout (`$PYTHON_EXE` with its module), Verilator and the four team tools
+named there. `make signoff` runs the whole sign-off of the slice and tracker side by
+side, then of both tops, at 6 cores each; more ran this 48 GB machine out of memory.
 
 ## Tests
 
@@ -84,42 +115,58 @@ slice through global placement and its equivalence proof against the RTL, `signo
 project's own Python checks (`tests/`, `model/`). It prints a closing line
 `N passed, N failed`.
 
-The top-level testbench (`tb/ppe_tb.sv`) has twelve runs; the slice and tracker have unit
-benches of their own (`tests/slice`, `tests/tracker`). The project's own checks, each
-seen to fail on bad inputs in `tests/`: `make check-clock` (insertion and skew across
-the levels), `make check-floorplan`, `make check-pins`, `make check-channels`,
-`make check-port-buffers`, `make flat-timing LEVEL=top|narrow`, `make scan` (shift
-through every chain of the netlists) and `make four-state`.
+The top-level testbench (`tb/ppe_tb.sv`) has twelve runs, each checked against the
+reference model (`model/ppe_model.py`); the slice and tracker have unit benches of their
+own (`tests/slice`, `tests/tracker`), which their sign-off runs include. The project's
+own checks, each seen to fail on bad inputs in `tests/`:
+
+| Check | What it judges |
+| --- | --- |
+| `make flat-timing LEVEL=top\|narrow` | setup and hold of each top with its partitions' netlists and extraction in place, at SS and FF, and the register arrivals that the clock check reads |
+| `make check-clock` | every register of every level of both tops against the window of 480 to 560 ps, insertion at most 600 ps and skew within 100 ps, on the flat arrivals; each partition against its own window |
+| `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
+| `make check-pins` | the narrowed top's west and south pins where the base has them, east pins moved 20 um with the edge, no north pin |
+| `make check-channels` | the narrowed top's channel tracks against the base's routed demand |
+| `make handoff-check` | the hand-off views read back in a timing session of the level above, and each GDS against its LEF |
+| `make latency` | ingest to macro write at most 12 edges on every beat without contention, on the RTL, synthesized and final netlists |
+| `make scan` | a pattern shifted through every chain of each level's netlist and of the chip |
+| `make four-state` | no control output unknown after reset, in four-state simulation |
+| `make cell-kinds` | the cells that each flow step added, by kind (`runs/r07_cell_kinds.rst`) |
 
 ## RTL freeze
 
 RTL freeze is declared at commit 4fd5d0b. From then on every change under `rtl/` needs
-a reason from a report, a review or a failing test, recorded in `runs/`.
+a reason from a report, a review or a failing test, recorded in `runs/`. No RTL file
+has changed since.
 
 ## Open items
 
-- The top's sign-off electrical check counts the ports that run straight to the
-  tracker's pins as ports without a buffer, since it reads the tracker through its
-  Liberty view alone. Each of them meets a port buffer inside the tracker, which
-  `make check-port-buffers` checks through the tracker's netlist. Listed as a fault of the
-  command.
-- The plan's clock window of 480 to 560 ps is missed: registers lie between 479 and
-  578 ps; the requirements' insertion and skew bounds hold, with skew at 99 ps of 100.
-- Whole sign-off runs of both tops on the layouts of 754d9f9, and of the partitions
-  after it, were cut short when several runs side by side ran out of memory; the runs
-  that finished are in `runs/signoff_excerpts.rst`. The partitions' layouts are those
-  that passed at 0493421.
-- Five or more chunks of one row interleaved at distinct beats sustain 5 beats per
-  8 cycles.
-- Mutants that survive the draws: in the tracker's draw, 3 (`new_erasure` without its
-  reset, cleared on the first reset edge before anything reads it), 30
-  (`table_failed[6]` stuck at 1, which shows only if a chunk's error bit changes within
-  the chunk, which the interface forbids and the specification leaves undefined) and 93
-  (a row-parity test in `rebuild_active`, whose value every reader has dropped by
-  then); in the top's draw, 104 (`held_skip[0]` stuck at 0 in the staging buffer, which
-  changes only when discarded beats leave, with no figure in the documents to test).
-  These rest on reasoning, not on a proof.
+- The base top's own registers are clocked 486 to 561 ps at the slow corner, 1 ps past
+  the plan's window of 480 to 560 ps. The requirements' bounds hold (insertion 561 ps
+  of 600, skew 75 ps at SS and 86 ps at FF of 100), and the narrowed top lies inside the
+  window (`signoff/pending`, clock/levels/top/slow). The top's own tree spreads over
+  75 ps in this build, and the threshold-flavour swaps at its root move it in steps too
+  coarse for 1 ps.
+- Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
+  1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
+  deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
+  throughput/row_interleave).
+- Hold buffers are half of the cells that the flow adds to the partitions (6,150 of the
+  slice's 12,429 and 4,703 of the tracker's 8,136). Repair margins of 10 ps after the
+  tree and 5 ps after routing would take out up to about 18,800 of them in the engine
+  (`runs/r07_cell_kinds.rst`). They were not tried for this release, since they change
+  both signed-off partitions and so every level.
+- Mutants that survive or rest on more than a test: tracker 93 (a row-parity test in
+  `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof)
+  and top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
+  by one cycle in one contrived scenario; no documented rule bounds that timing, so no
+  test pins it). Slice 15 and tracker 3 were shown equivalent to the original RTL by
+  k-induction proofs (sby with yices, depth 1) of a miter of the mutated against the
+  original RTL; those proof scripts were run beside the project and are not in it.
+- The shift-mode read-back of the tops' views leaves 2,225 endpoints unconstrained,
+  because OpenSTA stops `clk` at the kit's clock gates when their test enable is held
+  at 1. `make handoff-check` notes them and the sign-off command times them.
 - The tracker's placement timing moves by up to 100 ps with small netlist changes; the
   staging buffer's `read_index` path and the `upd_ready` input are near the limit.
-- The rule that a rebuild pass ends only once its drains and clears are released has a
-  tracker unit bench step (`rebuild_held_release`) but no run of the top-level bench.
+- The SRAM macros have a typical-only timing view, derated by 10% at every corner, so
+  timing on macro paths and the IR figures are estimates.
