@@ -67,8 +67,11 @@ Final runs
 The layouts of f4839b9 were built in the project's build folder with
 ``make top-final narrow-final``; the partitions' layouts are unchanged. Each top was
 then signed off whole with ``--record``, the two side by side at 6 cores each, and the
-project's own checks were run on the same layouts. Their verdicts and figures are in
-the README and in ``signoff_excerpts.rst``.
+project's own checks were run on the same layouts. The narrowed top gave SIGNOFF
+PASS (30 passed). The base top's first run failed levels alone, because it started
+while the tracker's run of b505c2e was still writing its report folder; its second
+whole run gave SIGNOFF PASS (29 passed). Figures are in the README and in
+``signoff_excerpts.rst``.
 
 What was not run
 ----------------

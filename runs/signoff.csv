@@ -23,7 +23,7 @@ ppe_top-base,exceptions,6
 ppe_top-base,hold_slack_ns,0.01527
 ppe_top-base,max_delays_ns,6
 ppe_top-base,period_ns,1
-ppe_top-base,power_mw,274.865
+ppe_top-base,power_mw,303.825
 ppe_top-base,setup_slack_ns,0.014824
 ppe_top-base,synth_cells,8106
 ppe_top-base,timed_endpoints,13676

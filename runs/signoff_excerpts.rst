@@ -113,7 +113,20 @@ still writing its report folder, and its levels check found no finished tracker 
 ``signoff run signoff/ppe_top.toml --only levels`` then gave ``PASS levels 2 of 2
 items passed``, and the whole run was repeated:
 
-The repeated whole run had not ended when this file was written.
+::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    figures: synth_cells=8106 die_area_um2=1.8351e+05 cell_area_um2=1955.7 power_mw=303.82
+             setup_slack_ns=0.014824 hold_slack_ns=0.01527 timed_endpoints=13676
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults,
+             record
 
 Earlier runs
 ------------

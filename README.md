@@ -19,8 +19,8 @@ strip of port buffers, and slices 0 to 3 running east, with the bus channels nor
 and south.
 
 **Status: not signed off as a whole.** The installed sign-off command gives SIGNOFF PASS
-for the slice (`make signoff` of b6fc39b), the tracker (whole run of b505c2e) and the
-narrowed top (whole run of f4839b9), and the base top passes every check in its whole run of f4839b9 but levels, which failed only because the run started while the tracker's run was still writing its report (`--only levels` passes alone); its whole run is being repeated. The partitions' layouts are
+at every level: the slice (`make signoff` of b6fc39b), the tracker (whole run of b505c2e) and the
+narrowed top (whole run of f4839b9), and the base top (second whole run of f4839b9; the first failed only levels, having started while the tracker's run was still writing its report). The partitions' layouts are
 the same DEF at all three commits, and the tops' layouts are those of f4839b9. Of the
 project's own checks on those layouts, flat timing, the scan shift simulation, the
 four-state check, the pin comparison, the channel check, the floorplan check, the
@@ -73,7 +73,7 @@ nothing open, and the tag.
 | --- | --- | --- |
 | ppe_slice | SIGNOFF PASS, 27 passed | `make signoff` of b6fc39b |
 | ppe_tracker | SIGNOFF PASS, 28 passed | whole run of b505c2e (FAIL on coverage in `make signoff` of b6fc39b) |
-| ppe_top, base | SIGNOFF FAIL, 28 passed, failed: levels (the tracker's run was not finished when it started); `--only levels` then PASS; whole run repeated | whole runs of f4839b9 |
+| ppe_top, base | SIGNOFF PASS, 29 passed (a first run failed levels only, started before the tracker's run had ended) | whole runs of f4839b9 |
 | ppe_top, narrowed | SIGNOFF PASS, 30 passed (frozen against the base: ports and pin order) | whole run of f4839b9 |
 
 ## Outline
