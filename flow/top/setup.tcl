@@ -24,6 +24,7 @@ set scan_first_stages {*.meta*}
 # clock arrival window of the registers, root delay cells to reach it, skew and hold margin
 set insertion_limits {480 560}
 set window_center 520.0
+set window_margin 5.0
 
 # the clock script pads the root and the partition taps itself
 set root_delays {}

@@ -104,6 +104,29 @@ foreach tap [$block getInsts] {
     [$inst getName] $before [clock_arrival $pin_name] $target $swaps]
 }
 
+# The top's own registers: where their spread leaves less than a margin on
+# either side of the window, the root buffers of the gated branches that start
+# it are slowed first, which narrows the spread; the delay cells at the root
+# then centre them.
+proc register_spread {} {
+  lassign [insertion_range clk] early late
+  return [expr {$late - $early}]
+}
+lassign $insertion_limits low high
+set spread_target [expr {$high - $low - 2 * $window_margin}]
+set gated {}
+foreach cell [$block getInsts] {
+  if {[regexp {^clkbuf_0__[0-9]+_$} [$cell getName]]} {
+    lappend gated $cell
+  }
+}
+set before [register_spread]
+if {$before > $spread_target} {
+  set swaps [trim_chain $gated register_spread $spread_target]
+  puts [format "clock: top registers spread from %.1f to %.1f ps at the gated branches' roots, target %.1f, %d flavour swaps" \
+    $before [register_spread] $spread_target $swaps]
+}
+
 # the top's own registers, centred in the window by the delay cells at their root
 set chain {}
 foreach cell [$block getInsts] {
