@@ -10,9 +10,9 @@ is reused unchanged in both revisions of the top. The engine has one supply
 asynchronous register port clock (``reg_clk``, 200 MHz). Its ports, protocols,
 registers and port budgets are given in the *Taiyin-PPE interface*.
 
-Each figure names the run that gave it. The layouts handed off are those of commit
-f4839b9 (both tops) and of 0493421 (both partitions, the same DEF at every later
-commit).
+Each figure names the run that gave it. The layouts handed off are those that
+``make signoff`` of commit 708340b built from a clean checkout. The partitions' DEF
+is the same from 0493421 on, and the narrowed top's from f4839b9 on.
 
 
 Revisions and outline
@@ -26,8 +26,8 @@ base, with 10 um channels between the partitions instead of 15 um.
 ========  ==========  =================  ========  ================================
 Revision  Level       Die (um)           Channels  Source
 ========  ==========  =================  ========  ================================
-base      ``top``     699.996 x 262.152  15 um     hand-off LEF, layouts of f4839b9
-narrowed  ``narrow``  679.996 x 262.152  10 um     hand-off LEF, layouts of f4839b9
+base      ``top``     699.996 x 262.152  15 um     hand-off LEF, layouts of 708340b
+narrowed  ``narrow``  679.996 x 262.152  10 um     hand-off LEF, layouts of 708340b
 ========  ==========  =================  ========  ================================
 
 The die height is the 232.2 um of the partitions between two bus channels of
@@ -70,7 +70,7 @@ tracker. ``clk`` and ``scan_en`` are the exceptions: ``clk`` enters the clock tr
 and the top's tree directly, and ``scan_en`` enters its own buffer tree.
 
 The counts are those of the pin comparison of the two revisions' hand-off DEF at
-f4839b9 (``scripts/pins/pins.py compare``, the command of ``make check-pins``), the
+708340b (``scripts/pins/pins.py compare``, the command of ``make check-pins``), the
 south count covering both south groups. The exact shape of every pin is in the LEF
 and DEF of each revision, and ``python3 scripts/pins/pins.py table LAYOUT.def
 OUT.tsv`` lists them by edge.
@@ -87,7 +87,7 @@ Clocks
 ======
 
 ``clk`` enters on M5 at the southwest corner of the south edge, between x = 3.984
-and 4.008 um in both revisions (hand-off LEF, layouts of f4839b9). A trunk in the
+and 4.008 um in both revisions (hand-off LEF, layouts of 708340b). A trunk in the
 south channel carries it to each partition's clock pin, and a tree of its own serves
 the top's registers. ``reg_clk`` enters on M5 on the south edge beside the register
 port, between x = 18.336 and 18.360 um, and runs to the tracker, where it clocks
@@ -119,7 +119,7 @@ register arrival of the whole engine after the ``clk`` pin, and the mean arrival
 the port budgets count from, without derates. The slow and fast figures come from the
 flat timing of each top with every level's netlist and extraction in place and a
 ``BUFx4_ASAP7_75t_R`` driving ``clk`` (``make flat-timing`` and ``make check-clock``,
-layouts of f4839b9). The typical figures come from the view stage, which measures
+layouts of 708340b). The typical figures come from the view stage, which measures
 the top's arrival at each partition pin plus that partition's own insertion with an
 ideal edge at ``clk`` (``ppe_top_typical.insertion`` of the hand-off), and come out
 about 20 ps earlier for that reason.
@@ -127,13 +127,14 @@ about 20 ps earlier for that reason.
 =======  ==============  ==============  ====================  ======
 Corner   Base (ps)       Narrowed (ps)   Mean, base/narrowed   Skew
 =======  ==============  ==============  ====================  ======
-slow     486 to 561      490 to 555      522.8 / 522.7         75, 65
-typical  343.8 to 413.4  340.2 to 409.1  not measured
-fast     282 to 368      278 to 363      321.3 / 319.1         86, 86
+slow     483 to 558      490 to 555      522.6 / 522.7         75, 65
+typical  342.5 to 413.4  340.2 to 409.1  not measured
+fast     282 to 368      278 to 363      321.2 / 319.1         86, 86
 =======  ==============  ==============  ====================  ======
 
-The base top's own registers end 1 ps past the plan's window at the slow corner
-(486 to 561 ps); every other register of both tops lies inside it. ``reg_clk``
+Every register of both tops lies inside the plan's window at the slow corner; the
+base top's own registers are clocked 483 to 554 ps and the narrowed top's 490 to
+551 ps. ``reg_clk``
 reaches its 77 registers in the tracker within 115 ps at the slow corner and 72 ps at
 the fast corner.
 
@@ -211,10 +212,10 @@ holds only where the chip's own drop along each strap is small.
 ============  =====================  ===================================
 Level         Static drop (of 1.5%)  Source
 ============  =====================  ===================================
-slice         0.65%                  sign-off at 0493421
-tracker       0.50%                  sign-off at 0493421
-base top      1.32%                  sign-off ir of the base top at f4839b9
-narrowed top  1.39%                  sign-off ir of the narrowed top at f4839b9
+slice         0.65%                  sign-off ir at 708340b
+tracker       0.50%                  sign-off ir at 708340b
+base top      1.32%                  sign-off ir of the base top at 708340b
+narrowed top  1.39%                  sign-off ir of the narrowed top at 708340b
 ============  =====================  ===================================
 
 These figures are estimates, because the macro power is the specification's
@@ -238,7 +239,7 @@ Bits         Level    Flops a chain               Source
 ``[12:9]``   slice 1  as slice 0
 ``[16:13]``  slice 2  as slice 0
 ``[20:17]``  slice 3  as slice 0
-``[24:21]``  top      603, 604, 604, 604          place stage of the top, layouts of f4839b9
+``[24:21]``  top      603, 604, 604, 604          place stage of the top, layouts of 708340b
 ===========  =======  ==========================  =============================================
 
 ``make scan`` shifts a pattern through every chain of the routed netlists.
@@ -304,10 +305,6 @@ sign-off runs and ``make flat-timing``.
 Open items
 ==========
 
-* The base top's own registers are clocked 486 to 561 ps at the slow corner, 1 ps
-  past the plan's window of 480 to 560 ps (``make check-clock``, layouts of
-  f4839b9). Insertion (561 of 600 ps) and skew (75 ps at SS, 86 ps at FF, of 100)
-  hold, and every register of the narrowed top lies inside the window.
 * In the shift mode, with ``scan_en`` held at 1, OpenSTA disables the ``CLK`` to
   ``GCLK`` arc of the kit's integrated clock gates as constant, so ``clk`` stops at
   every gate and each top's shift-mode session leaves 2,225 endpoints unconstrained

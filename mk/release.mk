@@ -36,6 +36,8 @@ handoff-check:
 SIGNOFF_OUT := $(BUILD)/release
 SIGNOFF_STEPS := layouts signoff-slice signoff-tracker signoff-top signoff-narrow \
   flat-timing clock floorplan pins channels views latency scan four-state
+# make signoff SIGNOFF_RECORD=--release runs each level's release bars instead,
+# against the committed record, which a release run may not write.
 SIGNOFF_RECORD ?= --record
 # cores for each of the two runs side by side; more ran the machine out of memory
 SIGNOFF_JOBS ?= 6

@@ -11,7 +11,7 @@ corner only, and from 0493421 the worst of the slow and fast corners. Overflow i
 global router's count of gcell edges over capacity, and the DRC figure the detailed
 router's markers. From 0493421 the global router reports edges over its adjusted
 capacity (6 in the slice, 195 in the tracker, 252 in the top, 241 in the narrowed
-top; 345 and 745 in the two tops at 5d6f2e7), all with free tracks, so no edge is
+top; 345 and 745 in the two tops at 5d6f2e7, 599 and 797 at 708340b), all with free tracks, so no edge is
 over its real capacity. "repair" is the
 repair on the routed design, whose timing is on extracted parasitics.
 
@@ -64,6 +64,14 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 5d6f2e7    narrow   clock tree   +0.004   0        0.020    not run    not run       channels
 5d6f2e7    narrow   route        +0.013   0        0.015    0          0             channels
 5d6f2e7    narrow   repair       +0.013   0        0.018    0          0             channels
+708340b    top      placement    -0.202   -1.002   -0.002   not run    not run       channels
+708340b    top      clock tree   -0.006   -0.023   0.019    not run    not run       channels
+708340b    top      route        -0.020   -0.021   -0.018   0          0             channels
+708340b    top      repair       +0.000   0        0.016    0          0             channels
+708340b    narrow   placement    -0.292   -6.637   -0.006   not run    not run       channels
+708340b    narrow   clock tree   -0.007   -0.007   0.020    not run    not run       channels
+708340b    narrow   route        +0.023   0        -0.004   0          0             channels
+708340b    narrow   repair       +0.021   0        0.018    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -82,3 +90,7 @@ Records of the runs that decided something:
   beside its routed use per layer.
 * ``r09_port_buffers_and_clock_trim.rst``: a buffer at every top port, and the clock
   window held on the routed, flat arrivals.
+* ``r10_release_runs.rst``: ``make signoff`` of b6fc39b, what it found, and the whole
+  runs of b505c2e and f4839b9 that followed.
+* ``r11_release_1_0.rst``: the base top's clock window held by a trim of its gated
+  branches, ``make signoff`` of 708340b from a clean checkout, and the release runs.

@@ -15,19 +15,19 @@ ppe_slice,timed_endpoints,36702
 ppe_slice,wire_length_um,461826
 ppe_top-base,bench_ingest_beats_per_kcycle,1000
 ppe_top-base,bench_row_interleave_beats_per_kcycle,676
-ppe_top-base,cell_area_um2,1955.67
+ppe_top-base,cell_area_um2,1951.1
 ppe_top-base,core_area_um2,181243
 ppe_top-base,die_area_um2,183505
 ppe_top-base,excepted_endpoints,8
 ppe_top-base,exceptions,6
-ppe_top-base,hold_slack_ns,0.01527
+ppe_top-base,hold_slack_ns,0.015274
 ppe_top-base,max_delays_ns,6
 ppe_top-base,period_ns,1
-ppe_top-base,power_mw,303.825
-ppe_top-base,setup_slack_ns,0.014824
+ppe_top-base,power_mw,303.799
+ppe_top-base,setup_slack_ns,0.011282
 ppe_top-base,synth_cells,8106
 ppe_top-base,timed_endpoints,13676
-ppe_top-base,wire_length_um,454194
+ppe_top-base,wire_length_um,454023
 ppe_top-narrowed,bench_ingest_beats_per_kcycle,1000
 ppe_top-narrowed,bench_row_interleave_beats_per_kcycle,676
 ppe_top-narrowed,cell_area_um2,1994.35

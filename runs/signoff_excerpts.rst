@@ -2,11 +2,111 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The runs of release 1.0 come first; the runs of earlier commits follow under
-their own heading.
+left out. The runs of ``make signoff`` of 708340b come first; the runs of earlier
+commits follow under their own headings.
 
-Release 1.0
------------
+make signoff of 708340b
+-----------------------
+
+Lines copied from the console logs of ``make signoff`` run from a clean clone of
+708340b with an empty build folder, each level run whole with ``--record``; the
+clone stood beside the project, so the lock was compared. Checks that the lines
+below leave out passed too (see ``r11_release_1_0.rst`` for the counts).
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        15 of 15 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    figures: bench_ingest_beats_per_kcycle=1000 bench_row_interleave_beats_per_kcycle=676 synth_cells=24047 die_area_um2=33027 core_area_um2=32223 cell_area_um2=5543.1 wire_length_um=4.6183e+05 power_mw=66.835 period_ns=1 setup_slack_ns=0.06324 hold_slack_ns=0.016388 timed_endpoints=36702 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    figures: bench_ingest_beats_per_kcycle=1000 bench_row_interleave_beats_per_kcycle=676 synth_cells=19043 die_area_um2=13091 core_area_um2=12472 cell_area_um2=3929.3 wire_length_um=2.4045e+05 power_mw=28.96 period_ns=1 setup_slack_ns=0.01351 hold_slack_ns=0.015018 timed_endpoints=23310 exceptions=8 excepted_endpoints=908 max_delays_ns=6
+    SIGNOFF PASS ppe_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_top, base revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    figures: bench_ingest_beats_per_kcycle=1000 bench_row_interleave_beats_per_kcycle=676 synth_cells=8106 die_area_um2=1.8351e+05 core_area_um2=1.8124e+05 cell_area_um2=1951.1 wire_length_um=4.5402e+05 power_mw=303.8 period_ns=1 setup_slack_ns=0.011282 hold_slack_ns=0.015274 timed_endpoints=13676 exceptions=6 excepted_endpoints=8 max_delays_ns=6
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  design       14 of 14 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    figures: bench_ingest_beats_per_kcycle=1000 bench_row_interleave_beats_per_kcycle=676 synth_cells=8106 die_area_um2=1.7826e+05 core_area_um2=1.7605e+05 cell_area_um2=1994.4 wire_length_um=4.4401e+05 power_mw=303.81 period_ns=1 setup_slack_ns=0.011067 hold_slack_ns=0.017512 timed_endpoints=13676 exceptions=6 excepted_endpoints=8 max_delays_ns=6
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Runs of b6fc39b to f4839b9
+--------------------------
 
 ppe_slice, make signoff of b6fc39b
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -13,68 +13,60 @@ review of the plan is `doc/design_review.rst`.
 
 ![routed narrowed top](runs/narrow_final.png)
 
-The picture is the routed and filled narrowed top of commit f4839b9
-(`make narrow-picture PICTURE_STAGE=final`): the tracker at the west end behind the
-strip of port buffers, and slices 0 to 3 running east, with the bus channels north
-and south.
+The picture is the routed and filled narrowed top (`make narrow-picture
+PICTURE_STAGE=final`), drawn from the layout of f4839b9, which `make signoff` of
+708340b rebuilt DEF for DEF: the tracker at the west end behind the strip of port
+buffers, and slices 0 to 3 running east, with the bus channels north and south.
 
-**Status: not signed off as a whole.** The installed sign-off command gives SIGNOFF PASS
-at every level: the slice (`make signoff` of b6fc39b), the tracker (whole run of b505c2e) and the
-narrowed top (whole run of f4839b9), and the base top (second whole run of f4839b9; the first failed only levels, having started while the tracker's run was still writing its report). The partitions' layouts are
-the same DEF at all three commits, and the tops' layouts are those of f4839b9. Of the
-project's own checks on those layouts, flat timing, the scan shift simulation, the
-four-state check, the pin comparison, the channel check, the floorplan check, the
-hand-off read-back and the latency check pass. `make check-clock` fails by 1 ps: the
-base top's own registers reach 561 ps at the slow corner against the plan's 560 ps
-(listed). `make signoff` was not run again from a clean checkout after b6fc39b; the
-runs after it are listed in `runs/r10_release_runs.rst`. Every known miss is listed in
-`signoff/pending`. RTL freeze is declared at 4fd5d0b.
+**Status.** `make signoff` of 708340b, run from a clean checkout with an empty build
+folder, rebuilt every level from its sources to GDS and gave SIGNOFF PASS with the
+installed sign-off command at every level: ppe_slice (28 passed), ppe_tracker (28),
+the base top (29) and the narrowed top (30, frozen against the base). Thirteen of its
+fourteen steps passed; the clock check found every register of both tops inside the
+plan's window and failed only because the window's row was still in
+`signoff/pending`, which the check requires to be removed once nothing fails under
+it (removed since; `runs/r11_release_1_0.rst`). The release runs are in the release
+section below. Open: five or more chunks of one row interleaved sustain 676 beats per
+1,000 cycles, not one a cycle (`signoff/pending`), and the weaknesses listed under
+Open items. RTL freeze is declared at 4fd5d0b.
 
 ## Targets against measured results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
-"signoff" is the installed `signoff` command run whole on the commit named, with
-`--record` (figures in `runs/signoff.csv`, excerpts in `runs/signoff_excerpts.rst`).
-The partitions' layouts are the same (same DEF) from 0493421 to f4839b9. The tops'
-layouts are those of f4839b9; the partition runs read the same layouts at b6fc39b
-(slice) and b505c2e (tracker), whose later commits change no file that the partitions
-are built from.
+Figures are from `make signoff` of 708340b, run from a clean checkout with an empty
+build folder (`runs/r11_release_1_0.rst`): the installed `signoff` command run whole
+on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
+`runs/signoff_excerpts.rst`) and the project's own checks on the same layouts. They
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +63 ps, hold +16 ps (slice); +14, +15 ps (tracker); base and narrowed top +14.8 and +11.1 ps setup, +15.3 and +17.5 ps hold | signoff slack (slice b6fc39b, tracker b505c2e, tops f4839b9) | met at every level |
-| Flat timing across the levels | base top +18.6 ps setup, +42.9 ps hold (SS), +226.7 and +16.3 ps (FF); narrowed +21.6, +42.9, +224.9, +17.3 ps | `make flat-timing` on the layouts of f4839b9 | met |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +63.2 ps, hold +16.4 ps (slice); +13.5, +15.0 ps (tracker); base and narrowed top +11.3 and +11.1 ps setup, +15.3 and +17.5 ps hold | signoff slack | met at every level |
+| Flat timing across the levels | base top +5.3 ps setup, +42.7 ps hold (SS), +226.7 and +16.3 ps (FF); narrowed +21.6, +42.9, +224.9, +17.3 ps | `make flat-timing` | met |
 | Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 676 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 676 per 1000 (listed) |
-| Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict | `make latency` (5fcb3eb) on the RTL and on the synthesized and final netlists of the layouts of b6fc39b | met |
-| Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker b505c2e and tops f4839b9 | met |
-| Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, tops f4839b9 | met |
-| Insertion at most 600 ps, skew within 100 ps | base 486 to 561 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals of f4839b9 | met; the plan's window of 480 to 560 ps is missed by 1 ps by the base top's own registers (listed) |
-| SLVT at most 25% of cells | slice 2.4%, tracker 10.6%, base top 17.2%, narrowed 20.4% (routed) | `make check-floorplan` (partitions, placed) and the routed repair's summary (tops), f4839b9 | met |
-| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` at f4839b9 | met |
+| Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
+| Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
+| Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
+| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 483 to 558 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met (the run's check failed only on the stale pending row, removed since) |
+| SLVT at most 25% of cells | slice 2.4%, tracker 10.6% (placed); base top 16.6%, narrowed 20.4% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
+| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` | met |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
-| Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` at f4839b9 | met |
-| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen at f4839b9 | met |
-| Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks across the east channel | `make check-channels` at f4839b9; predicted and routed use in `runs/r08_channel_prediction.rst` | met |
+| Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` | met |
+| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
+| Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks across the east channel | `make check-channels`; predicted and routed use in `runs/r08_channel_prediction.rst` | met |
 | Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
 | Static IR drop within 3% (1.5% a level) | slice 0.65%, tracker 0.50%, base top 1.32%, narrowed top 1.39% | signoff ir | met; estimates, since the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,043 and 8,106 at first synthesis; 36,127, 26,966, 14,030 and 13,876 routed | signoff size, `make cell-kinds` (`runs/r07_cell_kinds.rst`) | met at synthesis; hold buffers are half the added cells of the partitions (listed) |
-| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker) | signoff mutants and coverage | met, in CI for the top |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,037 and 8,101 in the final netlists, buffers and ties aside; 36,127, 26,966, 13,897 and 14,461 after the routed repair | signoff size; the repair's summary; cells by kind in `runs/r07_cell_kinds.rst` (f4839b9) | met; hold buffers are half the added cells of the partitions (listed) |
+| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker), 99.1% and 98.0% (top) | signoff mutants and coverage | met, in CI for the top |
 
 ## Release 1.0
 
-Release 1.0 is not tagged yet. Its `make signoff` from a clean checkout ran at
-b6fc39b and found two faults, mended in b505c2e (the tracker's coverage build) and
-f4839b9 (the base top's static drop), whose levels were then signed off one run at a
-time (`runs/r10_release_runs.rst`). The release wants one more `make signoff` from a
-clean checkout of the release commit, `signoff run --release` on each level with
-nothing open, and the tag.
-
-| Level | Verdict | Run |
-| --- | --- | --- |
-| ppe_slice | SIGNOFF PASS, 27 passed | `make signoff` of b6fc39b |
-| ppe_tracker | SIGNOFF PASS, 28 passed | whole run of b505c2e (FAIL on coverage in `make signoff` of b6fc39b) |
-| ppe_top, base | SIGNOFF PASS, 29 passed (a first run failed levels only, started before the tracker's run had ended) | whole runs of f4839b9 |
-| ppe_top, narrowed | SIGNOFF PASS, 30 passed (frozen against the base: ports and pin order) | whole run of f4839b9 |
+Release 1.0 is made from the commit that records `make signoff` of 708340b; its
+sources are those of 708340b. Its release run is `make signoff
+SIGNOFF_RECORD=--release` from a clean checkout of that commit, which rebuilds every
+level and runs `signoff run --release` on each against the committed record
+(`runs/signoff.csv`); its verdicts and the tag follow in the next commit. On the
+layouts of 708340b, `signoff run --release` gave SIGNOFF PASS for ppe_slice (29
+passed) and ppe_tracker (29 passed).
 
 ## Outline
 
@@ -96,6 +88,7 @@ make top-final narrow-final        # every level to GDS, each stage saved under 
 make handoff                       # views of every level and a manifest (build/handoff)
 make handoff-check                 # reads the views back
 make signoff                       # every level from sources, the sign-off runs and own checks
+make signoff SIGNOFF_RECORD=--release   # the same with each level's release run
 make ci                            # the test command that .ci/run calls
 ```
 
@@ -141,12 +134,6 @@ has changed since.
 
 ## Open items
 
-- The base top's own registers are clocked 486 to 561 ps at the slow corner, 1 ps past
-  the plan's window of 480 to 560 ps. The requirements' bounds hold (insertion 561 ps
-  of 600, skew 75 ps at SS and 86 ps at FF of 100), and the narrowed top lies inside the
-  window (`signoff/pending`, clock/levels/top/slow). The top's own tree spreads over
-  75 ps in this build, and the threshold-flavour swaps at its root move it in steps too
-  coarse for 1 ps.
 - Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
