@@ -15,7 +15,8 @@ bench ``tests/slice`` names its runs the same way. The tracker unit bench
 model of the back end and stand-ins for the slices, and it passes only if every step
 passes.
 
-The bench results below come from the whole sign-off runs of commits b6fc39b (slice),
+The bench results below come from the whole sign-off runs of ``make signoff`` of
+708340b (every level, from a clean checkout), which repeat those of b6fc39b (slice),
 b505c2e (tracker) and f4839b9 (both tops). The twelve top-level runs passed through
 the sign-off command in each, and ``+test=workload`` printed 1000. The slice unit
 bench (ten runs) and the tracker unit bench (the whole sequence and

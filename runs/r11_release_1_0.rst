@@ -83,10 +83,31 @@ The row is removed in the commit that records this run.
 Release runs
 ------------
 
-Release 1.0 is made from the commit that records ``make signoff`` of 708340b; its
-sources are those of 708340b. Its release run is ``make signoff
-SIGNOFF_RECORD=--release`` from a clean checkout of that commit, which rebuilds every
-level and runs ``signoff run --release`` on each against the committed record
-(``runs/signoff.csv``); its verdicts and the tag follow in the next commit. On the
-layouts of 708340b, ``signoff run --release`` gave SIGNOFF PASS for ppe_slice (29
-passed) and ppe_tracker (29 passed).
+Release 1.0 is tagged ``v1.0`` on the commit that records its release run. Its
+sources are those of 708340b; fe6f016 and v1.0 add only records and documents.
+
+``make signoff SIGNOFF_RECORD=--release`` was run from a clean checkout of fe6f016 with
+an empty build folder. It rebuilt every level from its sources to GDS (the same DEF
+and GDS as ``make signoff`` of 708340b), ran ``signoff run --release`` on each level
+against the record of 708340b (``signoff.csv``), and then the project's own
+checks (all 14 steps passed, the clock check among them).
+
+=================  =================================================  ===========================================
+Level              Release run of fe6f016                             Open
+=================  =================================================  ===========================================
+ppe_tracker        SIGNOFF PASS, 29 passed                            nothing
+ppe_slice          SIGNOFF PASS, 29 passed                            the row-interleave rate
+ppe_top, base      SIGNOFF PASS, 30 passed                            the row-interleave rate, through its slices
+ppe_top, narrowed  SIGNOFF PASS, 31 passed (frozen against the base)  the row-interleave rate, through its slices
+=================  =================================================  ===========================================
+
+The tracker has nothing open. The slice, and both tops that hold four of it, carry
+one open item: five or more chunks of one row interleaved at distinct beats sustain
+676 beats per 1,000 cycles, not one a cycle (``signoff/pending``). The sign-off
+command does not judge that rate against the requirement, so their release runs pass
+its release bars with the item still open; they are released with it listed. The
+other open items are the weaknesses listed in the README.
+
+The clock check of the release run gave the same arrivals as that of 708340b, and
+passed, the window's row being gone from the pending list. Every step's log is in
+the run's build folder, which is not committed.

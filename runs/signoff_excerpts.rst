@@ -2,8 +2,76 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The runs of ``make signoff`` of 708340b come first; the runs of earlier
-commits follow under their own headings.
+left out. The release runs of fe6f016 come first, then the runs of ``make signoff``
+of 708340b; the runs of earlier commits follow under their own headings.
+
+Release runs of fe6f016
+-----------------------
+
+Lines copied from the console logs of ``make signoff SIGNOFF_RECORD=--release`` run
+from a clean clone of fe6f016 with an empty build folder: ``signoff run --release``
+on each level, against the record of 708340b. Only some checks are shown; each of
+the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ppe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ppe_top, base revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ppe_top, narrowed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-narrowed: 31 passed; not applicable: antenna, rebuilt, faults
 
 make signoff of 708340b
 -----------------------

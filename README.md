@@ -18,17 +18,17 @@ PICTURE_STAGE=final`), drawn from the layout of f4839b9, which `make signoff` of
 708340b rebuilt DEF for DEF: the tracker at the west end behind the strip of port
 buffers, and slices 0 to 3 running east, with the bus channels north and south.
 
-**Status.** `make signoff` of 708340b, run from a clean checkout with an empty build
-folder, rebuilt every level from its sources to GDS and gave SIGNOFF PASS with the
-installed sign-off command at every level: ppe_slice (28 passed), ppe_tracker (28),
-the base top (29) and the narrowed top (30, frozen against the base). Thirteen of its
-fourteen steps passed; the clock check found every register of both tops inside the
-plan's window and failed only because the window's row was still in
-`signoff/pending`, which the check requires to be removed once nothing fails under
-it (removed since; `runs/r11_release_1_0.rst`). The release runs are in the release
-section below. Open: five or more chunks of one row interleaved sustain 676 beats per
-1,000 cycles, not one a cycle (`signoff/pending`), and the weaknesses listed under
-Open items. RTL freeze is declared at 4fd5d0b.
+**Status: signed off, release 1.0, with one open item.** `make signoff
+SIGNOFF_RECORD=--release` from a clean checkout of fe6f016 (sources of 708340b)
+rebuilt every level to GDS and passed all 14 steps: `signoff run --release` gave
+SIGNOFF PASS for ppe_slice (29 passed), ppe_tracker (29), the base top (30) and the
+narrowed top (31, frozen against the base), and the project's own checks (flat
+timing, clock window, floorplan, pins, channels, view read-back, latency, scan and
+four-state) passed. The figures below are from `make signoff` of 708340b, whose
+layouts the release run rebuilt DEF for DEF and GDS for GDS, and which the release
+runs matched against the record. Open: five or more chunks of one row interleaved
+sustain 676 beats per 1,000 cycles, not one a cycle (`signoff/pending`), and the
+weaknesses listed under Open items. RTL freeze is declared at 4fd5d0b.
 
 ## Targets against measured results
 
@@ -46,7 +46,7 @@ are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 483 to 558 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met (the run's check failed only on the stale pending row, removed since) |
+| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 483 to 558 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met (in `make signoff` of 708340b the check failed only on the stale pending row, removed since; it passes in the release run) |
 | SLVT at most 25% of cells | slice 2.4%, tracker 10.6% (placed); base top 16.6%, narrowed 20.4% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
 | Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` | met |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
@@ -60,13 +60,28 @@ are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 ## Release 1.0
 
-Release 1.0 is made from the commit that records `make signoff` of 708340b; its
-sources are those of 708340b. Its release run is `make signoff
-SIGNOFF_RECORD=--release` from a clean checkout of that commit, which rebuilds every
-level and runs `signoff run --release` on each against the committed record
-(`runs/signoff.csv`); its verdicts and the tag follow in the next commit. On the
-layouts of 708340b, `signoff run --release` gave SIGNOFF PASS for ppe_slice (29
-passed) and ppe_tracker (29 passed).
+Release 1.0 is tagged `v1.0` on the commit that records its release run. Its
+sources are those of 708340b; fe6f016 and v1.0 add only records and documents.
+
+`make signoff SIGNOFF_RECORD=--release` was run from a clean checkout of fe6f016 with
+an empty build folder. It rebuilt every level from its sources to GDS (the same DEF
+and GDS as `make signoff` of 708340b), ran `signoff run --release` on each level
+against the record of 708340b (`runs/signoff.csv`), and then the project's own
+checks (all 14 steps passed, the clock check among them).
+
+| Level | Release run of fe6f016 | Open |
+| --- | --- | --- |
+| ppe_tracker | SIGNOFF PASS, 29 passed | nothing |
+| ppe_slice | SIGNOFF PASS, 29 passed | the row-interleave rate |
+| ppe_top, base | SIGNOFF PASS, 30 passed | the row-interleave rate, through its slices |
+| ppe_top, narrowed | SIGNOFF PASS, 31 passed (frozen against the base) | the row-interleave rate, through its slices |
+
+The tracker has nothing open. The slice, and both tops that hold four of it, carry
+one open item: five or more chunks of one row interleaved at distinct beats sustain
+676 beats per 1,000 cycles, not one a cycle (`signoff/pending`). The sign-off
+command does not judge that rate against the requirement, so their release runs pass
+its release bars with the item still open; they are released with it listed. The
+other open items are the weaknesses listed below.
 
 ## Outline
 
