@@ -13,10 +13,16 @@ proc route_trunk {nets layer} {
   set_net_routing -layers $layer $nets
 }
 
+# Hold repair pads only the ends that miss the margin. By default it also pads
+# ends that meet it narrowly, for coupling that the margins already cover.
+proc repair_tree_timing {hold_margin} {
+  repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # the router's own repair on extracted parasitics, which undoes rounds that lose
 proc repair_routed {rules setup_margin hold_margin drc_report} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -hold_args {-hold_missed_only}
   detailed_route -output_drc $drc_report
 }
 
