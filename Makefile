@@ -196,4 +196,5 @@ ci-flow: slice-place
 
 -include mk/ci.mk
 -include mk/checks.mk
+-include mk/proofs.mk
 -include mk/release.mk
