@@ -112,7 +112,8 @@ repeat exactly at the default thread count (7). `build/` is never committed. The
 each step runs, with their versions, are listed in `tools/README.rst`. The project
 needs the installed `signoff` command, the kit under `$FLOW_HOME/platforms/asap7`,
 OpenROAD, KLayout (`$PYTHON_EXE` with its module), Verilator and the four team tools
-named there. `make signoff` runs the whole sign-off of the slice and tracker side by
+named there, and `make mutant-proofs` needs Yosys with its SystemVerilog reader and
+ABC (`yosys-abc`). `make signoff` runs the whole sign-off of the slice and tracker side by
 side, then of both tops, at 6 cores each; more ran this 48 GB machine out of memory.
 
 ## Tests
@@ -140,6 +141,7 @@ own checks, each seen to fail on bad inputs in `tests/`:
 | `make scan` | a pattern shifted through every chain of each level's netlist and of the chip |
 | `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make cell-kinds` | the cells that each flow step added, by kind (`runs/r07_cell_kinds.rst`) |
+| `make mutant-proofs` | the surviving mutants slice 15 and tracker 3 against the original RTL, and changes of the same lines that must be found different |
 
 ## RTL freeze
 
@@ -159,12 +161,15 @@ has changed since.
   (`runs/r07_cell_kinds.rst`). They were not tried for this release, since they change
   both signed-off partitions and so every level.
 - Mutants that survive or rest on more than a test: tracker 93 (a row-parity test in
-  `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof)
-  and top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
+  `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof),
+  top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
   by one cycle in one contrived scenario; no documented rule bounds that timing, so no
-  test pins it). Slice 15 and tracker 3 were shown equivalent to the original RTL by
-  k-induction proofs (sby with yices, depth 1) of a miter of the mutated against the
-  original RTL; those proof scripts were run beside the project and are not in it.
+  test pins it) and slice 15 (address bit 2 of one macro of bank 3 inverted on every
+  access but the clear). `make mutant-proofs` proves tracker 3 (`new_erasure` without
+  its reset) equivalent to the original lookup, with every reset three cycles or longer
+  and outputs compared out of reset. It proves slice 15 equivalent to the original
+  slice only from the state after the clear, with no later reset, so slice 15 stays
+  listed (`runs/r12_mutant_proofs.rst`).
 - The shift-mode read-back of the tops' views leaves 2,225 endpoints unconstrained,
   because OpenSTA stops `clk` at the kit's clock gates when their test enable is held
   at 1. `make handoff-check` notes them and the sign-off command times them.
