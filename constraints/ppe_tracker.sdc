@@ -31,10 +31,10 @@ set register_port [at_mean_arrival reg_clk]
 # The register pins take the top's budget plus 50 ps for the south channel route.
 
 # The outputs run straight to the top's ports, whose reference is the top's own
-# registers. At the fast corner those are clocked up to 60 ps after the tracker's,
-# because the delay cells ahead of the tracker's clock pin shrink more than the
-# top's longer tree wires, so the outputs hold 60 ps past the tracker's own edge.
-set top_fast_lag -60
+# registers. At the fast corner those are clocked up to 20 ps after the tracker's
+# on average, and on-chip variation of the two trees' unshared 200 ps adds 20 ps,
+# so the outputs hold 40 ps past the tracker's own edge.
+set top_fast_lag -40
 
 # The top's ports take their reference from the top's registers at each corner,
 # which with on-chip variation can come up to 30 ps before the tracker's own at

@@ -473,7 +473,12 @@ which chain 4 holds the ``reg_clk`` domain, each slice has 4, and the top's own 
 have 4, giving the 25 pin pairs of ``scan_in`` and ``scan_out``. Clock gates take
 ``scan_en`` as their test enable. Scan flops are swapped in after the floorplan and
 stitched by location after a first global placement, so the RTL ties ``scan_out``
-low. The slice has 7,963 registers at the first synthesis, so a slice chain holds
+low. Once the clock tree is built, each clock's chains are stitched again leaf by
+leaf: the leaves in a serpentine of their centres, and the flops of each leaf in a
+serpentine of their own, cut into chains of equal length. A shift hop between two
+flops of one clock leaf meets hold without a buffer, because both flops share the
+whole clock path. In release 1.0, whose chains followed location alone, three hops in
+four crossed between leaves and two in three of those needed a hold buffer. The slice has 7,963 registers at the first synthesis, so a slice chain holds
 1,990 or 1,991 flops and a full load takes about 20 us at 100 MHz.
 
 
@@ -638,18 +643,67 @@ extracted arrivals. The outputs' 30 ps covers the top's port buffer into its 10 
 load and its stub (about 20 ps). The flat timing of both tops on their final
 layouts meets these paths at both corners, with the tracker's signed-off layout in
 place (``make flat-timing``, see the README). At the fast corner the top's registers
-are clocked up to 60 ps after the tracker's, because the delay cells ahead of the
-tracker's clock pin shrink more than the top's longer tree wires, so the outputs hold
-60 ps past the tracker's own edge (a minimum output delay of -60 ps). With on-chip
-variation the top's registers can also come up to 30 ps before the tracker's at that
-corner, so the inputs hold 30 ps more than the tracker alone needs (a minimum input
-delay of -30 ps).
+are clocked on average 4 ps (base) and 20 ps (narrowed) after the tracker's, in flat
+timing of release 1.0's layouts. With the 5% derates on the two trees' unshared
+200 ps or so, the top's reference can come 40 ps after the tracker's own edge, so the
+outputs hold 40 ps past that edge (a minimum output delay of -40 ps). Flat timing of
+release 1.0 met these ports with 114 ps of hold slack at the fast corner when they held
+60 ps, so the narrower budget leaves more than 70 ps. With on-chip variation the top's
+registers can also come up to 30 ps before the tracker's at that corner, so the inputs
+hold 30 ps more than the tracker alone needs (a minimum input delay of -30 ps).
 
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and outputs carry
 10 fF at the top and 4 fF at a partition. The crossings between ``clk`` and
 ``reg_clk`` are bounded by a maximum delay of one ``clk`` cycle, and each
 asynchronous reset by one cycle of its own clock up to its synchronizer, with hold
 dropped in both cases. There are no multicycle paths and no clock groups.
+
+
+Hold margins
+============
+
+Hold is repaired twice at every level, after the tree on placement estimates and on
+the routed extraction, at the slow and fast corners together. Both repairs come on top
+of the constraints' 8 ps of hold uncertainty and 5% derates, which sign-off applies as
+well, so each margin covers only what the repairing timer cannot see. Three effects
+were measured at the fast corner, endpoint by endpoint, over the endpoints with less
+than 30 ps of slack, on the layouts of release 1.0 (5e157d5) and of the first build
+with smaller margins (run record *Hold repair recovery*). The tables come from
+``scripts/hold/hold_margins.py`` on each stage's endpoint table and on the sign-off
+command's own timing tables.
+
+==============================================  ========  =========  ========  ========
+Effect (ps, worst and 1st percentile)            slice     tracker    top       narrowed
+==============================================  ========  =========  ========  ========
+sign-off against the routed repair's timer,      -3.5      -6.7       -5.5      -4.0
+release 1.0                                      (-2.0)    (-6.0)     (-2.2)    (-2.3)
+the same, first build with smaller margins       -3.2      -9.4       -7.1      -10.9
+flat timing of both tops against the level's     +2.2      +1.9       +1.3      +2.0
+own sign-off, release 1.0
+routed extraction against the placement          -14.0     -14.8      -10.6     -4.1
+estimate after the tree, release 1.0             (-5.4)    (-6.5)     (-3.1)    (-2.3)
+==============================================  ========  =========  ========  ========
+
+The largest differences to sign-off are on paths from input ports. Their budgets
+count from the register whose clock arrival lies nearest the mean (``at_mean_arrival``
+in the constraints), and a session with both corners loaded picks the register nearest
+the mean over both, while sign-off, one corner a session, picks the one nearest the
+mean at the fast corner. The two references differ by up to 11 ps there. Flat timing
+reads every partition endpoint at least 1.3 ps above that level's own sign-off, so
+the levels timed together need no margin of their own.
+
+The routed margin is therefore the worst difference to sign-off, rounded up, plus
+1 ps: 5 ps in the slice, 11 ps in the tracker and 12 ps at both tops. The margin after the
+tree adds the 1st percentile of the drift from placement estimates to extraction, so
+that the routed repair meets only the tail: 11 ps in the slice, 18 ps in the tracker
+and 16 ps at the tops, which share their margins.
+
+Both repairs pad only the endpoints that miss their margin. By default the router's
+repair also pads endpoints that meet the margin narrowly, for coupling and variation
+that these margins already cover. In release 1.0 that added 540 buffers to the
+tracker, whose worst endpoint already had 11.0 ps against a margin of 10 ps. The rest
+of the routed repair's overshoot (6.6 ps above its margin in the slice) is the step of
+one buffer, about 13 ps for a ``BUFx2_ASAP7_75t_R`` at the fast corner.
 
 
 Floorplan

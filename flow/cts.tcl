@@ -13,7 +13,7 @@ source $flow/$::env(FLOW_LEVEL)/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_tree_timing $hold_margin
 detailed_placement
 check_placement -verbose
 check_macros

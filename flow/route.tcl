@@ -17,6 +17,20 @@ report_wns
 report_tns
 
 detailed_route -output_drc $out/route_drc.rpt
+
+# Where markers are left, the nets they name lose their wires and are routed
+# again around the rest, which in a crowded channel often closes the route.
+set markers [report_route_markers $out/route_drc.rpt]
+for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+  foreach name [marked_nets $out/route_drc.rpt] {
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $out/route_drc.rpt
+  set markers [report_route_markers $out/route_drc.rpt]
+}
 check_placement -verbose
 check_supplies
 report_route_markers $out/route_drc.rpt

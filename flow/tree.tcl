@@ -40,4 +40,6 @@ if {[info exists partition_taps]} {
   check_partition_arrivals $partition_taps $insertion_limits
 }
 
+restitch_by_leaf $scan_chains $scan_first_stages
+
 write_db $out/tree.odb

@@ -10,6 +10,11 @@ proc even_clock_tree {skew} {
 proc route_trunk {nets layer} {
 }
 
+# timing repair once the tree is built, on placement estimates
+proc repair_tree_timing {hold_margin} {
+  repair_timing -setup -hold -hold_margin $hold_margin
+}
+
 # timing repair on a routed design, then the touched nets routed again
 proc repair_routed {rules setup_margin hold_margin drc_report} {
   estimate_parasitics -global_routing

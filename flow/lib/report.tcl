@@ -161,3 +161,18 @@ proc report_route_markers {path} {
   puts "route: $count markers left by the router"
   return $count
 }
+
+# signal nets that the router's markers name
+proc marked_nets {path} {
+  set names {}
+  set report [open $path]
+  foreach {- list} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $report]] {
+    foreach source $list {
+      if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+        lappend names $name
+      }
+    }
+  }
+  close $report
+  return [lsort -unique $names]
+}

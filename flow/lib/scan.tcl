@@ -163,3 +163,166 @@ proc stitch_scan_chains {chains first_stage_patterns {band 10.0}} {
     }
   }
 }
+
+# Once the tree is built, each clock's flops are chained leaf by leaf: the
+# leaves in a serpentine of their centres, the flops of a leaf in a serpentine
+# of their own. A hop between flops of one leaf meets hold unbuffered, where
+# one between leaves needed a hold buffer one time in three.
+proc chain_flops {net} {
+  set flops {}
+  foreach pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] eq "SI"} {
+      lappend flops [$pin getInst]
+    }
+  }
+  return $flops
+}
+
+proc serpentine_key {x y band_dbu} {
+  set row [expr {$y / $band_dbu}]
+  if {$row % 2} {
+    set x [expr {-$x}]
+  }
+  return [list $row $x]
+}
+
+proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
+  set block [ord::get_db_block]
+  set band_dbu [expr {int($band * [$block getDefUnits])}]
+
+  # each chain's head net, behind the scan_in port and its buffer, and the
+  # pin that takes its last flop's output
+  foreach chain $chains {
+    lassign $chain clock scan_in scan_out
+    set net [[$block findBTerm $scan_in] getNet]
+    while {[llength [chain_flops $net]] == 0} {
+      set next "NULL"
+      foreach pin [$net getITerms] {
+        if {[[$pin getMTerm] getName] eq "A"} {
+          set next [[[$pin getInst] findITerm Y] getNet]
+        }
+      }
+      if {$next eq "NULL"} {
+        error "no scan flop behind $scan_in"
+      }
+      set net $next
+    }
+
+    # back from scan_out through its buffers to the last flop's output
+    set port [$block findBTerm $scan_out]
+    set sink $port
+    set tail [$port getNet]
+    while 1 {
+      set driver ""
+      foreach pin [$tail getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || [$driver findITerm SI] ne "NULL" || [$driver findITerm A] eq "NULL"} {
+        break
+      }
+      set sink [$driver findITerm A]
+      set tail [$sink getNet]
+    }
+    if {$driver eq "" || [$driver findITerm SI] eq "NULL"} {
+      error "chain $scan_in does not end at a scan flop before $scan_out"
+    }
+    dict set head_of $scan_in $net
+    dict set sink_of $scan_in $sink
+    dict lappend chains_of $clock $chain
+  }
+
+  # flops of each leaf net, keyed by the leaf's centre and their own place
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL"} {
+      continue
+    }
+    set clock [clock_root [$inst findITerm CLK]]
+    set leaf [[$inst findITerm CLK] getNet]
+    lassign [$inst getLocation] x y
+    dict lappend leaves_of $clock $leaf
+    dict lappend members_of $leaf [list $x $y $inst]
+  }
+  foreach clock [dict keys $chains_of] {
+    set keyed {}
+    foreach leaf [lsort -unique [dict get $leaves_of $clock]] {
+      set members [dict get $members_of $leaf]
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 0]}]
+        set sum_y [expr {$sum_y + [lindex $member 1]}]
+      }
+      set centre [serpentine_key [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}] $band_dbu]
+      foreach member $members {
+        lassign $member x y inst
+        set first 1
+        foreach pattern $first_stage_patterns {
+          if {[string match $pattern [$inst getName]]} {
+            set first 0
+          }
+        }
+        lappend keyed [list $first {*}$centre [$leaf getName] {*}[serpentine_key $x $y $band_dbu] $inst]
+      }
+    }
+    set ordered [lsort -integer -index 5 $keyed]
+    set ordered [lsort -integer -index 4 $ordered]
+    set ordered [lsort -index 3 $ordered]
+    set ordered [lsort -integer -index 2 $ordered]
+    set ordered [lsort -integer -index 1 $ordered]
+
+    set domain_chains [dict get $chains_of $clock]
+    set count [llength $domain_chains]
+    set total [llength $ordered]
+    set start 0
+    set hops 0
+    foreach chain $domain_chains index [lsearch -all $domain_chains *] {
+      lassign $chain - scan_in scan_out
+      set end [expr {($index + 1) * $total / $count}]
+      set members [lsort -integer -index 0 [lrange $ordered $start [expr {$end - 1}]]]
+      set start $end
+      set previous [dict get $head_of $scan_in]
+      set previous_leaf ""
+      foreach member $members {
+        set inst [lindex $member end]
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [output_net $block $inst]
+        if {[lindex $member 3] ne $previous_leaf} {
+          incr hops
+        }
+        set previous_leaf [lindex $member 3]
+      }
+      set sink [dict get $sink_of $scan_in]
+      $sink disconnect
+      $sink connect $previous
+      puts "scan: chain $scan_in to $scan_out restitched, [llength $members] flops on $clock"
+    }
+    puts "scan: $hops leaf changes along the chains of $clock"
+  }
+
+  # buffers that served only the old hops
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL" && ([$net getITermCount] > 1 || [llength [$net getBTerms]] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set found 1
+    }
+  }
+  puts "scan: $removed buffers left without a load removed"
+}

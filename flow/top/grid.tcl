@@ -13,8 +13,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.2 -pitch 20.592 -offset 6.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.2 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-# the V6 cuts of a via array need 45 nm between them, more than the default pitch leaves
-add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
+# The V6 cuts of a via array need 45 nm between them, more than the default pitch
+# leaves. Two cuts a stack keep the pads on M3 to M6 narrow: with seven, the stacks
+# at every rail took a third of the horizontal tracks across each strap in the
+# channels, and the narrowed top's north channel could not be routed there.
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 2
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9}
 

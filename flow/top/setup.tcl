@@ -29,8 +29,8 @@ set window_margin 5.0
 # the clock script pads the root and the partition taps itself
 set root_delays {}
 set skew_limit 40
-set hold_margin 20
+set hold_margin 16
 
-# margins of the repair on the routed design
+# margins of the repair on the routed design, derived in the specification
 set eco_setup_margin 20
-set eco_hold_margin 10
+set eco_hold_margin 12

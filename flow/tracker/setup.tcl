@@ -27,8 +27,8 @@ set insertion_limits {200 250}
 set tree_limits {210 250}
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 30
-set hold_margin 20
+set hold_margin 18
 
-# margins of the repair on the routed design
+# margins of the repair on the routed design, derived in the specification
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 11

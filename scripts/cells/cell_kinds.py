@@ -48,7 +48,7 @@ NAMES = (
     ("clock_macro", re.compile(r".+_clock$")),
     ("clock_tree", re.compile(r"clkbuf_")),
     ("hold", re.compile(r"hold\d+$")),
-    ("electrical", re.compile(r"load_slew\d+$")),
+    ("electrical", re.compile(r"(load_slew|wire)\d+$")),
     ("rebuffer", re.compile(r"rebuffer\d+$")),
     ("setup", re.compile(r"split\d+$")),
     ("setup_logic", re.compile(r"(remap|clone)\d+$")),

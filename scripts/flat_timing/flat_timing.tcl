@@ -47,3 +47,7 @@ foreach clock [all_clocks] {
 }
 close $table
 file rename -force $out.arrivals.part $out.arrivals.tsv
+
+# hold and setup slack at every endpoint, for the derivation of the repair margins
+source [file join [file dirname [info script]] .. hold endpoint_slacks.tcl]
+write_endpoint_slacks $out.endpoints.tsv
