@@ -27,8 +27,9 @@ handoff: $(addprefix handoff-,$(LEVELS))
 handoff_python = $(if $(strip $(PYTHON_EXE)),$(PYTHON_EXE),$(error PYTHON_EXE is not set, it names the Python with KLayout))
 
 .PHONY: handoff-check
+HANDOFF_JOBS ?= 4
 handoff-check:
-	$(handoff_python) scripts/handoff/check_views.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(LEVELS)
+	$(handoff_python) scripts/handoff/check_views.py --handoff $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(LEVELS) --jobs $(HANDOFF_JOBS)
 
 # Every level from its sources to GDS, the sign-off command on each, and the
 # project's own checks. Each step runs even when an earlier one fails, and the

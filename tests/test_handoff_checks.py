@@ -261,6 +261,8 @@ def drop(name):
      "ppe_tracker: 1 pins without arcs, reg_rst_n (input)"),
     (edit("top_slow_func.setup_check.rpt", "", "Warning: There are 3 unconstrained endpoints.\n  u_x/D\n"),
      "FAIL  views/top/partitions/slow/func: check_setup: Warning: There are 3 unconstrained endpoints."),
+    (edit("top_slow_shift.setup_check.rpt", "", "Warning: There are 2225 unconstrained endpoints.\n  result_beat[0]\n"),
+     "FAIL  views/top/partitions/slow/shift: check_setup: Warning: There are 2225 unconstrained endpoints."),
     (edit("top_slow_func.max.rpt", "   12.0   slack (MET)", "No paths found."),
      "FAIL  views/top/partitions/slow/func: report_checks -path_delay max finds no path"),
     (edit("top_slow_func.bare", "tie/L\t0", "u_x/Y\t3"),
@@ -477,16 +479,10 @@ def setup_check(tmp_path, text):
 UNCONSTRAINED_TEXT = "Warning: There are 2 unconstrained endpoints.\n  u_a$_DFF_P_/D\n  result_data[0]\n"
 
 
-def test_shift_mode_notes_the_endpoints_behind_clock_gates(tmp_path):
-    problems, notes = check_views.judge_reports(setup_check(tmp_path, UNCONSTRAINED_TEXT), shift=True)
-    assert problems == [] and "2 endpoints unconstrained in shift mode" in notes[0]
-
-
-@pytest.mark.parametrize("text, shift, words", [
-    (UNCONSTRAINED_TEXT, False, "unconstrained endpoints"),
-    ("Warning: There are 3 unconstrained endpoints.\n  u_a$_DFF_P_/D\n", True, "3 unconstrained endpoints announced, 1 listed"),
-    (UNCONSTRAINED_TEXT + "Warning: There is 1 clock without a period.\n", True, "clock without a period"),
+@pytest.mark.parametrize("text, words", [
+    (UNCONSTRAINED_TEXT, "2 unconstrained endpoints"),
+    ("Warning: There is 1 clock without a period.\n", "clock without a period"),
 ])
-def test_other_setup_warnings_fail(tmp_path, text, shift, words):
-    problems, _ = check_views.judge_reports(setup_check(tmp_path, text), shift=shift)
+def test_setup_warnings_fail(tmp_path, text, words):
+    problems = check_views.judge_reports(setup_check(tmp_path, text))
     assert problems and words in problems[0]

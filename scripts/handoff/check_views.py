@@ -265,33 +265,19 @@ def judge_arcs(prefix, lefs, sdcs):
     return problems, accepted
 
 
-# With scan_en held at 1, OpenSTA passes no clock edge through the kit's clock
-# gates, so in shift mode every register behind one, and every output that
-# such a register launches, is reported unconstrained. The sign-off command
-# times them; here that one warning is counted and noted in shift mode.
-UNCONSTRAINED = re.compile(r"Warning: There (?:are|is) (\d+) unconstrained endpoints?\.")
-
-
-def judge_reports(prefix, shift=False):
-    problems, notes = [], []
+def judge_reports(prefix):
+    problems = []
     path = Path(f"{prefix}.setup_check.rpt")
     if not path.is_file():
         raise InputError(f"missing {path}")
     lines = path.read_text().strip().splitlines()
-    if shift and lines and UNCONSTRAINED.fullmatch(lines[0].strip()):
-        count = int(UNCONSTRAINED.fullmatch(lines[0].strip())[1])
-        listed = [line for line in lines[1:] if line.startswith("  ")]
-        if len(listed) != count:
-            problems.append(f"check_setup: {count} unconstrained endpoints announced, {len(listed)} listed")
-        notes.append(f"{count} endpoints unconstrained in shift mode behind clock gates, not judged here")
-        lines = [line for line in lines[1:] if not line.startswith("  ")]
     if lines:
         problems.append(f"check_setup: {' / '.join(lines[:3])}")
     for side in ("max", "min"):
         report = need(f"{prefix}.{side}.rpt").read_text()
         if not re.search(r"slack \((MET|VIOLATED)\)", report):
             problems.append(f"report_checks -path_delay {side} finds no path")
-    return problems, notes
+    return problems
 
 
 def worst_slack(prefix):
@@ -391,10 +377,9 @@ def wrapper_session(level, corner, handoff, out):
 def judge_session(report, name, prefix, lefs, sdcs, classes, spef):
     try:
         arc_problems, accepted = judge_arcs(prefix, lefs, sdcs)
-        report_problems, report_notes = judge_reports(prefix, shift=name.endswith("/shift"))
+        report_problems = judge_reports(prefix)
         problems = judge_log(prefix) + judge_masters(prefix, classes) + arc_problems + report_problems
         note = f"asynchronous inputs without setup and hold arcs {', '.join(accepted)}; " if accepted else ""
-        note += "".join(f"{text}; " for text in report_notes)
         if spef:
             more, bare = judge_annotation(prefix)
             problems += more
