@@ -10,3 +10,8 @@ set_case_analysis 1 [get_pins -of_objects [all_registers -edge_triggered] -filte
 set scan_budget 3000
 
 source [file join [file dirname [info script]] ppe_top.sdc]
+
+# scan_en is live in shift, and its budget of 0 reads a fraction of a ps below zero
+# against the mean arrival, because the reference register is only the one nearest
+# the mean. It takes the scan ports' share of the shift period instead.
+set_input_delay {*}$core -max $scan_budget [get_ports scan_en]
