@@ -244,6 +244,21 @@ Bits         Level    Flops a chain               Source
 
 ``make scan`` shifts a pattern through every chain of the routed netlists.
 
+The shift-mode SDC of every level holds ``scan_en`` at 1 on the ``SE`` pin of each
+scan flop, not at the port, so the clock gates' test enables stay free. The kit's
+clock gates (``ICGx*_ASAP7``) have a ``CLK`` to ``GCLK`` arc for both edges with no
+condition, and beside it an arc for the falling edge alone under the condition
+``ENA + !ENA*SE``. OpenSTA treats the unconditional arc as the default and disables
+it as constant wherever the condition of another arc between the same pins holds. A
+constant 1 on ``SE`` or ``ENA`` therefore lets only the falling edge of ``clk``
+through the gate, and every register behind it is left without a clock. With the
+flops held instead, the clock passes every gate, each scan flop is timed on its
+``SI`` input, and ``scan_en`` is timed from its port to the gates' ``SE`` pins as a
+clock-gating check and to the partitions' ``scan_en`` pins. The gates' ``ENA`` pins
+are timed as well, which is pessimistic in shift, since ``scan_en`` opens every gate
+then. A chip-level session that reads the engine's netlist in shift must hold scan
+enable in the same way, and not at a port ahead of the gates.
+
 
 Hand-off views
 ==============
@@ -287,9 +302,10 @@ must be present wherever the SDC is read.
   each corner and in each mode, in OpenROAD. Every instance is linked to a timing
   view except fill and tap cells, every partition pin has its arcs, the pins of each
   LEF and Liberty agree, only unloaded drivers lack parasitics, ``check_setup``
-  reports nothing, and ``report_checks`` finds a setup and a hold path. An input
-  without setup and hold arcs passes only where its level's own SDC bounds it with
-  ``set_max_delay`` and drops its hold check.
+  reports nothing in either mode (an unconstrained endpoint fails the session), and
+  ``report_checks`` finds a setup and a hold path. An input without setup and hold
+  arcs passes only where its level's own SDC bounds it with ``set_max_delay`` and
+  drops its hold check.
 * Each top's own LEF and Liberty around a one-instance wrapper that is generated at
   run time, since the project holds no chip netlist, with the same judgement.
 * Each GDS against its LEF. The top cell's extent is the LEF size, every LEF pin
@@ -305,11 +321,6 @@ sign-off runs and ``make flat-timing``.
 Open items
 ==========
 
-* In the shift mode, with ``scan_en`` held at 1, OpenSTA disables the ``CLK`` to
-  ``GCLK`` arc of the kit's integrated clock gates as constant, so ``clk`` stops at
-  every gate and each top's shift-mode session leaves 2,225 endpoints unconstrained
-  at every corner. ``make handoff-check`` notes them, and the sign-off command times
-  them in its own runs. The functional mode is clean.
 * Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
   1,000 cycles, not one a cycle.
 * The SRAM macros have a typical-only Liberty model derated by 10% at every corner,

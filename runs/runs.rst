@@ -94,3 +94,5 @@ Records of the runs that decided something:
   runs of b505c2e and f4839b9 that followed.
 * ``r11_release_1_0.rst``: the base top's clock window held by a trim of its gated
   branches, ``make signoff`` of 708340b from a clean checkout, and the release runs.
+* ``r13_shift_views.rst``: the shift-mode constraints that stopped ``clk`` at the
+  kit's clock gates in the views' read-back, and the scan enable held at the flops.

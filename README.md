@@ -170,9 +170,6 @@ has changed since.
   and outputs compared out of reset. It proves slice 15 equivalent to the original
   slice only from the state after the clear, with no later reset, so slice 15 stays
   listed (`runs/r12_mutant_proofs.rst`).
-- The shift-mode read-back of the tops' views leaves 2,225 endpoints unconstrained,
-  because OpenSTA stops `clk` at the kit's clock gates when their test enable is held
-  at 1. `make handoff-check` notes them and the sign-off command times them.
 - The tracker's placement timing moves by up to 100 ps with small netlist changes; the
   staging buffer's `read_index` path and the `upd_ready` input are near the limit.
 - The SRAM macros have a typical-only timing view, derated by 10% at every corner, so
