@@ -228,7 +228,8 @@ Scan
 The engine has 25 scan chains and one ``scan_en``, which is also the test enable of
 every clock gate and must be low in functional operation. Shift runs both clocks at
 100 MHz. Chain 4 is clocked by ``reg_clk`` and every other chain by ``clk``. The
-budgets outside the engine are 300 ps in the functional mode and 3,000 ps in shift.
+budgets outside the engine are 300 ps in the functional mode and 3,000 ps in shift,
+and ``scan_en`` also takes 3,000 ps in shift.
 
 ===========  =======  ==========================  =============================================
 Bits         Level    Flops a chain               Source

@@ -100,15 +100,18 @@ slice         4 passed               4 passed               timed endpoints 36,7
 tracker       4 passed               4 passed               shift setup at FF 0.628 to
                                                             0.560; endpoints 23,310 to
                                                             23,568
-base top      4 passed               sdc failed (scan_en)   endpoints 13,676 to 13,688
+base top      4 passed               4 passed (3,000 ps)    endpoints 13,676 to 13,688
 narrowed top  4 passed               sdc failed (scan_en)   endpoints 13,676 to 13,688
 ============  =====================  =====================  ==========================
 
 Every other figure (setup and hold slack of both modes at SS, TT and FF, exceptions,
 max delays) is the same before and after. The tracker's new worst shift path at FF
 runs from ``scan_en`` to the ``reg_clk`` gate ``u_regport.u_read_gate.u_icg``,
-under the clock crossing bound of 1,000 ps, and was not timed before. The tops'
-runs with the 3,000 ps ``scan_en`` budget are listed below.
+under the clock crossing bound of 1,000 ps, and was not timed before. Both tops
+failed the sdc check on ``scan_en`` with its budget of 0 ps. The base top passed
+all four checks once ``scan_en`` took 3,000 ps in shift, with the same slack as
+before. The narrowed top's run with that budget had not ended when this record was
+written.
 
 Commands
 --------
