@@ -554,8 +554,8 @@ the slow and fast corners together.
 Partition trees
 ---------------
 
-A partition's tree is built to a window raised at its early end, 210 to 250 ps in the
-tracker and 212 to 250 ps in the slice, because arrivals extracted after routing come
+A partition's tree is built to a window raised at its early end, 211 to 250 ps in
+the tracker and 212 to 250 ps in the slice, because arrivals extracted after routing come
 out about 11 ps below the placement estimates that the tree is built on. The
 partition's views are written from its routed database, one corner a session. Each
 session measures the registers' earliest and latest arrival after the clock pin and

@@ -208,7 +208,9 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
       set net $next
     }
 
-    # back from scan_out through its buffers to the last flop's output
+    # Back from scan_out through the buffers that serve it alone. A buffer
+    # that also drives functional loads stays on the old flop's output, and
+    # the pin that it fed moves to the new last flop.
     set port [$block findBTerm $scan_out]
     set sink $port
     set tail [$port getNet]
@@ -219,14 +221,22 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
           set driver [$pin getInst]
         }
       }
-      if {$driver eq "" || [$driver findITerm SI] ne "NULL" || [$driver findITerm A] eq "NULL"} {
+      if {$driver eq "" || ([$driver findITerm SI] eq "NULL" && [$driver findITerm A] eq "NULL")} {
+        error "chain $scan_in does not end at a scan flop or buffer before $scan_out"
+      }
+      if {[$driver findITerm SI] ne "NULL"} {
+        break
+      }
+      if {$sink eq $port} {
+        set alone [expr {[$tail getITermCount] == 1}]
+      } else {
+        set alone [expr {[$tail getITermCount] == 2 && [llength [$tail getBTerms]] == 0}]
+      }
+      if {!$alone} {
         break
       }
       set sink [$driver findITerm A]
       set tail [$sink getNet]
-    }
-    if {$driver eq "" || [$driver findITerm SI] eq "NULL"} {
-      error "chain $scan_in does not end at a scan flop before $scan_out"
     }
     dict set head_of $scan_in $net
     dict set sink_of $scan_in $sink

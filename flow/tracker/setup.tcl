@@ -22,9 +22,9 @@ set scan_first_stages {*.meta*}
 # clock arrival window of the registers, root delay cells to reach it, skew and hold margin
 set insertion_limits {200 250}
 
-# The tree is built to a window 10 ps higher at its early end, since extracted
-# arrivals come out about 11 ps below the placement estimates that it is built on.
-set tree_limits {210 250}
+# The tree is built to a window 11 ps higher at its early end, since extracted
+# arrivals come out up to about 11 ps below the placement estimates that it is built on.
+set tree_limits {211 250}
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 30
 set hold_margin 18
