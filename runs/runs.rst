@@ -94,5 +94,9 @@ Records of the runs that decided something:
   runs of b505c2e and f4839b9 that followed.
 * ``r11_release_1_0.rst``: the base top's clock window held by a trim of its gated
   branches, ``make signoff`` of 708340b from a clean checkout, and the release runs.
+* ``r12_mutant_proofs.rst``: the proofs of the surviving slice and tracker mutants
+  behind ``make mutant-proofs``.
 * ``r13_shift_views.rst``: the shift-mode constraints that stopped ``clk`` at the
   kit's clock gates in the views' read-back, and the scan enable held at the flops.
+* ``r14_hold_recovery.rst``: what the hold buffers of release 1.0 were for, and the
+  margins, chain order and budgets that take most of them out.

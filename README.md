@@ -18,6 +18,13 @@ PICTURE_STAGE=final`), drawn from the layout of f4839b9, which `make signoff` of
 708340b rebuilt DEF for DEF: the tracker at the west end behind the strip of port
 buffers, and slices 0 to 3 running east, with the bus channels north and south.
 
+**Status: release 1.0 is signed off; release 1.1 is built but not yet signed off.**
+Release 1.1 takes out the hold repair that sign-off does not need (see Release 1.1
+below): hold buffers in the base engine fall from 29,014 to 4,342, and on the layouts
+of 81a59c8 sign-off equivalence, structure and slack pass at every level, with flat
+timing and the clock check. Its whole `make signoff`, the release runs and the tag are
+still to come. The rest of this section and the targets table describe release 1.0.
+
 **Status: signed off, release 1.0, with one open item.** `make signoff
 SIGNOFF_RECORD=--release` from a clean checkout of fe6f016 (sources of 708340b)
 rebuilt every level to GDS and passed all 14 steps: `signoff run --release` gave
@@ -83,6 +90,40 @@ command does not judge that rate against the requirement, so their release runs 
 its release bars with the item still open; they are released with it listed. The
 other open items are the weaknesses listed below.
 
+## Release 1.1, in progress
+
+Release 1.1 recovers the hold repair that the sign-off corners, the uncertainty and
+flat timing do not need (`runs/r14_hold_recovery.rst`). The repair margins are derived
+in `doc/spec.rst` (Hold margins) from measured differences between the repairing timer,
+sign-off and flat timing. Both repairs pad only the endpoints that miss their margin.
+The scan chains are stitched again leaf by leaf once the clock tree is built, since no
+hop within one clock leaf needed a hold buffer. The tracker's output hold budget is
+40 ps from flat arrivals, and the top's M2 to M7 via stacks take two cuts, which the
+narrowed top's north channel needed to route. The release also brings the mutant proofs
+into the project (`make mutant-proofs`, `runs/r12_mutant_proofs.rst`) and a shift-mode
+SDC in which an integrator's session times every endpoint (`runs/r13_shift_views.rst`).
+
+| Figure | Release 1.0 (v1.0) | 81a59c8 |
+| --- | --- | --- |
+| Hold buffers: slice, tracker, base top, narrowed top | 6,150, 4,703, 711, 1,386 | 458, 2,339, 171, 173 |
+| Hold buffers in the base engine (target at most 15,000) | 29,014 | 4,342 |
+| Routed cells: slice, tracker, base top, narrowed top | 36,127, 26,966, 13,897, 14,461 | 30,595, 24,555, 13,025, 13,070 |
+| Sign-off setup / hold, slice | +63.2 / +16.4 ps | +49.2 / +6.4 ps |
+| Sign-off setup / hold, tracker | +13.5 / +15.0 ps | +12.9 / +14.4 ps |
+| Sign-off setup / hold, base top | +11.3 / +15.3 ps | +36.6 / +10.5 ps |
+| Sign-off setup / hold, narrowed top | +11.1 / +17.5 ps | +16.0 / +9.5 ps |
+| Cell area and power | runs/signoff.csv | not measured until the whole sign-off run |
+
+The release 1.0 figures are from `make signoff` of 708340b (`runs/signoff.csv`) and
+from `make cell-kinds` on a build of the tag. The 81a59c8 figures are from `make
+cell-kinds` and `signoff run --only equiv,structure,slack` on a build of that commit.
+Cell area and power come from the whole sign-off runs, which have not been made on
+these layouts, so the targets on them are open.
+
+Release 1.0 stays buildable from its tag: `git checkout v1.0`, then `make top-final
+narrow-final slice-abstract tracker-abstract` with an empty build folder. The SHA-256
+sums of its final DEF files, from such a build, are in `runs/r14_hold_recovery.rst`.
+
 ## Outline
 
 The outline is fixed with the RTL freeze. The tracker is 56.376 um wide (its 3 macros
@@ -141,6 +182,7 @@ own checks, each seen to fail on bad inputs in `tests/`:
 | `make scan` | a pattern shifted through every chain of each level's netlist and of the chip |
 | `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make cell-kinds` | the cells that each flow step added, by kind (`runs/r07_cell_kinds.rst`) |
+| `scripts/hold/hold_margins.py` | hold slack by path class, and its drift between stages, between the repair's timer and sign-off, and between a level and flat timing (the margins of `doc/spec.rst`) |
 | `make mutant-proofs` | the surviving mutants slice 15 and tracker 3 against the original RTL, and changes of the same lines that must be found different |
 
 ## RTL freeze
@@ -155,11 +197,16 @@ has changed since.
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
   throughput/row_interleave).
-- Hold buffers are half of the cells that the flow adds to the partitions (6,150 of the
-  slice's 12,429 and 4,703 of the tracker's 8,136). Repair margins of 10 ps after the
-  tree and 5 ps after routing would take out up to about 18,800 of them in the engine
-  (`runs/r07_cell_kinds.rst`). They were not tried for this release, since they change
-  both signed-off partitions and so every level.
+- Release 1.1 is not signed off: `make signoff` with `--record` and then with
+  `SIGNOFF_RECORD=--release` from a clean checkout, and its tag, are still to come, and
+  with them the cell area and power of every level against release 1.0's. A first
+  `make signoff` of c0b64fb failed equivalence in the slice, because the chain restitch
+  had moved a buffer with functional loads; 81a59c8 mends that and its layouts pass
+  equivalence at every level, but the whole run has not been made again.
+- At the fast corner the registers arrive later slice by slice along the trunk, since
+  the taps are trimmed at the slow corner only. Skew is 86 ps of the 100 allowed at
+  both tops of 81a59c8, but reached 96 ps in the narrowed top of c0b64fb
+  (`runs/r14_hold_recovery.rst`).
 - Mutants that survive or rest on more than a test: tracker 93 (a row-parity test in
   `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof),
   top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
