@@ -2,8 +2,113 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The release runs of fe6f016 come first, then the runs of ``make signoff``
-of 708340b; the runs of earlier commits follow under their own headings.
+left out. The runs of ``make signoff`` of b58926a (release 1.1) come first, then the
+release runs of fe6f016 and the runs of ``make signoff`` of 708340b (release 1.0); the
+runs of earlier commits follow under their own headings.
+
+make signoff of b58926a
+-----------------------
+
+Lines copied from the console logs of ``make signoff`` run from a clean clone of
+b58926a with an empty build folder: ``signoff run --record`` on each level. Only some
+checks are shown; each of the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        3 of 3 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          20 of 20 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_top, base revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  power        4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  structure    6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  sdc          21 of 21 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 
 Release runs of fe6f016
 -----------------------

@@ -14,61 +14,57 @@ review of the plan is `doc/design_review.rst`.
 ![routed narrowed top](runs/narrow_final.png)
 
 The picture is the routed and filled narrowed top (`make narrow-picture
-PICTURE_STAGE=final`), drawn from the layout of f4839b9, which `make signoff` of
-708340b rebuilt DEF for DEF: the tracker at the west end behind the strip of port
-buffers, and slices 0 to 3 running east, with the bus channels north and south.
+PICTURE_STAGE=final`), drawn from the layout of b58926a that `make signoff` of that
+commit built: the tracker at the west end behind the strip of port buffers, and
+slices 0 to 3 running east, with the bus channels north and south.
 
-**Status: release 1.0 is signed off; release 1.1 is built but not yet signed off.**
-Release 1.1 takes out the hold repair that sign-off does not need (see Release 1.1
-below): hold buffers in the base engine fall from 29,014 to 4,342, and on the layouts
-of 81a59c8 sign-off equivalence, structure and slack pass at every level, with flat
-timing and the clock check. Its whole `make signoff`, the release runs and the tag are
-still to come. The rest of this section and the targets table describe release 1.0.
-
-**Status: signed off, release 1.0, with one open item.** `make signoff
-SIGNOFF_RECORD=--release` from a clean checkout of fe6f016 (sources of 708340b)
-rebuilt every level to GDS and passed all 14 steps: `signoff run --release` gave
-SIGNOFF PASS for ppe_slice (29 passed), ppe_tracker (29), the base top (30) and the
-narrowed top (31, frozen against the base), and the project's own checks (flat
-timing, clock window, floorplan, pins, channels, view read-back, latency, scan and
-four-state) passed. The figures below are from `make signoff` of 708340b, whose
-layouts the release run rebuilt DEF for DEF and GDS for GDS, and which the release
-runs matched against the record. Open: five or more chunks of one row interleaved
-sustain 676 beats per 1,000 cycles, not one a cycle (`signoff/pending`), and the
-weaknesses listed under Open items. RTL freeze is declared at 4fd5d0b.
+**Status: release 1.1 is built and signed off by `make signoff`; its release runs and tag are still to come.** `make signoff` of b58926a,
+from a clean checkout with an empty build folder, rebuilt every level to GDS and
+passed all 14 steps: the installed `signoff` command gave SIGNOFF PASS for ppe_slice
+(28 passed), ppe_tracker (28), the base top (29) and the narrowed top (30, frozen
+against the base), and the project's own checks (flat timing, clock window,
+floorplan, pins, channels, view read-back, latency, scan and four-state) passed
+(`runs/r15_release_1_1.rst`). The release runs (`make signoff SIGNOFF_RECORD=--release` from a clean checkout of the commit that records this run) are still to come. Release 1.1 takes out the hold
+repair that sign-off does not need: hold buffers in the base engine fall from 29,014
+to 4,342, and cell area and power fall at every level (Release 1.1 below). Open: five
+or more chunks of one row interleaved sustain 676 beats per 1,000 cycles, not one a
+cycle (`signoff/pending`), and the weaknesses listed under Open items. RTL freeze is
+declared at 4fd5d0b.
 
 ## Targets against measured results
 
-Figures are from `make signoff` of 708340b, run from a clean checkout with an empty
-build folder (`runs/r11_release_1_0.rst`): the installed `signoff` command run whole
+Figures are from `make signoff` of b58926a, run from a clean checkout with an empty
+build folder (`runs/r15_release_1_1.rst`): the installed `signoff` command run whole
 on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
 `runs/signoff_excerpts.rst`) and the project's own checks on the same layouts. They
 are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +63.2 ps, hold +16.4 ps (slice); +13.5, +15.0 ps (tracker); base and narrowed top +11.3 and +11.1 ps setup, +15.3 and +17.5 ps hold | signoff slack | met at every level |
-| Flat timing across the levels | base top +5.3 ps setup, +42.7 ps hold (SS), +226.7 and +16.3 ps (FF); narrowed +21.6, +42.9, +224.9, +17.3 ps | `make flat-timing` | met |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +49.2 ps, hold +6.4 ps (slice); +12.9, +14.4 ps (tracker); base and narrowed top +36.6 and +16.0 ps setup, +10.5 and +9.5 ps hold | signoff slack | met at every level |
+| Flat timing across the levels | base top +36.2 ps setup, +36.1 ps hold (SS), +226.9 and +8.2 ps (FF); narrowed +21.2, +39.8, +224.4, +8.2 ps | `make flat-timing` | met |
 | Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 676 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 676 per 1000 (listed) |
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 483 to 558 ps, skew 75 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 490 to 555 ps, 65 ps (SS), 278 to 363 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met (in `make signoff` of 708340b the check failed only on the stale pending row, removed since; it passes in the release run) |
-| SLVT at most 25% of cells | slice 2.4%, tracker 10.6% (placed); base top 16.6%, narrowed 20.4% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
+| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 494 to 558 ps, skew 64 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 493 to 557 ps, 64 ps (SS), 282 to 368 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met |
+| SLVT at most 25% of cells | slice 2.4%, tracker 10.6% (placed); base top 16.2%, narrowed 16.1% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
 | Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` | met |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
 | Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` | met |
 | Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
 | Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks across the east channel | `make check-channels`; predicted and routed use in `runs/r08_channel_prediction.rst` | met |
 | Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
-| Static IR drop within 3% (1.5% a level) | slice 0.65%, tracker 0.50%, base top 1.32%, narrowed top 1.39% | signoff ir | met; estimates, since the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,037 and 8,101 in the final netlists, buffers and ties aside; 36,127, 26,966, 13,897 and 14,461 after the routed repair | signoff size; the repair's summary; cells by kind in `runs/r07_cell_kinds.rst` (f4839b9) | met; hold buffers are half the added cells of the partitions (listed) |
+| Static IR drop within 3% (1.5% a level) | slice 0.57%, tracker 0.43%, base top 1.29%, narrowed top 1.41% | signoff ir | met; estimates, since the macro power is the specification's figure |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,037 and 8,101 in the final netlists, buffers and ties aside; 30,595, 24,555, 13,025 and 13,070 after the routed repair | signoff size; `make cell-kinds` (`runs/r15_release_1_1.rst`) | met |
+| Hold buffers in the base engine at most 15,000 (release 1.1) | 4,342 (slice 458 each, tracker 2,339, top 171); narrowed top 173 | `make cell-kinds` | met |
+| Cell area and power below release 1.0's at every level (release 1.1) | area slice 5,095.6, tracker 3,734.3, base top 1,880.4, narrowed 1,888.1 um2 (-8.1%, -5.0%, -3.6%, -5.3%); power 66.53, 28.80, 302.36, 302.28 mW (-0.5%, -0.6%, -0.5%, -0.5%) | signoff size and power (`runs/signoff.csv`) | met; power is an estimate on the workload with the specification's SRAM power |
 | Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker), 99.1% and 98.0% (top) | signoff mutants and coverage | met, in CI for the top |
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0` on the commit that records its release run. Its
-sources are those of 708340b; fe6f016 and v1.0 add only records and documents.
+Release 1.0 is 5e157d5 (tag `v1.0`), the commit that records its release run. Its
+sources are those of 708340b; fe6f016 and 5e157d5 add only records and documents.
 
 `make signoff SIGNOFF_RECORD=--release` was run from a clean checkout of fe6f016 with
 an empty build folder. It rebuilt every level from its sources to GDS (the same DEF
@@ -90,7 +86,7 @@ command does not judge that rate against the requirement, so their release runs 
 its release bars with the item still open; they are released with it listed. The
 other open items are the weaknesses listed below.
 
-## Release 1.1, in progress
+## Release 1.1
 
 Release 1.1 recovers the hold repair that the sign-off corners, the uncertainty and
 flat timing do not need (`runs/r14_hold_recovery.rst`). The repair margins are derived
@@ -102,27 +98,51 @@ hop within one clock leaf needed a hold buffer. The tracker's output hold budget
 narrowed top's north channel needed to route. The release also brings the mutant proofs
 into the project (`make mutant-proofs`, `runs/r12_mutant_proofs.rst`) and a shift-mode
 SDC in which an integrator's session times every endpoint (`runs/r13_shift_views.rst`).
+The function, the RTL and the top-level testbench are those of release 1.0.
 
-| Figure | Release 1.0 (v1.0) | 81a59c8 |
-| --- | --- | --- |
-| Hold buffers: slice, tracker, base top, narrowed top | 6,150, 4,703, 711, 1,386 | 458, 2,339, 171, 173 |
-| Hold buffers in the base engine (target at most 15,000) | 29,014 | 4,342 |
-| Routed cells: slice, tracker, base top, narrowed top | 36,127, 26,966, 13,897, 14,461 | 30,595, 24,555, 13,025, 13,070 |
-| Sign-off setup / hold, slice | +63.2 / +16.4 ps | +49.2 / +6.4 ps |
-| Sign-off setup / hold, tracker | +13.5 / +15.0 ps | +12.9 / +14.4 ps |
-| Sign-off setup / hold, base top | +11.3 / +15.3 ps | +36.6 / +10.5 ps |
-| Sign-off setup / hold, narrowed top | +11.1 / +17.5 ps | +16.0 / +9.5 ps |
-| Cell area and power | runs/signoff.csv | not measured until the whole sign-off run |
+`make signoff` of b58926a from a clean checkout passed all 14 steps, with SIGNOFF PASS
+at every level (`runs/r15_release_1_1.rst`); the figures below are from that run. The
+release runs against its record are still to come.
 
-The release 1.0 figures are from `make signoff` of 708340b (`runs/signoff.csv`) and
-from `make cell-kinds` on a build of the tag. The 81a59c8 figures are from `make
-cell-kinds` and `signoff run --only equiv,structure,slack` on a build of that commit.
-Cell area and power come from the whole sign-off runs, which have not been made on
-these layouts, so the targets on them are open.
+| Figure | Release 1.0 | Release 1.1 | Difference |
+| --- | --- | --- | --- |
+| Hold buffers: slice, tracker, base top, narrowed top | 6,150, 4,703, 711, 1,386 | 458, 2,339, 171, 173 | -5,692, -2,364, -540, -1,213 |
+| Hold buffers in the base engine (target at most 15,000) | 29,014 | 4,342 | -24,672 (-85%) |
+| Routed cells: slice, tracker, base top, narrowed top | 36,127, 26,966, 13,897, 14,461 | 30,595, 24,555, 13,025, 13,070 | -5,532, -2,411, -872, -1,391 |
+| Electrical repair: slice, tracker, base top, narrowed top | 3,949, 1,214, 3,994, 3,950 | 3,998, 918, 3,593, 3,626 | +49, -296, -401, -324 |
+| Setup repair (buffers and rebuilt logic) | 238, 117, 330, 303 | 544, 398, 425, 434 | +306, +281, +95, +131 |
+| Clock tree and scan enable tree | 1,500, 1,311, 322, 313 | 1,416, 1,336, 312, 319 | -84, +25, -10, +6 |
+| Cell area, slice | 5,543.08 um2 | 5,095.59 um2 | -447.49 (-8.1%) |
+| Cell area, tracker | 3,929.27 um2 | 3,734.32 um2 | -194.95 (-5.0%) |
+| Cell area, base top | 1,951.10 um2 | 1,880.43 um2 | -70.67 (-3.6%) |
+| Cell area, narrowed top | 1,994.35 um2 | 1,888.10 um2 | -106.25 (-5.3%) |
+| Power, slice | 66.835 mW | 66.533 mW | -0.302 (-0.5%) |
+| Power, tracker | 28.960 mW | 28.799 mW | -0.161 (-0.6%) |
+| Power, base top | 303.799 mW | 302.355 mW | -1.444 (-0.5%) |
+| Power, narrowed top | 303.812 mW | 302.279 mW | -1.533 (-0.5%) |
+| Setup / hold, slice | +63.2 / +16.4 ps | +49.2 / +6.4 ps | -14.0 / -10.0 |
+| Setup / hold, tracker | +13.5 / +15.0 ps | +12.9 / +14.4 ps | -0.6 / -0.6 |
+| Setup / hold, base top | +11.3 / +15.3 ps | +36.6 / +10.5 ps | +25.3 / -4.8 |
+| Setup / hold, narrowed top | +11.1 / +17.5 ps | +16.0 / +9.5 ps | +4.9 / -8.0 |
+| Flat timing, base: SS setup / hold, FF setup / hold | +5.3 / +42.7, +226.7 / +16.3 ps | +36.2 / +36.1, +226.9 / +8.2 ps | +30.9 / -6.6, +0.2 / -8.1 |
+| Flat timing, narrowed | +21.6 / +42.9, +224.9 / +17.3 ps | +21.2 / +39.8, +224.4 / +8.2 ps | -0.4 / -3.1, -0.5 / -9.1 |
+| Skew SS / FF, base and narrowed | 75 / 86, 65 / 86 ps | 64 / 86, 64 / 86 ps | -11 / 0, -1 / 0 |
+| IR drop: slice, tracker, base top, narrowed top | 0.65, 0.50, 1.32, 1.39% | 0.57, 0.43, 1.29, 1.41% | -0.08, -0.07, -0.03, +0.02 |
 
-Release 1.0 stays buildable from its tag: `git checkout v1.0`, then `make top-final
-narrow-final slice-abstract tracker-abstract` with an empty build folder. The SHA-256
-sums of its final DEF files, from such a build, are in `runs/r14_hold_recovery.rst`.
+Release 1.0's figures are from `make signoff` of 708340b (`runs/r11_release_1_0.rst`,
+and `runs/signoff.csv` of that release), and its cell counts from `make cell-kinds` on
+a build of 5e157d5. Release 1.1's are from `make signoff` of b58926a
+(`runs/r15_release_1_1.rst`), its cell counts from `make cell-kinds` on that run's
+build; the added cells by kind are tabled there. Power is the sign-off command's
+figure on the workload at the typical corner, with the SRAM power that the
+specification assumes, so it is an estimate; a top's figure takes in its partitions'.
+It falls by half a percent, since the macros are most of each level's power: in the
+slice's per-instance table the hold buffers fell from 0.49 to 0.12 mW.
+
+Release 1.0 stays buildable: `git checkout 5e157d5` (tag `v1.0`), then `make
+slice-abstract tracker-abstract top-final narrow-final` with an empty build folder. A
+second such build made for release 1.1 gave the four final DEF files the SHA-256 sums
+recorded from the first (`runs/r14_hold_recovery.rst`, `runs/r15_release_1_1.rst`).
 
 ## Outline
 
@@ -197,16 +217,17 @@ has changed since.
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
   throughput/row_interleave).
-- Release 1.1 is not signed off: `make signoff` with `--record` and then with
-  `SIGNOFF_RECORD=--release` from a clean checkout, and its tag, are still to come, and
-  with them the cell area and power of every level against release 1.0's. A first
-  `make signoff` of c0b64fb failed equivalence in the slice, because the chain restitch
-  had moved a buffer with functional loads; 81a59c8 mends that and its layouts pass
-  equivalence at every level, but the whole run has not been made again.
 - At the fast corner the registers arrive later slice by slice along the trunk, since
   the taps are trimmed at the slow corner only. Skew is 86 ps of the 100 allowed at
-  both tops of 81a59c8, but reached 96 ps in the narrowed top of c0b64fb
-  (`runs/r14_hold_recovery.rst`).
+  both tops of release 1.1, and reached 96 ps in the narrowed top of an earlier build
+  (c0b64fb, `runs/r14_hold_recovery.rst`); balancing the taps at the fast corner too
+  was not tried.
+- Hold repair: the kit's HB delay cells stay barred, so a miss of a few ps still takes
+  a whole buffer of about 13 ps, and the slice's 425 remaining hold buffers on data
+  inputs were not read path by path. The slice's sign-off hold slack is +6.4 ps, the
+  thinnest of the levels.
+- The sign-off command's count of timed endpoints rose from release 1.0 (slice +16,
+  tracker +258, each top +12); the cause was not traced (`runs/r15_release_1_1.rst`).
 - Mutants that survive or rest on more than a test: tracker 93 (a row-parity test in
   `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof),
   top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
