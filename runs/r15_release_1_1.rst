@@ -172,3 +172,36 @@ for DEF.
 The checkout of this work had no tags: the tag ``v1.0`` named in the records of
 release 1.0 was not in it. It is set again on 5e157d5, and the README names the
 commits of both releases, so that neither rests on a tag alone.
+
+Release runs
+------------
+
+The run above was recorded in 6d0903a (``runs/signoff.csv``, this record, the README).
+``make -j2 signoff SIGNOFF_RECORD=--release`` was then run from a clean clone of
+6d0903a, beside the project, with an empty build folder. It rebuilt every level to the
+same DEF and GDS as the run of b58926a, ran ``signoff run --release`` on each level
+against that record, and then the project's own checks.
+
+=================  ========================================================================
+Step               Result
+=================  ========================================================================
+layouts            pass, the same final DEF and GDS as ``make signoff`` of b58926a
+ppe_slice          SIGNOFF PASS, 29 passed (record: 16 of 16 figures within the release bars)
+ppe_tracker        SIGNOFF PASS, 29 passed (record 17 of 17)
+ppe_top, base      SIGNOFF PASS, 30 passed (record 17 of 17)
+ppe_top, narrowed  SIGNOFF PASS, 31 passed (frozen against the base; record 17 of 17)
+flat-timing        pass, the same figures as the run of b58926a
+clock              pass, the same register arrivals and skew
+floorplan          pass
+pins               pass
+channels           pass
+views              pass
+latency            pass; worst 10 edges without contention, on RTL, synthesized and final netlists
+scan               pass
+four-state         pass
+=================  ========================================================================
+
+The slice and both tops carry the one open item of release 1.0, the row-interleave
+rate (``signoff/pending``), which the sign-off command does not judge against the
+requirement; they are released with it listed. Release 1.1 is the commit that records
+these runs, tagged ``v1.1``.

@@ -100,5 +100,6 @@ Records of the runs that decided something:
   kit's clock gates in the views' read-back, and the scan enable held at the flops.
 * ``r14_hold_recovery.rst``: what the hold buffers of release 1.0 were for, and the
   margins, chain order and budgets that take most of them out.
-* ``r15_release_1_1.rst``: ``make signoff`` of b58926a, release 1.1 against release
-  1.0 level by level, and a second build of release 1.0.
+* ``r15_release_1_1.rst``: ``make signoff`` of b58926a and the release runs of
+  6d0903a, release 1.1 against release 1.0 level by level, and a second build of
+  release 1.0.

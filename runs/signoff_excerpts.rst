@@ -2,9 +2,90 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The runs of ``make signoff`` of b58926a (release 1.1) come first, then the
-release runs of fe6f016 and the runs of ``make signoff`` of 708340b (release 1.0); the
-runs of earlier commits follow under their own headings.
+left out. The release runs of 6d0903a and the runs of ``make signoff`` of b58926a
+(release 1.1) come first, then the release runs of fe6f016 and the runs of ``make
+signoff`` of 708340b (release 1.0); the runs of earlier commits follow under their
+own headings.
+
+Release runs of 6d0903a
+-----------------------
+
+Lines copied from the console logs of ``make signoff SIGNOFF_RECORD=--release`` run
+from a clean clone of 6d0903a with an empty build folder: ``signoff run --release``
+on each level, against the record of b58926a. Only some checks are shown; each of
+the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         3 of 3 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ppe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_tracker: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ppe_top, base revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ppe_top, narrowed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-narrowed: 31 passed; not applicable: antenna, rebuilt, faults
 
 make signoff of b58926a
 -----------------------

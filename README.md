@@ -18,17 +18,20 @@ PICTURE_STAGE=final`), drawn from the layout of b58926a that `make signoff` of t
 commit built: the tracker at the west end behind the strip of port buffers, and
 slices 0 to 3 running east, with the bus channels north and south.
 
-**Status: release 1.1 is built and signed off by `make signoff`; its release runs and tag are still to come.** `make signoff` of b58926a,
+**Status: signed off, release 1.1, with one open item.** `make signoff` of b58926a,
 from a clean checkout with an empty build folder, rebuilt every level to GDS and
 passed all 14 steps: the installed `signoff` command gave SIGNOFF PASS for ppe_slice
 (28 passed), ppe_tracker (28), the base top (29) and the narrowed top (30, frozen
 against the base), and the project's own checks (flat timing, clock window,
 floorplan, pins, channels, view read-back, latency, scan and four-state) passed
-(`runs/r15_release_1_1.rst`). The release runs (`make signoff SIGNOFF_RECORD=--release` from a clean checkout of the commit that records this run) are still to come. Release 1.1 takes out the hold
-repair that sign-off does not need: hold buffers in the base engine fall from 29,014
-to 4,342, and cell area and power fall at every level (Release 1.1 below). Open: five
-or more chunks of one row interleaved sustain 676 beats per 1,000 cycles, not one a
-cycle (`signoff/pending`), and the weaknesses listed under Open items. RTL freeze is
+(`runs/r15_release_1_1.rst`). `make signoff SIGNOFF_RECORD=--release` from a clean
+checkout of 6d0903a, which records that run, rebuilt the same DEF and GDS and passed
+all 14 steps, with SIGNOFF PASS in the release run of every level (slice 29, tracker
+29, base top 30, narrowed top 31 passed). Release 1.1 takes out the hold repair that
+sign-off does not need: hold buffers in the base engine fall from 29,014 to 4,342,
+and cell area and power fall at every level (Release 1.1 below). Open: five or more
+chunks of one row interleaved sustain 676 beats per 1,000 cycles, not one a cycle
+(`signoff/pending`), and the weaknesses listed under Open items. RTL freeze is
 declared at 4fd5d0b.
 
 ## Targets against measured results
@@ -102,7 +105,19 @@ The function, the RTL and the top-level testbench are those of release 1.0.
 
 `make signoff` of b58926a from a clean checkout passed all 14 steps, with SIGNOFF PASS
 at every level (`runs/r15_release_1_1.rst`); the figures below are from that run. The
-release runs against its record are still to come.
+release runs of 6d0903a against its record, with `make signoff SIGNOFF_RECORD=--release`
+from a clean checkout, rebuilt the same DEF and GDS and passed all 14 steps:
+
+| Level | Release run of 6d0903a | Open |
+| --- | --- | --- |
+| ppe_tracker | SIGNOFF PASS, 29 passed | nothing |
+| ppe_slice | SIGNOFF PASS, 29 passed | the row-interleave rate |
+| ppe_top, base | SIGNOFF PASS, 30 passed | the row-interleave rate, through its slices |
+| ppe_top, narrowed | SIGNOFF PASS, 31 passed (frozen against the base) | the row-interleave rate, through its slices |
+
+Release 1.1 is tagged `v1.1` on the commit that records its release runs; its sources
+are those of b58926a, and 6d0903a and the release commit add only records and
+documents.
 
 | Figure | Release 1.0 | Release 1.1 | Difference |
 | --- | --- | --- | --- |
