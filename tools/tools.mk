@@ -19,3 +19,6 @@ export PNR_HOOKS := $(abspath $(TOOLS_DIR)pnr_hooks.tcl)
 
 # four-state simulation: file list, then top
 export FOUR_STATE_SIM = poppy sim
+
+# synthesis of an ECO patch onto the spare kinds: settings through the environment
+ECO_SYNTH = gatesyn $(TOOLS_DIR)eco_synth.tcl
