@@ -475,7 +475,9 @@ have 4, giving the 25 pin pairs of ``scan_in`` and ``scan_out``. Clock gates tak
 stitched by location after a first global placement, so the RTL ties ``scan_out``
 low. Once the clock tree is built, each clock's chains are stitched again leaf by
 leaf: the leaves in a serpentine of their centres, and the flops of each leaf in a
-serpentine of their own, cut into chains of equal length. A shift hop between two
+serpentine of their own, cut into chains of equal length. Each chain still ends at
+the last flop of its first stitch, which placement pulls toward ``scan_out``, so the
+path to that pin stays short. A shift hop between two
 flops of one clock leaf meets hold without a buffer, because both flops share the
 whole clock path. In release 1.0, whose chains followed location alone, three hops in
 four crossed between leaves and two in three of those needed a hold buffer. The slice has 7,963 registers at the first synthesis, so a slice chain holds

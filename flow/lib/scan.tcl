@@ -190,8 +190,8 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
   set block [ord::get_db_block]
   set band_dbu [expr {int($band * [$block getDefUnits])}]
 
-  # each chain's head net, behind the scan_in port and its buffer, and the
-  # pin that takes its last flop's output
+  # each chain's head net, behind the scan_in port and its buffer, and its
+  # last flop
   foreach chain $chains {
     lassign $chain clock scan_in scan_out
     set net [[$block findBTerm $scan_in] getNet]
@@ -208,12 +208,10 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
       set net $next
     }
 
-    # Back from scan_out through the buffers that serve it alone. A buffer
-    # that also drives functional loads stays on the old flop's output, and
-    # the pin that it fed moves to the new last flop.
-    set port [$block findBTerm $scan_out]
-    set sink $port
-    set tail [$port getNet]
+    # Each chain keeps its last flop, which placement pulled toward scan_out,
+    # and the path from it to the pin. Ending in leaf order put the last flop up
+    # to 216 um from its pin, on a path that the port budget times at 1 GHz.
+    set tail [[$block findBTerm $scan_out] getNet]
     while 1 {
       set driver ""
       foreach pin [$tail getITerms] {
@@ -227,25 +225,17 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
       if {[$driver findITerm SI] ne "NULL"} {
         break
       }
-      if {$sink eq $port} {
-        set alone [expr {[$tail getITermCount] == 1}]
-      } else {
-        set alone [expr {[$tail getITermCount] == 2 && [llength [$tail getBTerms]] == 0}]
-      }
-      if {!$alone} {
-        break
-      }
-      set sink [$driver findITerm A]
-      set tail [$sink getNet]
+      set tail [[$driver findITerm A] getNet]
     }
     dict set head_of $scan_in $net
-    dict set sink_of $scan_in $sink
+    dict set last_of $scan_in [$driver getName]
     dict lappend chains_of $clock $chain
   }
 
   # flops of each leaf net, keyed by the leaf's centre and their own place
+  set last_flops [dict values $last_of]
   foreach inst [$block getInsts] {
-    if {[$inst findITerm SI] eq "NULL"} {
+    if {[$inst findITerm SI] eq "NULL" || [$inst getName] in $last_flops} {
       continue
     }
     set clock [clock_root [$inst findITerm CLK]]
@@ -292,6 +282,8 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
       set end [expr {($index + 1) * $total / $count}]
       set members [lsort -integer -index 0 [lrange $ordered $start [expr {$end - 1}]]]
       set start $end
+      set last [$block findInst [dict get $last_of $scan_in]]
+      lappend members [list 1 0 0 [[[$last findITerm CLK] getNet] getName] 0 0 $last]
       set previous [dict get $head_of $scan_in]
       set previous_leaf ""
       foreach member $members {
@@ -305,9 +297,6 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
         }
         set previous_leaf [lindex $member 3]
       }
-      set sink [dict get $sink_of $scan_in]
-      $sink disconnect
-      $sink connect $previous
       puts "scan: chain $scan_in to $scan_out restitched, [llength $members] flops on $clock"
     }
     puts "scan: $hops leaf changes along the chains of $clock"
