@@ -4,6 +4,7 @@ source $flow/lib/scan.tcl
 source $flow/lib/clock.tcl
 source $flow/lib/checks.tcl
 source $flow/lib/report.tcl
+source $flow/lib/spares.tcl
 
 read_db $out/tree.odb
 source $flow/lib/kit.tcl
@@ -13,6 +14,7 @@ source $flow/$::env(FLOW_LEVEL)/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+protect_spare_flops
 repair_tree_timing $hold_margin
 detailed_placement
 check_placement -verbose

@@ -4,6 +4,7 @@ source $flow/lib/floorplan.tcl
 source $flow/lib/scan.tcl
 source $flow/lib/checks.tcl
 source $flow/lib/report.tcl
+source $flow/lib/spares.tcl
 
 read_db $out/floorplan.odb
 source $flow/lib/kit.tcl
@@ -16,11 +17,22 @@ puts "scan: $swapped flops swapped to their scan twins"
 
 # wire-length placement first, so that chains can follow the flops' places
 global_placement -density $placement_density
+
+# Spares go in once the logic has its places, and are held there through the
+# timing-driven placement so that the clusters stay where they were spread.
+source $flow/$::env(FLOW_LEVEL)/spares.tcl
+set spares [create_spare_cells $spare_clusters $spare_mix clk scan_en]
+foreach inst $spares {
+  $inst setPlacementStatus FIRM
+}
 stitch_scan_chains $scan_chains $scan_first_stages
 check_constraints $out
 
 global_placement -timing_driven -routability_driven -density $placement_density -skip_initial_place
 write_verilog $out/global.v
+foreach inst $spares {
+  $inst setPlacementStatus PLACED
+}
 
 estimate_parasitics -placement
 if {$port_buffers} {

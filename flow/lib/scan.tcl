@@ -308,7 +308,7 @@ proc restitch_by_leaf {chains first_stage_patterns {band 10.0}} {
   while {$found} {
     set found 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]

@@ -30,6 +30,8 @@ KINDS = (
     ("setup_logic", "setup repair: rebuilt or cloned logic"),
     ("hold", "hold buffers"),
     ("tie", "tie cells"),
+    ("spare", "spare cells and their ties"),
+    ("patch", "ECO patch cells"),
     ("unknown", "not classified"),
 )
 PHYSICAL = ("tap", "endcap", "fill", "decap")
@@ -39,6 +41,8 @@ PHYSICAL = ("tap", "endcap", "fill", "decap")
 # cell is the placer's electrical repair when it is there after placement and
 # a setup repair when it comes later.
 NAMES = (
+    ("spare", re.compile(r"spare_\d+_")),
+    ("patch", re.compile(r"eco_")),
     ("tap", re.compile(r"TAP_TAPCELL_ROW_|strip_tap_")),
     ("endcap", re.compile(r"PHY_EDGE_ROW_")),
     ("fill", re.compile(r"FILLER_")),
@@ -352,11 +356,14 @@ def main():
     parser = argparse.ArgumentParser(description="cells that each flow step added to a level, from its routed layout")
     parser.add_argument("levels", nargs="+", choices=LEVELS)
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder holding one folder per level")
+    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=NAME",
+                        help="a level whose flow folder has another name, such as tracker=tracker_base")
     arguments = parser.parse_args()
 
     results, checks = {}, []
     for level in arguments.levels:
-        build = Path(arguments.build) / level
+        folders = dict(entry.split("=", 1) for entry in arguments.folder)
+        build = Path(arguments.build) / folders.get(level, level)
         try:
             result = classify(build)
             summary = routed_summary(build)
