@@ -111,7 +111,8 @@ new group waits for that column's previous parity to leave. It can also stall wh
 five or more chunks of one row interleave at distinct beats. A stall never loses a
 beat. In a write group whose beats never put their row and column update in one
 bank, and in which at most four chunks of a row interleave, the engine takes one
-beat every cycle in steady state.
+beat every cycle in steady state. STALL_COUNT counts the stalled cycles (see
+`STALL_COUNT`_).
 
 
 Survivor requests
@@ -191,8 +192,9 @@ Registers
 
 Registers are 32 bits wide and live in the core domain. Bits outside the listed
 fields read 0 and are ignored on a write, except in the marks (see `Marks`_). Reads of a write-only register return 0.
-Writes to a read-only register are ignored and not flagged. Other addresses read
-0, and a write to one of them is ignored and flags BAD_MARK.
+Writes to a read-only register, STALL_COUNT included, are ignored and not flagged.
+Addresses 0x0A to 0x3F are unused. They read 0, and a write to one of them is
+ignored and flags BAD_MARK.
 
 =======  ===============  ======  ===========  ==============================================
 Address  Name             Access  After reset  Contents
@@ -206,6 +208,7 @@ Address  Name             Access  After reset  Contents
 0x06     MARK_CHUNK       W       none         mark a chunk erased
 0x07     MARK_ROW_PARITY  W       none         mark a row parity unreadable
 0x08     MARK_COL_PARITY  W       none         mark a column parity unreadable
+0x09     STALL_COUNT      R       0x00000000   stalled ingest cycles
 =======  ===============  ======  ===========  ==============================================
 
 
@@ -223,14 +226,14 @@ command that does not fit that mode, and the codes 0, 5, 6 and 7, are ignored,
 counted in FAULT_COUNT and flag BAD_COMMAND. OPEN_WRITE, OPEN_REBUILD and the end
 of an ABORT each pass through INIT while the status memory is cleared.
 
-============  ============================  ===================================================================================================================
+============  ============================  ================================================================================================================================
 Command       Accepted in                   Effect
-============  ============================  ===================================================================================================================
-OPEN_WRITE    IDLE                          clears FAULT_COUNT and the chunk states, sets every row count to 32 and every column count to 64, enters WRITE
-OPEN_REBUILD  IDLE                          clears FAULT_COUNT, the chunk states, the counts, the unreadable parity marks, ERASURES and STATUS[4], enters SETUP
+============  ============================  ================================================================================================================================
+OPEN_WRITE    IDLE                          clears FAULT_COUNT, STALL_COUNT and the chunk states, sets every row count to 32 and every column count to 64, enters WRITE
+OPEN_REBUILD  IDLE                          clears FAULT_COUNT, STALL_COUNT, the chunk states, the counts, the unreadable parity marks, ERASURES and STATUS[4], enters SETUP
 RUN           SETUP                         starts the first pass (a row pass), enters REBUILD
 ABORT         WRITE, SETUP, REBUILD, FLUSH  enters FLUSH, clears every accumulator and the chunk states, then enters IDLE
-============  ============================  ===================================================================================================================
+============  ============================  ================================================================================================================================
 
 An ABORT in the FLUSH between two rebuild passes aborts the rebuild. An ABORT in the
 FLUSH of an earlier ABORT has no further effect and is not a fault. A FLUSH that
@@ -300,6 +303,32 @@ ERASURES     ``[23:16]``  passes     passes finished since the last RUN, saturat
 ERASURES keeps its value from the end of a rebuild until the next OPEN_REBUILD.
 POOL_FREE follows the pool two cycles late.
 An unreadable survivor is flagged but is not a dropped beat and is not counted.
+
+
+STALL_COUNT
+-----------
+
+===========  ==========  =====  ==========================================================================
+Register     Bits        Field  Meaning
+===========  ==========  =====  ==========================================================================
+STALL_COUNT  ``[31:0]``  count  cycles in which a beat was offered and not taken, saturating at 0xFFFFFFFF
+===========  ==========  =====  ==========================================================================
+
+A stalled cycle is a rising edge of ``clk`` at which ``ingest_valid`` is high and
+``ingest_ready`` is low, whatever the cause. Firmware reads the count to see what
+bank conflicts, the row interleave limit and result backpressure cost on its own
+traffic. The count is cleared where FAULT_COUNT is, by a core reset and by an
+accepted OPEN_WRITE or OPEN_REBUILD. ABORT leaves it unchanged. Stalls in INIT are
+counted, and stalls while the core reset is in effect are not, except in its last
+cycle.
+
+The engine registers each stall before it counts it, so the count follows the port
+one cycle late. A read executed in cycle n returns the stalls up to cycle n-2. The
+clear is registered as well, so a clearing command executed in cycle n loses the
+stalls up to cycle n, and the new count starts with the stall of cycle n+1. A read is executed only after its request has passed the
+synchronizer, so a read taken while traffic stalls holds every stall before
+``reg_req`` rose and none after ``reg_ack`` rose. While ingest is idle from the
+request to the acknowledge, the value read is exact.
 
 
 Marks
@@ -417,9 +446,11 @@ Two chunks completing on one status word (eight chunks a word)      both states 
 Several drains at once                                              all finish, beats of one result in order, results interleaved in any order
 A FAULT bit set by an event and cleared by firmware in one cycle    the bit stays set
 A FAULT_COUNT event and the clearing command in one cycle           the order is free, so the count reads 0 or 1 after it
+A stall and the command that clears STALL_COUNT in one cycle        the stall is lost, and the new count starts with the next cycle's stall
 A command in a mode that does not take it                           ignored, counted, BAD_COMMAND
 ABORT in the cycle in which a group or a rebuild ends               the order is free, so the ABORT takes effect or is ignored and flags BAD_COMMAND
-A register read while the engine changes that register              the value of the cycle in which the read is executed
+A register read while the engine changes that register              the value of the cycle in which the read is executed, except for STALL_COUNT
+A stall and a read of STALL_COUNT in one cycle                      the read leaves out that stall and the one before it, and the next read has both
 A survivor of an abandoned target or of an aborted rebuild          discarded, flagging UNREADABLE only if it has the error bit
 A survivor chunk whose error bit changes between beats              unreadable from its first beat with the bit, which alone flags UNREADABLE
 A chunk rebuilt in one pass and needed in the next                  requested with the rebuilt bit, only after it has left on the result stream

@@ -96,6 +96,13 @@ only as beat 0 of a chunk that is not open or as the expected beat of an open on
 and the chunk checks of the *Taiyin-PPE interface* (section Protocol faults) drop
 every other beat.
 
+The register block counts stalled ingest cycles for STALL_COUNT. ``ingest_valid``
+arrives late in the cycle, since the tracker's input budget leaves 530 ps of the
+1,000 ps period outside the partition (see Port budgets). The stall
+(``ingest_valid`` high and ``ingest_ready`` low) is therefore registered first, and
+the 32-bit saturating counter increments from that flop, one cycle after the port.
+Its clear is registered too, so that the command decode ends in a flop.
+
 There are 64 accumulators of 1 KB. The 32 column accumulators are fixed, column
 ``c`` using accumulator ``32 + c``. The 32 row accumulators form a pool. A row gets
 one through the row tag table (64 entries of valid and pool index) when its first
@@ -708,6 +715,44 @@ of the routed repair's overshoot (6.6 ps above its margin in the slice) is the s
 one buffer, about 13 ps for a ``BUFx2_ASAP7_75t_R`` at the fast corner.
 
 
+Delay cells
+-----------
+
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) serve the hold repair after the
+tree and nothing else. Synthesis, placement, the setup and electrical repairs and the
+routed repair keep them barred with the other fractional drives (``KIT_DONT_USE``).
+The repair after the tree mends setup in a call of its own, then frees the delay
+cells (``KIT_HOLD_CELLS``) for the hold call and bars them again. The routed repair
+mends setup and hold in the same rounds, so it keeps padding with buffers.
+
+==========================  ===========  ==========  ==========
+Cell                        Area (um2)   FF (ps)     SS (ps)
+==========================  ===========  ==========  ==========
+``BUFx2_ASAP7_75t_R``       0.073        14.0        26.3
+``HB1xp67_ASAP7_75t_R``     0.058        16.2        31.9
+``HB2xp67_ASAP7_75t_R``     0.073        24.2        49.5
+``HB3xp67_ASAP7_75t_R``     0.087        33.2        69.3
+``HB4xp67_ASAP7_75t_R``     0.102        43.2        90.9
+==========================  ===========  ==========  ==========
+
+Delays are the mean of rise and fall at 10 ps of input slew and 1 fF, from the kit's
+Liberty. One delay cell stands where a path needs more than the step of one buffer,
+which in the slice are the paths from the ``upd_*`` inputs and the SRAM write data.
+A delay cell is 2.0 to 2.1 times slower at the slow corner than at the fast one,
+against 1.9 for the buffer, and the endpoints that it pads keep at least 99 ps of
+setup slack in the slice. The hold repair also sizes cells, and it gives some port
+buffers of the ``upd_*`` inputs a delay cell (67 in the slice), which the partition's
+views carry in their input pin capacitance.
+
+With the delay cells free for the whole repair after the tree, its setup repair
+sized 393 of the slice's port buffers and 300 of its other buffers down to them, and
+sign-off slack fell to +45.9 ps setup and +4.9 ps hold. Free for the hold call alone,
+they take the slice's hold buffers from 458 to 273 and its cell area from 5,095.6 to
+5,075.2 um2, with sign-off slack of +51.3 ps setup and +7.5 ps hold against +49.2 and
++6.4 in release 1.1 (run record *Hold buffers of the slice and the kit's delay
+cells*).
+
+
 Floorplan
 =========
 
@@ -864,6 +909,99 @@ capacity of each narrowed channel, less the tracks under power straps, with the
 nets that cross it in the base's routed layout, per layer and direction, counted as
 in *Global Routing* (section Routing Capacity, Demand, and Congestion). The channels
 between partitions carry no bus and lose mainly placement area for the top's cells.
+
+
+Spare cells
+===========
+
+Every level carries spare cells in its base layers, so that a late functional
+change can be made in the metal and via layers. About 2% of each level's
+standard-cell area is spent on them, in clusters of one fixed mix spread evenly
+over the area where cells can stand.
+
+The mix follows the level's own logic. ``scripts/spares/plan.py`` reads the routed
+netlist of release 1.1 and counts each cell as the two-input gates it holds (a gate
+of n inputs as n - 1, a full adder as two, a flop, inverter or buffer as one), in
+the spare kinds that stand for it: scan flops, inverters, buffers, NAND2 for AND and
+NAND gates, NOR2 for OR and NOR gates, AOI21 and AOI22 for the AND-OR gates, OAI21
+and OAI22 for the OR-AND gates, and XOR2 and XNOR2 for XOR, XNOR and adder cells.
+A cluster of 24 cells takes these shares, rounded, with at least one of each kind, which gives 26 to 29 cells.
+The number of clusters is 2% of the standard-cell area over the cluster's area.
+Every spare is a regular-threshold cell of the drive that the netlist uses most.
+The generated plans are ``flow/LEVEL/spares.tcl``.
+
+=========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
+Level      Cell area    Clusters  Flop  INV   BUF   NAND2  NOR2   AOI    OAI    XOR,   Spare area
+           (um2)                                                21, 22 21, 22 XNOR
+=========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
+slice      5,095.59     27        3     3     1     1      1      4, 4   4, 3   1, 1   101.17 um2
+tracker    3,734.32     20        3     3     2     2      1      4, 4   3, 3   1, 1   75.82 um2
+top        1,880.43     10        2     2     5     1      1      7, 7   1, 1   1, 1   37.76 um2
+narrowed   1,888.10     10        2     2     5     1      1      7, 7   1, 1   1, 1   37.76 um2
+=========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
+
+Counting cells rather than gates gave the tracker about twice the flops and
+buffers and half the complex gates. The STALL_COUNT patch (below) did not fit that
+mix, which held 21 OAI22 against the 35 that the patch maps to, so the plan counts
+gates.
+
+The spares go in once the first global placement has given the logic its places.
+The cluster centres are found by k-means over a 2 um grid of free sites, clear of
+macros by 3 um, so that each cluster serves an equal share of the placeable area.
+The cells are held in place through the timing-driven placement and legalized with
+the rest. Every input is tied low through a tie cell of the cluster, at most 12
+inputs a tie, and every output is left open. Gates and ties are dont_touch from the
+start. The flops are clocked from the clock port and take ``scan_en`` before the
+tree is built, so the tree builder balances them with the other registers and they
+lie in the insertion window, and the chains are stitched through them. They are
+made dont_touch once the tree is built, since the tree builder cannot take a
+dont_touch sink. A flop taken by an ECO therefore needs no new clock or scan wire.
+
+Starting utilization is measured at the floorplan, before the spares go in.
+
+Functional ECO
+--------------
+
+A change made after the base layers are fixed is an ECO on the base's final
+database. The RTL, tests and model stay as the base was built from them, and the
+change to them is a patch in ``eco/`` that make applies to a copy in
+``build/eco/src``. The new RTL is synthesized from that copy as the base was, and
+the final netlist is proved against it and against the RTL. The patch to the layout
+is the logic that the change adds, written in ``eco/`` in terms of the base
+netlist's registers and ports (``eco/stall_count_patch.sv``), with a table of the
+base pins that each of its ports reads or drives (``eco/stall_count_connect.tsv``).
+It is synthesized onto the spare kinds, each kind priced by how scarce it is, until
+the spares can hold it (``scripts/eco/map_patch.py``), and mapped to the nearest
+spares, after which moves and swaps among spares of a kind shorten its wires
+(``scripts/eco/assign.py``). A kind that runs short is taken by a larger gate of
+the same sense with inputs joined (NAND2 as OAI21, NOR2 as AOI21, an inverter as any
+inverting gate). The layout stage (``flow/patch.tcl``) connects the spares,
+destroys the wires of every touched net, and routes them again.
+
+Where a patch cannot close on spares alone, its logic is placed as new cells among
+the base cells, which are locked, and its registers still take spare flops, so the
+clock tree and the scan chains are kept. Fill is taken out for the new cells and
+placed again, and the patch alone is repaired on the routed extraction, with every
+base cell held (``make tracker-eco``, ``ECO_MODE=placed``, the default).
+``ECO_MODE=spares`` builds the metal-only layout into ``build/tracker_spares``.
+
+STALL_COUNT
+~~~~~~~~~~~
+
+The STALL_COUNT register is the first such change. Its patch holds 34 registers
+(the stall flag, the clear and the 32 bits of the count) and about 300 gates. The
+clear of the count is registered, so the count reads 0 from the second cycle after
+the command that clears it. Address 0x09 reaches the base decode as a read: the
+patch holds the base's ``request_write`` low for it, so a write there changes
+nothing and flags nothing, and a read returns 0 from the base, to which the patch
+adds the count. The base ties the read data flops above bit 23 low, so there the
+patch drives them alone.
+
+On the spares alone the patch took 382 of the tracker's 540 spare cells, over
+nearly every cluster, with nets of up to 250 um driven by single-drive gates, and
+missed setup by 1.9 ns at the slow corner (run record *Spare cells and the
+STALL_COUNT ECO*). The release therefore builds the tracker with the patch's logic
+placed as new cells, and the metal-only miss stays open in ``signoff/pending``.
 
 
 Sizes
