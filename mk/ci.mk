@@ -28,19 +28,20 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-ci-step-signoff-top:
+# the sign-off configurations read the sources with the ECO patch applied
+ci-step-signoff-top: $(BUILD)/eco/src.stamp
 	@$(call ci_step,signoff-top,signoff run signoff/ppe_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/s_top)
 
 ci-step-flow-slice:
 	@$(call ci_step,flow-slice,$(MAKE) --no-print-directory ci-flow)
 
-ci-step-early-slice: ci-step-flow-slice
+ci-step-early-slice: ci-step-flow-slice $(BUILD)/eco/src.stamp
 	@$(call ci_step,early-slice,signoff run signoff/ppe_slice.toml --early $(slice_DIR)/place.def --out $(CI_OUT)/early_slice)
 
-ci-step-early-tracker:
-	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-synth && signoff run signoff/ppe_tracker.toml --early $(tracker_NETLIST) --out $(CI_OUT)/early_tracker)
+ci-step-early-tracker: $(BUILD)/eco/src.stamp
+	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-eco-synth && signoff run signoff/ppe_tracker.toml --early $(BUILD)/tracker/synth.v --out $(CI_OUT)/early_tracker)
 
-ci-step-early-top:
+ci-step-early-top: $(BUILD)/eco/src.stamp
 	@$(call ci_step,early-top,$(MAKE) --no-print-directory top-synth && signoff run signoff/ppe_top.toml --early $(top_NETLIST) --out $(CI_OUT)/early_top)
 
 ci-step-floorplan-slice: ci-step-flow-slice
