@@ -47,12 +47,14 @@ $(PATCH_DIR)/final.gds: $(PATCH_DIR)/final.odb
 	  klayout -zz -r flow/merge_gds.py > $(PATCH_DIR)/gds.log 2>&1 || { tail -n 20 $(PATCH_DIR)/gds.log; exit 1; }
 	@tail -n 1 $(PATCH_DIR)/gds.log
 
-$(PATCH_DIR)/abstract.sig $(PATCH_DIR)/ppe_tracker.lef $(foreach corner,$(VIEW_CORNERS),$(PATCH_DIR)/ppe_tracker_$(corner).lib $(PATCH_DIR)/ppe_tracker_$(corner).insertion) &: $(PATCH_DIR)/final.gds
+$(PATCH_DIR)/ppe_tracker.lef $(foreach corner,$(VIEW_CORNERS),$(PATCH_DIR)/ppe_tracker_$(corner).lib $(PATCH_DIR)/ppe_tracker_$(corner).insertion) &: $(PATCH_DIR)/final.gds
 	@echo "views of ppe_tracker after the ECO"
 	@for corner in $(VIEW_CORNERS); do \
 	  $(ECO_ENV) FLOW_VIEW_CORNER=$$corner $(PNR) flow/abstract.tcl $(PATCH_DIR)/abstract_$$corner.log || exit 1; \
 	done
-	@$(call sign,$(PATCH_DIR)/final.odb $(PATCH_DIR)/eco.spef $(tracker_SDC_FILES) flow/abstract.tcl $(FLOW_LIB),$(VIEW_CORNERS))
+	@# the record of what the views were made from, which flat timing matches
+	@{ sha256sum $(PATCH_DIR)/final.odb $(PATCH_DIR)/eco.spef $(tracker_SDC_FILES) flow/abstract.tcl $(FLOW_LIB); \
+	  echo '$(VIEW_CORNERS)'; } > $(PATCH_DIR)/abstract.sig
 
 # the new RTL, synthesized as the base was, which the patched layout is proved against
 PATCH_SYNTH_DIR := $(BUILD)/tracker
