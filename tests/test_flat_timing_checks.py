@@ -48,6 +48,11 @@ def test_good_reports_pass():
     assert "6 passed, 0 failed" in output, output
 
 
+def test_open_outputs_are_left_out():
+    code, output = run("open_outputs")
+    assert code == 0 and "FAIL" not in output, output
+
+
 @pytest.mark.parametrize("case, words", [
     ("setup", "FAIL  flat/top/slow/setup: worst slack -21.4 ps, total -21.4 ps; worst path u_merge1.head$_DFF_P_"),
     ("hold", "FAIL  flat/top/fast/hold: worst slack -3.2 ps"),
@@ -61,6 +66,8 @@ def test_good_reports_pass():
     ("garbled_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: " + str(CASES / "garbled_arrivals" / "top_fast.arrivals.tsv:4")
      + " is not 'pin, cell, clock, early, late'"),
     ("no_record", "FAIL  flat/top/slow/arrivals: cannot run: missing input record"),
+    ("no_open_list", "FAIL  flat/top/fast: cannot run: missing list of open outputs"),
+    ("stray_open", "FAIL  flat/top/slow: cannot run: " + str(CASES / "stray_open" / "top_slow") + ".open_outputs names drivers"),
 ])
 def test_bad_reports_fail(case, words):
     code, output = run(case)

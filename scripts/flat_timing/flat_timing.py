@@ -207,7 +207,16 @@ def annotation(prefix):
     counts = {kind: int(number) for number, kind in re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", text)}
     if "unannotated" not in counts:
         raise InputError(f"{path} holds no annotation count")
-    return counts.get("unannotated", 0), counts.get("partially unannotated", 0)
+    # open outputs (a spare cell's) carry no wire to annotate, and are left out
+    opens_path = Path(f"{prefix}.open_outputs")
+    if not opens_path.is_file():
+        raise InputError(f"missing list of open outputs {opens_path}")
+    opens = set(opens_path.read_text().split())
+    section = text.split("unannotated drivers", 1)[1].split("Found ", 1)[0] if "Found" in text else ""
+    listed = set(section.split())
+    if not opens <= listed:
+        raise InputError(f"{opens_path} names drivers that {path} does not list as unannotated")
+    return counts.get("unannotated", 0) - len(opens), counts.get("partially unannotated", 0)
 
 
 def arrivals(prefix):

@@ -28,6 +28,27 @@ report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -
 report_check_types -max_slew -max_capacitance -violators > $out.electrical.rpt
 report_parasitic_annotation -report_unannotated > $out.annotation.rpt
 
+# Unannotated drivers whose pin has no net or a net without loads, such as
+# the spare cells' open outputs, which no path can time
+set report [open $out.annotation.rpt]
+set opens [open $out.open_outputs w]
+foreach line [split [read $report] "\n"] {
+  set name [string trim $line]
+  if {$name eq "" || [string match "Found *" $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    puts $opens $name
+  }
+}
+close $report
+close $opens
+
 report_worst_slack -max -digits 1 > $out.summary
 report_worst_slack -min -digits 1 >> $out.summary
 report_tns -max -digits 1 >> $out.summary
