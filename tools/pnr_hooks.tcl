@@ -15,13 +15,8 @@ proc route_trunk {nets layer} {
 
 # Hold repair pads only the ends that miss the margin. By default it also pads
 # ends that meet it narrowly, for coupling that the margins already cover.
-# Setup is repaired in a call of its own, since with the delay cells free its
-# downsizing put them on port buffers and cost setup and hold slack.
 proc repair_tree_timing {hold_margin} {
-  repair_timing -setup
-  unset_dont_use $::env(KIT_HOLD_CELLS)
-  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
-  set_dont_use $::env(KIT_HOLD_CELLS)
+  repair_timing -setup -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # the router's own repair on extracted parasitics, which undoes rounds that lose
