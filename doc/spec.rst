@@ -718,12 +718,10 @@ one buffer, about 13 ps for a ``BUFx2_ASAP7_75t_R`` at the fast corner.
 Delay cells
 -----------
 
-The kit's delay cells (``HB1xp67`` to ``HB4xp67``) serve the hold repair after the
-tree and nothing else. Synthesis, placement, the setup and electrical repairs and the
-routed repair keep them barred with the other fractional drives (``KIT_DONT_USE``).
-The repair after the tree mends setup in a call of its own, then frees the delay
-cells (``KIT_HOLD_CELLS``) for the hold call and bars them again. The routed repair
-mends setup and hold in the same rounds, so it keeps padding with buffers.
+The kit's delay cells (``HB1xp67`` to ``HB4xp67``) stay barred with the other
+fractional drives (``*xp*_ASAP7*`` in ``KIT_DONT_USE``), and both repairs pad hold with
+buffers. A delay cell gives more delay for its area than a buffer, so one cell could
+stand for a chain, but it has the drive of a fractional cell.
 
 ==========================  ===========  ==========  ==========
 Cell                        Area (um2)   FF (ps)     SS (ps)
@@ -736,21 +734,27 @@ Cell                        Area (um2)   FF (ps)     SS (ps)
 ==========================  ===========  ==========  ==========
 
 Delays are the mean of rise and fall at 10 ps of input slew and 1 fF, from the kit's
-Liberty. One delay cell stands where a path needs more than the step of one buffer,
-which in the slice are the paths from the ``upd_*`` inputs and the SRAM write data.
-A delay cell is 2.0 to 2.1 times slower at the slow corner than at the fast one,
-against 1.9 for the buffer, and the endpoints that it pads keep at least 99 ps of
-setup slack in the slice. The hold repair also sizes cells, and it gives some port
-buffers of the ``upd_*`` inputs a delay cell (67 in the slice), which the partition's
-views carry in their input pin capacitance.
+Liberty.
 
-With the delay cells free for the whole repair after the tree, its setup repair
-sized 393 of the slice's port buffers and 300 of its other buffers down to them, and
-sign-off slack fell to +45.9 ps setup and +4.9 ps hold. Free for the hold call alone,
-they take the slice's hold buffers from 458 to 273 and its cell area from 5,095.6 to
-5,075.2 um2, with sign-off slack of +51.3 ps setup and +7.5 ps hold against +49.2 and
-+6.4 in release 1.1 (run record *Hold buffers of the slice and the kit's delay
-cells*).
+The delay cells were tried on both partitions of release 1.1, free for the hold call
+alone of a repair after the tree split into a setup call and a hold call (run record
+*Hold buffers of the slice and the kit's delay cells*). Free for the whole repair,
+its setup repair sized 393 port buffers and 300 other buffers of the slice down to
+delay cells, and sign-off slack fell to +45.9 ps setup and +4.9 ps hold.
+
+* In the slice they took the hold buffers from 458 to 273 and cell area down by 0.4%,
+  with sign-off slack of +51.3 ps setup and +7.5 ps hold against +49.2 and +6.4.
+* In the tracker they took the hold buffers from 2,333 to 1,133 and cell area down by
+  2.6% against the split alone. Once routed, 181 of them drove nets past their slew
+  or capacitance limits and the routed repair sized them up to buffers, then padded
+  16 more endpoints, and setup slack fell from +14.0 to +9.3 ps.
+* In both, the hold repair's sizing put delay cells on port buffers (67 of the slice's
+  inputs, and 18 inputs and 26 outputs of the tracker, ``survivor_req`` among them),
+  which changes the partitions' views at pins whose budgets the tops rely on.
+
+Before the delay cells serve, the hold repair must leave port buffers as they are and
+pad only where a delay cell keeps its slew and capacitance limits on routed wires,
+and both tops must pass flat timing with such partitions in place.
 
 
 Floorplan

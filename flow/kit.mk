@@ -33,9 +33,5 @@ export KIT_TRACKS := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # fractional drives.
 export KIT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDF* ICG*
 
-# delay cells, barred above with the fractional drives and freed for the hold
-# repair after the tree alone
-export KIT_HOLD_CELLS := HB*xp67_ASAP7*
-
 export KIT_SITE := asap7sc7p5t
 export KIT_TAP := TAPCELL_ASAP7_75t_R

@@ -10,13 +10,9 @@ proc even_clock_tree {skew} {
 proc route_trunk {nets layer} {
 }
 
-# timing repair once the tree is built, on placement estimates, with the
-# delay cells free for the hold repair alone
+# timing repair once the tree is built, on placement estimates
 proc repair_tree_timing {hold_margin} {
-  repair_timing -setup
-  unset_dont_use $::env(KIT_HOLD_CELLS)
-  repair_timing -hold -hold_margin $hold_margin
-  set_dont_use $::env(KIT_HOLD_CELLS)
+  repair_timing -setup -hold -hold_margin $hold_margin
 }
 
 # timing repair on a routed design, then the touched nets routed again
