@@ -74,6 +74,12 @@ $(PATCH_SYNTH_DIR)/synth.v: $(PATCH_SYNTH_DIR)/synth.sig
 
 handoff-tracker: $(PATCH_DIR)/ppe_tracker.lef
 
+# the patched tracker with the patch's cells and nets drawn over it
+.PHONY: tracker-eco-picture
+tracker-eco-picture: $(PATCH_DIR)/final.gds
+	python3 scripts/pictures/eco_overlay.py $(PATCH_DIR)/final.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  --width 300 --out $(PATCH_DIR)/eco.png
+
 .PHONY: tracker-eco tracker-eco-abstract tracker-eco-synth
 tracker-eco-synth: $(PATCH_SYNTH_DIR)/synth.v
 tracker-eco: $(PATCH_DIR)/final.gds
