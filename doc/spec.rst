@@ -1003,7 +1003,7 @@ patch drives them alone.
 
 On the spares alone the patch took 382 of the tracker's 540 spare cells, over
 nearly every cluster, with nets of up to 250 um driven by single-drive gates, and
-missed setup by 1.9 ns at the slow corner (run record *Spare cells and the
+missed setup by 1.34 ns at the slow corner at sign-off (run record *Spare cells and the
 STALL_COUNT ECO*). The release therefore builds the tracker with the patch's logic
 placed as new cells, and the metal-only miss stays open in ``signoff/pending``.
 
