@@ -327,7 +327,7 @@ def main():
                 if candidate == spare:
                     continue
                 other = holder.get(candidate)
-                nets = nets_of[index] | (nets_of[other] if other is not None else set())
+                nets = sorted(nets_of[index] | (nets_of[other] if other is not None else set()))
                 old = sum(length(net) for net in nets)
                 location[index] = places[candidate]
                 if other is not None:
