@@ -63,13 +63,15 @@ def main():
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
     nets = text[text.index("\nNETS"):text.index("END NETS")]
-    taken = set()
+    # a spare flop is taken when its D pin has left the cluster's tie net
+    tied = set()
     for block in nets.split(";"):
         head = re.match(r"\s*- (\S+)", block)
-        if head and head.group(1).startswith("eco_"):
+        if head and re.match(r"spare_\d+_tie_net_", head.group(1)):
             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", block.split("+")[0]):
-                if instance.startswith("spare_") and "SDFH" in instance:
-                    taken.add(instance)
+                if pin == "D":
+                    tied.add(instance)
+    taken = set(re.findall(r"- (spare_\d+_SDFH\S*) ", components)) - tied
 
     def fill(kind, left, bottom, right, top):
         columns = slice(max(0, int((left - x1) * scale)), max(1, int((right - x1) * scale) + 1))
