@@ -42,7 +42,7 @@ foreach line [split [read $report] "\n"] {
     continue
   }
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+  if {$net eq "" || $net eq "NULL" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
     puts $opens $name
   }
 }

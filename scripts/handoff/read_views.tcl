@@ -104,9 +104,10 @@ if {$::env(VIEW_SPEF) ne ""} {
       puts $handle "$name\t-"
       continue
     }
+    # a pin without a net, such as a spare cell's open output, gives NULL
     set net [get_nets -quiet -of_objects $driver]
     set loads 0
-    if {$net ne ""} {
+    if {$net ne "" && $net ne "NULL"} {
       incr loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
       incr loads [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]
     }
