@@ -72,6 +72,11 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 708340b    narrow   clock tree   -0.007   -0.007   0.020    not run    not run       channels
 708340b    narrow   route        +0.023   0        -0.004   0          0             channels
 708340b    narrow   repair       +0.021   0        0.018    0          0             channels
+2f424ec    slice    repair       +0.008   0        0.005    0          0             55%
+2f424ec    tracker  repair       +0.024   0        0.013    0          0             not read
+2f424ec    tracker  ECO          +0.016   0        0.013    0          0             60%
+2f424ec    top      repair       +0.021   0        0.012    0          0             channels
+2f424ec    narrow   repair       +0.028   0        0.012    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -103,3 +108,10 @@ Records of the runs that decided something:
 * ``r15_release_1_1.rst``: ``make signoff`` of b58926a and the release runs of
   6d0903a, release 1.1 against release 1.0 level by level, and a second build of
   release 1.0.
+* ``r16_endpoints_and_setup_repair.rst``: why release 1.1 timed more endpoints and
+  repaired more setup than release 1.0, and the chain tails that the fix keeps short.
+* ``r17_hold_buffers_delay_cells.rst``: the slice's hold buffers path by path, and the
+  kit's delay cells tried in the hold repair of both partitions.
+* ``r18_spares_and_stall_count_eco.rst``: the spare cells of every level, the
+  STALL_COUNT change as an ECO on the tracker's base layers, the metal-only attempts,
+  and ``make signoff`` of 2f424ec.

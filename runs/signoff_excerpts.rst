@@ -2,10 +2,84 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The release runs of 6d0903a and the runs of ``make signoff`` of b58926a
-(release 1.1) come first, then the release runs of fe6f016 and the runs of ``make
+left out. The runs of ``make signoff`` of 2f424ec (release 1.2, not signed off) come
+first, then the release runs of 6d0903a and the runs of ``make signoff`` of b58926a
+(release 1.1), then the release runs of fe6f016 and the runs of ``make
 signoff`` of 708340b (release 1.0); the runs of earlier commits follow under their
 own headings.
+
+Runs of make signoff of 2f424ec
+-------------------------------
+
+Lines copied from the console logs of ``make signoff`` run from a clean clone of
+2f424ec with an empty build folder (``--record``). Only some checks are shown; each
+of the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+            error run: the bench does not build: %Error: build/eco/src/tests/tracker/tb_tracker.sv:942:15: Can't find definition of 'u_control' in dotted 
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF FAIL ppe_tracker (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+
+ppe_top, base
+~~~~~~~~~~~~~
+
+::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       1 of 2 items passed
+            fail ppe_tracker: build/signoff/ppe_tracker/report.json says FAIL
+    SIGNOFF FAIL ppe_top-base (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed
+~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  frozen       2 of 2 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    FAIL  levels       1 of 2 items passed
+            fail ppe_tracker: build/signoff/ppe_tracker/report.json says FAIL
+    SIGNOFF FAIL ppe_top-narrowed (not signed off): 29 passed; failed: levels; not applicable: antenna, rebuilt, faults, record
 
 Release runs of 6d0903a
 -----------------------

@@ -18,21 +18,20 @@ PICTURE_STAGE=final`), drawn from the layout of b58926a that `make signoff` of t
 commit built: the tracker at the west end behind the strip of port buffers, and
 slices 0 to 3 running east, with the bus channels north and south.
 
-**Status: signed off, release 1.1, with one open item.** `make signoff` of b58926a,
-from a clean checkout with an empty build folder, rebuilt every level to GDS and
-passed all 14 steps: the installed `signoff` command gave SIGNOFF PASS for ppe_slice
-(28 passed), ppe_tracker (28), the base top (29) and the narrowed top (30, frozen
-against the base), and the project's own checks (flat timing, clock window,
-floorplan, pins, channels, view read-back, latency, scan and four-state) passed
-(`runs/r15_release_1_1.rst`). `make signoff SIGNOFF_RECORD=--release` from a clean
-checkout of 6d0903a, which records that run, rebuilt the same DEF and GDS and passed
-all 14 steps, with SIGNOFF PASS in the release run of every level (slice 29, tracker
-29, base top 30, narrowed top 31 passed). Release 1.1 takes out the hold repair that
-sign-off does not need: hold buffers in the base engine fall from 29,014 to 4,342,
-and cell area and power fall at every level (Release 1.1 below). Open: five or more
-chunks of one row interleaved sustain 676 beats per 1,000 cycles, not one a cycle
-(`signoff/pending`), and the weaknesses listed under Open items. RTL freeze is
-declared at 4fd5d0b.
+**Status: release 1.1 is the signed-off release; release 1.2 is not signed off yet.**
+Release 1.2 lays out every level again with spare cells in its base layers and adds
+the STALL_COUNT register to the tracker as an ECO on those base layers (Release 1.2
+below). `make signoff` of 2f424ec from a clean checkout gave SIGNOFF PASS for
+ppe_slice (28 passed). The tracker failed only its mutant check, whose flattened
+copies could not build the tracker bench's saturation step; 1a69fcd builds that step
+only where the RTL's hierarchy is kept, and the tracker's mutant check then passed
+(`signoff run --only mutants`). Both tops passed every check but `levels`, which
+follows the tracker's verdict (28 and 29 passed). The project's own clock check
+misses by up to 5 ps at three windows, and the metal-only form of the ECO missed
+setup, so the tracker takes the patch as new cells with its placement frozen
+(`signoff/pending`). The release runs and the tag v1.2 are still to come. Release 1.1
+is 60862c9 (tag `v1.1`); the figures in the table below are release 1.1's, from
+`make signoff` of b58926a (`runs/r15_release_1_1.rst`).
 
 ## Targets against measured results
 
@@ -159,6 +158,86 @@ slice-abstract tracker-abstract top-final narrow-final` with an empty build fold
 second such build made for release 1.1 gave the four final DEF files the SHA-256 sums
 recorded from the first (`runs/r14_hold_recovery.rst`, `runs/r15_release_1_1.rst`).
 
+## Release 1.2
+
+Release 1.2 builds every level from release 1.1's RTL with spare cells in its base
+layers, about 2% of each level's cell area in clusters spread evenly over the area
+where cells can stand (`doc/spec.rst`, Spare cells). The sources of release 1.1
+stay as they are in `rtl/`, `tb/`, `tests/` and `model/`, so that make rebuilds the
+base layers from them. The STALL_COUNT register (0x09, `doc/interface.rst`) is a
+patch to a copy of them, `eco/stall_count.patch`, which `make eco-sources` applies in
+`build/eco/src`; the sign-off configurations and the checks read that copy. The
+tracker's base layers are built in `build/tracker_base`, and `make tracker-eco`
+puts the patch on them in `build/tracker`, which the tops merge without a new layout
+of their own. `make eco-bench` runs the model tests, the tracker's unit bench with
+the count's saturation, the twelve top runs and four-state on the patched copy.
+
+The ECO: the patch's logic (`eco/stall_count_patch.sv`, 34 registers and 308 gates)
+is synthesized onto the spare kinds and mapped to the nearest spares. On spare cells
+alone, routed in the metal and via layers, it keeps the base layers (frozen passes
+with `base_layers`) but misses setup by 1.34 ns after four attempts, since it takes 382
+of the tracker's 540 spares over nearly every cluster (`make tracker-eco
+ECO_MODE=spares`, `signoff/ppe_tracker_metal.toml`, listed in `signoff/pending`). The
+release therefore puts the registers on 34 spare flops, which are on the clock tree
+and the scan chains already, and the gates as new cells among the locked base cells.
+Its frozen check keeps ports, pins, pin order, outline, clock tree and placement:
+313 cells added (the 308 gates and five repair buffers), none removed, resized or
+moved, 444 nets rerouted, wires changed on M2 to M6, and the ECO stage ran in 8 s
+(`runs/r18_spares_and_stall_count_eco.rst`).
+
+![tracker with the ECO](runs/tracker_eco.png)
+
+The patched tracker (`make tracker-eco-picture`, from the layout of 2f424ec's
+`make signoff`): the patch's new cells in red, the spare flops it took in cyan,
+unused spares in dark blue and the patch's wires in yellow.
+
+Spares in 2f424ec's layouts (cells, with their tie cells):
+
+| Level | Clusters | Flops | Gates | Buffers and inverters | Ties | Area | Taken by the ECO |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| slice | 27 | 81 | 513 | 108 | 162 | 108.25 um2 (2.09%) | none |
+| tracker | 20 | 60 | 380 | 100 | 120 | 81.07 um2 (2.07%) | 34 flops |
+| each top | 10 | 20 | 200 | 70 | 70 | 40.82 um2 (2.1%) | none |
+
+`make signoff` of 2f424ec against release 1.1 (`make signoff` of b58926a), from the
+sign-off command's figures; power is at the typical corner on the workload with the
+specification's SRAM power, so it is an estimate:
+
+| Figure | Release 1.1 | 2f424ec | Difference |
+| --- | --- | --- | --- |
+| Verdict: slice, tracker, base top, narrowed top | PASS, PASS, PASS, PASS | PASS, FAIL (mutants), FAIL (levels), FAIL (levels) | see Status |
+| Cell area, slice | 5,095.59 um2 | 5,184.04 um2 | +88.45 (+1.7%) |
+| Cell area, tracker | 3,734.32 um2 | 3,908.80 um2 | +174.48 (+4.7%) |
+| Cell area, base top | 1,880.43 um2 | 1,965.02 um2 | +84.59 (+4.5%) |
+| Cell area, narrowed top | 1,888.10 um2 | 1,909.25 um2 | +21.15 (+1.1%) |
+| Power: slice, tracker, base top, narrowed top | 66.533, 28.799, 302.355, 302.279 mW | 66.168, 29.218, 301.746, 301.182 mW | -0.5%, +1.5%, -0.2%, -0.4% |
+| Leakage (TT): slice, tracker, base top, narrowed top | 1.062, 0.427, 0.041, 0.041 mW | 1.060, 0.438, 0.036, 0.032 mW | -0.2%, +2.6%, -12%, -22% |
+| Setup / hold, slice | +49.2 / +6.4 ps | +29.7 / +6.3 ps | -19.5 / -0.1 |
+| Setup / hold, tracker | +12.9 / +14.4 ps | +27.6 / +13.4 ps | +14.7 / -1.0 |
+| Setup / hold, base top | +36.6 / +10.5 ps | +23.9 / +1.1 ps | -12.7 / -9.4 |
+| Setup / hold, narrowed top | +16.0 / +9.5 ps | +19.1 / +6.4 ps | +3.1 / -3.1 |
+| IR drop: slice, tracker, base top, narrowed top | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | +0.04, +0.04, -0.14, +0.03 |
+| Routed cells less taps and fill: slice, tracker, base top, narrowed top | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,824 (base layers 25,511), 13,935, 13,302 | +582, +1,269, +910, +232 |
+| Spare cells with their ties in those | none | 702, 540, 290, 290 | |
+| Hold buffers: slice, tracker, base top, narrowed top | 458, 2,339, 171, 173 | 802, 2,367 (+3 of the ECO), 446, 163 | +344, +31, +275, -10 |
+| Hold buffers in the base engine (at most 15,000) | 4,342 | 6,024 | +1,682 |
+| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 ps | +15.5 / +7.3, +233.2 / +4.4 ps | -20.7 / -28.8, +6.3 / -3.8 |
+| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 ps | +15.5 / +30.5, +237.1 / +8.6 ps | -5.7 / -9.3, +12.7 / +0.4 |
+| Skew SS / FF, base and narrowed | 64 / 86, 64 / 86 ps | 76 / 96, 87 / 85 ps | +12 / +10, +23 / -1 |
+| Clock windows (plan 480 to 560 ps; partitions 200 to 250 ps) | met | base top's registers 485 to 561, narrowed 475 to 563, tracker 208 to 253 ps | missed by up to 5 ps, listed |
+
+The spares' share of the cell area is 2.07% to 2.1% at every level; the tracker's
+further rise is the STALL_COUNT patch (308 gates and its repair). Cell counts are
+from `make cell-kinds` on that run's build. The hold buffers rose in the slice and the
+base top, where the scan chains now pass the spare flops of distant clusters; the
+hops were not read one by one. The scan chains'
+last flops stay where placement put them (ff5627f, `runs/r16_endpoints_and_setup_repair.rst`),
+and the kit's delay cells stay barred after a trial on both partitions
+(`runs/r17_hold_buffers_delay_cells.rst`). Release 1.1 stays buildable: `git checkout
+60862c9` (tag `v1.1`), then `make slice-abstract tracker-abstract top-final
+narrow-final` with an empty build folder; such a build at the start of this work gave
+the four final DEF sums of release 1.1's record.
+
 ## Outline
 
 The outline is fixed with the RTL freeze. The tracker is 56.376 um wide (its 3 macros
@@ -181,6 +260,10 @@ make handoff-check                 # reads the views back
 make signoff                       # every level from sources, the sign-off runs and own checks
 make signoff SIGNOFF_RECORD=--release   # the same with each level's release run
 make ci                            # the test command that .ci/run calls
+make eco-sources                   # the sources with the ECO patch, in build/eco/src
+make eco-bench                     # model, tracker and top benches on the patched copy
+make tracker-eco                   # the tracker's ECO on its base layers (ECO_MODE=spares: metal only)
+make tracker-eco-picture           # the patched tracker with the ECO drawn over it
 ```
 
 Every stage reruns only when the content of its inputs changes, and the layout stages
@@ -223,8 +306,10 @@ own checks, each seen to fail on bad inputs in `tests/`:
 ## RTL freeze
 
 RTL freeze is declared at commit 4fd5d0b. From then on every change under `rtl/` needs
-a reason from a report, a review or a failing test, recorded in `runs/`. No RTL file
-has changed since.
+a reason from a report, a review or a failing test, recorded in `runs/`. No file under
+`rtl/` has changed since. The STALL_COUNT register of release 1.2 is a change made as an
+ECO, so it is a patch (`eco/stall_count.patch`) that make applies to a copy, with its
+reason in `runs/r18_spares_and_stall_count_eco.rst`.
 
 ## Open items
 
@@ -232,17 +317,32 @@ has changed since.
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
   throughput/row_interleave).
-- At the fast corner the registers arrive later slice by slice along the trunk, since
-  the taps are trimmed at the slow corner only. Skew is 86 ps of the 100 allowed at
-  both tops of release 1.1, and reached 96 ps in the narrowed top of an earlier build
-  (c0b64fb, `runs/r14_hold_recovery.rst`); balancing the taps at the fast corner too
-  was not tried.
-- Hold repair: the kit's HB delay cells stay barred, so a miss of a few ps still takes
-  a whole buffer of about 13 ps, and the slice's 425 remaining hold buffers on data
-  inputs were not read path by path. The slice's sign-off hold slack is +6.4 ps, the
-  thinnest of the levels.
-- The sign-off command's count of timed endpoints rose from release 1.0 (slice +16,
-  tracker +258, each top +12); the cause was not traced (`runs/r15_release_1_1.rst`).
+- Release 1.2 is not signed off. `make signoff` of 2f424ec failed the tracker's
+  mutant check (fixed in 1a69fcd, seen passing alone) and so the tops' `levels`, and
+  the read-back of the views (fixed in f69dd07, seen passing on that run's hand-off).
+  A whole `make signoff --record` and the release runs of the final commit are still
+  to be made, and the tag v1.2 set.
+- The STALL_COUNT ECO on spare cells alone, in the metal and via layers, misses setup
+  by 1.34 ns after four attempts (`signoff/pending`, eco/metal_only); the tracker takes
+  the patch's logic as new cells with its placement frozen.
+- Clock windows moved by the spare cells: the tracker's registers reach 253 ps (window
+  200 to 250 ps), the base top's own registers 561 ps and the narrowed top's 475 to
+  563 ps (plan 480 to 560); skew stays within 100 ps (`signoff/pending`). At the fast
+  corner the registers still arrive later slice by slice along the trunk, skew 96 ps
+  at the base top; balancing the taps at the fast corner was not tried.
+- Margins that fell with the spare cells: base top sign-off hold +1.1 ps (release 1.1
+  +10.5), slice setup +29.7 ps (+49.2), flat hold at FF +4.4 ps at the base top. The
+  hold buffers rose in the slice (458 to 802) and the base top (171 to 446); the hops
+  between far spare flops were not read one by one.
+- The kit's delay cells stay barred (`doc/spec.rst`, Delay cells): on the tracker they
+  broke slew and capacitance limits once routed and went onto port buffers. Of the
+  slice's 458 hold buffers of release 1.1, 247 are needed at sign-off, all on input
+  port paths, where an input's zero minimum delay counts from the reference
+  register's early arrival (`runs/r17_hold_buffers_delay_cells.rst`); flat timing was
+  not used to show whether the chip needs them.
+- The sign-off command times the clock gates' test enables in shift mode since release
+  1.1 (the endpoint rise, `runs/r16_endpoints_and_setup_repair.rst`), but no mode times
+  the scan flops' own SE pins, which each mode holds constant.
 - Mutants that survive or rest on more than a test: tracker 93 (a row-parity test in
   `rebuild_active`; no legal input sequence reaches it, by reasoning, without a proof),
   top 104 (`held_skip[0]` in the staging buffer, which moves two ingest transfers
