@@ -49,7 +49,7 @@ ci-step-floorplan-slice: ci-step-flow-slice
 	  --floorplan $(slice_DIR)/floorplan.def --settings flow/slice/setup.tcl flow/slice/floorplan.tcl)
 
 # pytest exits 5 when it collects nothing, which must not pass for a run of the checks
-ci-step-checks:
+ci-step-checks: $(BUILD)/eco/src.stamp
 	@$(call ci_step,checks,python3 -m pytest -q -p no:cacheprovider tests $(wildcard model); code=$$?; \
 	  [ $$code -ne 5 ] || echo "no test was collected"; exit $$code)
 
