@@ -152,7 +152,7 @@ Sign-off of 2f424ec
 -------------------
 
 ``make signoff`` from a clean checkout of 2f424ec with an empty build folder, at 6
-cores a run, two runs side by side:
+cores a run, two runs side by side; 10 of its 14 steps passed:
 
 ==============  ======  ==============================================================
 Step            Result  Note
@@ -168,7 +168,9 @@ floorplan       pass
 pins            pass
 channels        pass
 views           fail    12 partition sessions of the tops failed on warnings
-LATENCY
+latency         pass    worst 10 edges on the patched RTL, synthesized and final netlists
+scan            pass    a pattern through every chain, with the spare flops
+four-state      pass    on the patched RTL
 ==============  ======  ==============================================================
 
 The tracker's mutant check stopped on its bench::

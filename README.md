@@ -21,17 +21,19 @@ slices 0 to 3 running east, with the bus channels north and south.
 **Status: release 1.1 is the signed-off release; release 1.2 is not signed off yet.**
 Release 1.2 lays out every level again with spare cells in its base layers and adds
 the STALL_COUNT register to the tracker as an ECO on those base layers (Release 1.2
-below). `make signoff` of 2f424ec from a clean checkout gave SIGNOFF PASS for
-ppe_slice (28 passed). The tracker failed only its mutant check, whose flattened
-copies could not build the tracker bench's saturation step; 1a69fcd builds that step
-only where the RTL's hierarchy is kept, and the tracker's mutant check then passed
-(`signoff run --only mutants`). Both tops passed every check but `levels`, which
-follows the tracker's verdict (28 and 29 passed). The project's own clock check
-misses by up to 5 ps at three windows, and the metal-only form of the ECO missed
-setup, so the tracker takes the patch as new cells with its placement frozen
-(`signoff/pending`). The release runs and the tag v1.2 are still to come. Release 1.1
-is 60862c9 (tag `v1.1`); the figures in the table below are release 1.1's, from
-`make signoff` of b58926a (`runs/r15_release_1_1.rst`).
+below). `make signoff` of 2f424ec from a clean checkout passed 10 of its 14 steps,
+with SIGNOFF PASS for ppe_slice (28 passed). The tracker failed only its mutant
+check, whose flattened copies could not build the tracker bench's saturation step;
+1a69fcd builds that step only where the RTL's hierarchy is kept, and the tracker's
+mutant check then passed (`signoff run --only mutants`). Both tops passed every check
+but `levels`, which follows the tracker's verdict (28 and 29 passed). The view
+read-back failed on its own warnings at the spare cells' open outputs (fixed in
+f69dd07). Flat timing, latency, scan and four-state passed, and the clock check
+passed with three windows, missed by up to 5 ps, on the pending list. The metal-only
+form of the ECO missed setup, so the tracker takes the patch as new cells with its
+placement frozen (`signoff/pending`). The release runs and the tag v1.2 are still to
+come. Release 1.1 is 60862c9 (tag `v1.1`); the figures in the table below are release
+1.1's, from `make signoff` of b58926a (`runs/r15_release_1_1.rst`).
 
 ## Targets against measured results
 
