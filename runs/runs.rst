@@ -77,6 +77,11 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 2f424ec    tracker  ECO          +0.016   0        0.013    0          0             60%
 2f424ec    top      repair       +0.021   0        0.012    0          0             channels
 2f424ec    narrow   repair       +0.028   0        0.012    0          0             channels
+8600259    slice    repair       +0.008   0        0.005    0          0             55%
+8600259    tracker  repair       +0.024   0        0.013    0          0             not read
+8600259    tracker  ECO          +0.014   0        0.013    0          0             60%
+8600259    top      repair       +0.021   0        0.012    0          0             channels
+8600259    narrow   repair       +0.028   0        0.012    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -115,3 +120,6 @@ Records of the runs that decided something:
 * ``r18_spares_and_stall_count_eco.rst``: the spare cells of every level, the
   STALL_COUNT change as an ECO on the tracker's base layers, the metal-only attempts,
   and ``make signoff`` of 2f424ec.
+* ``r19_release_1_2.rst``: ``make signoff`` of 8600259 and the release runs of
+  d5480c0, release 1.2 against release 1.1 level by level, the ECO's frozen figures,
+  and the hold buffers at the slice's SRAM write pins.

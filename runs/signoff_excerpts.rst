@@ -2,11 +2,179 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The runs of ``make signoff`` of 2f424ec (release 1.2, not signed off) come
-first, then the release runs of 6d0903a and the runs of ``make signoff`` of b58926a
-(release 1.1), then the release runs of fe6f016 and the runs of ``make
-signoff`` of 708340b (release 1.0); the runs of earlier commits follow under their
-own headings.
+left out. The release runs of d5480c0 and the runs of ``make signoff`` of 8600259
+(release 1.2) come first, then the runs of ``make signoff`` of 2f424ec (release 1.2,
+before its last fixes), then the release runs of 6d0903a and the runs of ``make
+signoff`` of b58926a (release 1.1), then the release runs of fe6f016 and the runs of
+``make signoff`` of 708340b (release 1.0); the runs of earlier commits follow under
+their own headings.
+
+Release runs of d5480c0
+-----------------------
+
+Lines copied from the console logs of ``make signoff SIGNOFF_RECORD=--release`` run
+from a clean clone of d5480c0 with an empty build folder: ``signoff run --release``
+on each level, against the record of 8600259. Only some checks are shown; each of
+the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       16 of 16 items passed
+    SIGNOFF PASS ppe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_tracker: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+ppe_top, base revision
+~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-base: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+ppe_top, narrowed revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS ppe_top-narrowed: 31 passed; not applicable: antenna, rebuilt, faults
+
+Runs of make signoff of 8600259
+-------------------------------
+
+Lines copied from the console logs of ``make signoff`` run from a clean clone of
+8600259 with an empty build folder (``--record``). Only some checks are shown; each
+of the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    PASS  frozen       6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_tracker: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+ppe_top, base
+~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed
+~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Runs of make signoff of 2f424ec
 -------------------------------

@@ -14,55 +14,55 @@ review of the plan is `doc/design_review.rst`.
 ![routed narrowed top](runs/narrow_final.png)
 
 The picture is the routed and filled narrowed top (`make narrow-picture
-PICTURE_STAGE=final`), drawn from the layout of b58926a that `make signoff` of that
-commit built: the tracker at the west end behind the strip of port buffers, and
-slices 0 to 3 running east, with the bus channels north and south.
+PICTURE_STAGE=final`), drawn from the layout that `make signoff` of 8600259 built:
+the tracker at the west end behind the strip of port buffers, and slices 0 to 3
+running east, with the bus channels north and south.
 
-**Status: release 1.1 is the signed-off release; release 1.2 is not signed off yet.**
+**Status: release 1.2 is signed off (tag `v1.2`), with the items listed below.**
 Release 1.2 lays out every level again with spare cells in its base layers and adds
 the STALL_COUNT register to the tracker as an ECO on those base layers (Release 1.2
-below). `make signoff` of 2f424ec from a clean checkout passed 10 of its 14 steps,
-with SIGNOFF PASS for ppe_slice (28 passed). The tracker failed only its mutant
-check, whose flattened copies could not build the tracker bench's saturation step;
-1a69fcd builds that step only where the RTL's hierarchy is kept, and the tracker's
-mutant check then passed (`signoff run --only mutants`). Both tops passed every check
-but `levels`, which follows the tracker's verdict (28 and 29 passed). The view
-read-back failed on its own warnings at the spare cells' open outputs (fixed in
-f69dd07). Flat timing, latency, scan and four-state passed, and the clock check
-passed with three windows, missed by up to 5 ps, on the pending list. The metal-only
-form of the ECO missed setup, so the tracker takes the patch as new cells with its
-placement frozen (`signoff/pending`). The release runs and the tag v1.2 are still to
-come. Release 1.1 is 60862c9 (tag `v1.1`); the figures in the table below are release
-1.1's, from `make signoff` of b58926a (`runs/r15_release_1_1.rst`).
+below). `make signoff` of 8600259 from a clean checkout passed all 14 steps, with
+SIGNOFF PASS at every level: ppe_slice 28 passed, ppe_tracker 29 (frozen against its
+base layers), base top 29 and narrowed top 30 (`runs/r19_release_1_2.rst`). The
+release runs of d5480c0, which records that run, rebuilt the same DEF and GDS and
+passed all 14 steps, with SIGNOFF PASS at every level against the record. Listed and
+not met: the ECO in the metal and via layers alone missed setup, so the tracker takes
+the patch's logic as new cells with its placement frozen (eco/metal_only in
+`signoff/pending`); three clock windows are missed by up to 5 ps; and margins fell
+(Open items). Release 1.1 is 60862c9 (tag `v1.1`).
 
 ## Targets against measured results
 
-Figures are from `make signoff` of b58926a, run from a clean checkout with an empty
-build folder (`runs/r15_release_1_1.rst`): the installed `signoff` command run whole
+Figures are from `make signoff` of 8600259, run from a clean checkout with an empty
+build folder (`runs/r19_release_1_2.rst`): the installed `signoff` command run whole
 on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
 `runs/signoff_excerpts.rst`) and the project's own checks on the same layouts. They
-are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. The tracker's
+figures are those of its final layout, the ECO on its base layers.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +49.2 ps, hold +6.4 ps (slice); +12.9, +14.4 ps (tracker); base and narrowed top +36.6 and +16.0 ps setup, +10.5 and +9.5 ps hold | signoff slack | met at every level |
-| Flat timing across the levels | base top +36.2 ps setup, +36.1 ps hold (SS), +226.9 and +8.2 ps (FF); narrowed +21.2, +39.8, +224.4, +8.2 ps | `make flat-timing` | met |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +29.7 ps, hold +6.3 ps (slice); +29.0, +12.6 ps (tracker); base and narrowed top +23.9 and +19.1 ps setup, +0.9 and +6.2 ps hold | signoff slack | met at every level; base top hold +0.9 ps (release 1.1: +10.5) |
+| Flat timing across the levels | base top +14.3 ps setup, +7.7 ps hold (SS), +233.2 and +4.5 ps (FF); narrowed +14.3, +30.3, +238.5, +8.6 ps | `make flat-timing` | met |
 | Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 676 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 676 per 1000 (listed) |
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps, skew within 100 ps, registers in 480 to 560 ps (plan) | base 494 to 558 ps, skew 64 ps (SS), 282 to 368 ps, 86 ps (FF); narrowed 493 to 557 ps, 64 ps (SS), 282 to 368 ps, 86 ps (FF) | `make check-clock` on the flat arrivals | met |
-| SLVT at most 25% of cells | slice 2.4%, tracker 10.6% (placed); base top 16.2%, narrowed 16.1% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
-| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan; 54.1% and 55.5% placed | `make check-floorplan` | met |
+| Insertion at most 600 ps and skew within 100 ps | base 485 to 561 ps, skew 76 ps (SS), 280 to 377 ps, 97 ps (FF); narrowed 475 to 563 ps, 87 ps (SS), 280 to 365 ps, 85 ps (FF) | `make check-clock` on the flat arrivals | met |
+| Registers in 480 to 560 ps (plan); partitions 200 to 250 ps | base top's own registers 485 to 561 ps, narrowed top's 475 to 563 ps; tracker 208 to 253 ps, slice 213 to 247 ps | `make check-clock` | not met by up to 5 ps at three levels (listed in `signoff/pending`) |
+| SLVT at most 25% of cells | slice 4.9%, tracker 10.9% (placed); base top 13.0%, narrowed 10.4% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
+| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan, without the spares; 54.4% and 56.1% placed | `make check-floorplan` | met |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
 | Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` | met |
 | Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
-| Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks across the east channel | `make check-channels`; predicted and routed use in `runs/r08_channel_prediction.rst` | met |
+| Channel capacity of the narrowed top against the base's demand | smallest margin 341 tracks across the east channel | `make check-channels` | met |
 | Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
-| Static IR drop within 3% (1.5% a level) | slice 0.57%, tracker 0.43%, base top 1.29%, narrowed top 1.41% | signoff ir | met; estimates, since the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,037 and 8,101 in the final netlists, buffers and ties aside; 30,595, 24,555, 13,025 and 13,070 after the routed repair | signoff size; `make cell-kinds` (`runs/r15_release_1_1.rst`) | met |
-| Hold buffers in the base engine at most 15,000 (release 1.1) | 4,342 (slice 458 each, tracker 2,339, top 171); narrowed top 173 | `make cell-kinds` | met |
-| Cell area and power below release 1.0's at every level (release 1.1) | area slice 5,095.6, tracker 3,734.3, base top 1,880.4, narrowed 1,888.1 um2 (-8.1%, -5.0%, -3.6%, -5.3%); power 66.53, 28.80, 302.36, 302.28 mW (-0.5%, -0.6%, -0.5%, -0.5%) | signoff size and power (`runs/signoff.csv`) | met; power is an estimate on the workload with the specification's SRAM power |
+| Static IR drop within 3% (1.5% a level) | slice 0.61%, tracker 0.47%, base top 1.15%, narrowed top 1.44% | signoff ir | met; estimates, since the macro power is the specification's figure |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,475 (with STALL_COUNT) and 8,101 in the final netlists, buffers and ties aside; 31,177, 25,824, 13,935 and 13,302 after the routed repair | signoff size; `make cell-kinds` | met |
+| Hold buffers in the base engine at most 15,000 (release 1.1) | 6,024 (slice 802 each, tracker 2,370, top 446); narrowed top 163 | `make cell-kinds` | met |
+| Spare cells about 2% of each level's cell area (release 1.2) | slice 2.09%, tracker 2.07%, each top 2.1%, in 27, 20 and 10 clusters | `make cell-kinds`, signoff size | met |
+| STALL_COUNT as a metal-only ECO, frozen with base_layers kept (release 1.2) | metal-only form misses setup by 1.34 ns; the released form keeps ports, pins, pin order, outline, clock tree and placement (313 cells added, 0 removed, resized or moved, 425 nets rerouted) | signoff frozen and slack, tracker | not met in metal alone (listed); the fallback passes |
+| Cell area, power and leakage against release 1.1 (release 1.2) | area +1.7%, +4.7%, +4.5%, +1.1%; power -0.5%, +1.5%, -0.2%, -0.4% (slice, tracker, base top, narrowed top) | signoff size and power (`runs/signoff.csv`) | stated (Release 1.2); power is an estimate on the workload with the specification's SRAM power |
 | Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker), 99.1% and 98.0% (top) | signoff mutants and coverage | met, in CI for the top |
 
 ## Release 1.0
@@ -174,26 +174,45 @@ puts the patch on them in `build/tracker`, which the tops merge without a new la
 of their own. `make eco-bench` runs the model tests, the tracker's unit bench with
 the count's saturation, the twelve top runs and four-state on the patched copy.
 
+`make signoff` of 8600259 from a clean checkout passed all 14 steps with SIGNOFF PASS
+at every level (`runs/r19_release_1_2.rst`). The release runs, `make signoff
+SIGNOFF_RECORD=--release` from a clean checkout of d5480c0 (the commit that records
+that run), rebuilt the same DEF and GDS (SHA-256 sums in the run record) and ran
+`signoff run --release` on each level against the record, and then the project's
+own checks; all 14 steps passed:
+
+| Level | Release run of d5480c0 | Open |
+| --- | --- | --- |
+| ppe_tracker | SIGNOFF PASS, 30 passed (frozen against its base layers) | the ECO in the metal and via layers alone (fallback released); its clock window (208 to 253 ps) |
+| ppe_slice | SIGNOFF PASS, 29 passed | the row-interleave rate |
+| ppe_top, base | SIGNOFF PASS, 30 passed | the row-interleave rate, through its slices; its registers' window (485 to 561 ps) |
+| ppe_top, narrowed | SIGNOFF PASS, 31 passed (frozen against the base) | the row-interleave rate, through its slices; its registers' window (475 to 563 ps) |
+
+Release 1.2 is tagged `v1.2` on the commit that records its release runs; its
+sources are those of 8600259, and d5480c0 and the release commit add only records,
+documents and pictures.
+
 The ECO: the patch's logic (`eco/stall_count_patch.sv`, 34 registers and 308 gates)
 is synthesized onto the spare kinds and mapped to the nearest spares. On spare cells
 alone, routed in the metal and via layers, it keeps the base layers (frozen passes
 with `base_layers`) but misses setup by 1.34 ns after four attempts, since it takes 382
 of the tracker's 540 spares over nearly every cluster (`make tracker-eco
-ECO_MODE=spares`, `signoff/ppe_tracker_metal.toml`, listed in `signoff/pending`). The
-release therefore puts the registers on 34 spare flops, which are on the clock tree
-and the scan chains already, and the gates as new cells among the locked base cells.
-Its frozen check keeps ports, pins, pin order, outline, clock tree and placement:
-313 cells added (the 308 gates and five repair buffers), none removed, resized or
-moved, 444 nets rerouted, wires changed on M2 to M6, and the ECO stage ran in 8 s
-(`runs/r18_spares_and_stall_count_eco.rst`).
+ECO_MODE=spares`, `signoff/ppe_tracker_metal.toml`, listed in `signoff/pending`;
+`runs/r18_spares_and_stall_count_eco.rst`). The release therefore puts the registers
+on 34 spare flops, which are on the clock tree and the scan chains already, and the
+gates as new cells among the locked base cells. In the build of 8600259 its frozen
+check keeps ports, pins, pin order, outline, clock tree and placement: 313 cells
+added (the 308 gates, two buffers of the electrical repair and three hold buffers),
+none removed, resized or moved, 425 nets rerouted, wires changed on M2 to M6 (+371,
++1,377, +939, +2,795 and +639 um) and vias V12 to V56, and the ECO stage ran in 8 s.
 
 ![tracker with the ECO](runs/tracker_eco.png)
 
-The patched tracker (`make tracker-eco-picture`, from the layout of 2f424ec's
+The patched tracker (`make tracker-eco-picture`, from the layout of 8600259's
 `make signoff`): the patch's new cells in red, the spare flops it took in cyan,
 unused spares in dark blue and the patch's wires in yellow.
 
-Spares in 2f424ec's layouts (cells, with their tie cells):
+Spares in the layouts of 8600259 (the base layers are those of 2f424ec, same sums):
 
 | Level | Clusters | Flops | Gates | Buffers and inverters | Ties | Area | Taken by the ECO |
 | --- | --- | --- | --- | --- | --- | --- | --- |
@@ -201,44 +220,58 @@ Spares in 2f424ec's layouts (cells, with their tie cells):
 | tracker | 20 | 60 | 380 | 100 | 120 | 81.07 um2 (2.07%) | 34 flops |
 | each top | 10 | 20 | 200 | 70 | 70 | 40.82 um2 (2.1%) | none |
 
-`make signoff` of 2f424ec against release 1.1 (`make signoff` of b58926a), from the
-sign-off command's figures; power is at the typical corner on the workload with the
-specification's SRAM power, so it is an estimate:
+Release 1.2 (`make signoff` of 8600259) against release 1.1 (`make signoff` of
+b58926a), from the sign-off command's figures and `make cell-kinds` on each run's
+build. Power is at the typical corner on the workload with the specification's SRAM
+power, so it is an estimate. Four figures are given slice, tracker, base top,
+narrowed top; the tracker's cells are its base layers' unless stated.
 
-| Figure | Release 1.1 | 2f424ec | Difference |
+| Figure | Release 1.1 | Release 1.2 | Difference |
 | --- | --- | --- | --- |
-| Verdict: slice, tracker, base top, narrowed top | PASS, PASS, PASS, PASS | PASS, FAIL (mutants), FAIL (levels), FAIL (levels) | see Status |
+| Verdict | PASS at every level | PASS at every level | |
+| Cells at synthesis | 24,047, 19,043, 8,106, 8,106 | the same (tracker with STALL_COUNT 19,481) | 0 |
+| Port buffers | 592, 779, 453, 453 | 597, 779, 453, 453 | +5, 0, 0, 0 |
+| Clock tree: builder buffers, flow delay and pad cells | 427 + 634, 575 + 514, 171 + 16, 174 + 16 | 451 + 6, 557 + 684, 213 + 15, 214 + 15 | -604, +152, +41, +39 |
+| Scan enable tree | 347, 244, 115, 119 | 348, 260, 128, 143 | +1, +16, +13, +24 |
+| Electrical repair | 3,998, 918, 3,593, 3,626 | 4,054, 834, 3,907, 3,304 | +56, -84, +314, -322 |
+| Setup repair (buffers and rebuilt logic) | 544, 398, 425, 434 | 286, 720, 319, 553 | -258, +322, -106, +119 |
+| Hold buffers | 458, 2,339, 171, 173 | 802, 2,367 (2,370 with the ECO), 446, 163 | +344, +28, +275, -10 |
+| Hold buffers in the base engine (at most 15,000) | 4,342 | 6,024 | +1,682 |
+| Spare cells (their tie cells) | none | 702 (162), 540 (120), 290 (70), 290 (70) | |
+| ECO patch cells | none | tracker 313 | |
+| Routed cells less taps, end caps and fill | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,511 (25,824 with the ECO), 13,935, 13,302 | +582, +956, +910, +232 |
 | Cell area, slice | 5,095.59 um2 | 5,184.04 um2 | +88.45 (+1.7%) |
-| Cell area, tracker | 3,734.32 um2 | 3,908.80 um2 | +174.48 (+4.7%) |
+| Cell area, tracker | 3,734.32 um2 | 3,908.68 um2 | +174.36 (+4.7%) |
 | Cell area, base top | 1,880.43 um2 | 1,965.02 um2 | +84.59 (+4.5%) |
 | Cell area, narrowed top | 1,888.10 um2 | 1,909.25 um2 | +21.15 (+1.1%) |
-| Power: slice, tracker, base top, narrowed top | 66.533, 28.799, 302.355, 302.279 mW | 66.168, 29.218, 301.746, 301.182 mW | -0.5%, +1.5%, -0.2%, -0.4% |
-| Leakage (TT): slice, tracker, base top, narrowed top | 1.062, 0.427, 0.041, 0.041 mW | 1.060, 0.438, 0.036, 0.032 mW | -0.2%, +2.6%, -12%, -22% |
+| Power (TT) | 66.533, 28.799, 302.355, 302.279 mW | 66.168, 29.218, 301.745, 301.182 mW | -0.5%, +1.5%, -0.2%, -0.4% |
+| Leakage (TT) | 1.062, 0.427, 0.041, 0.041 mW | 1.060, 0.438, 0.036, 0.032 mW | -0.2%, +2.6%, -12%, -22% |
 | Setup / hold, slice | +49.2 / +6.4 ps | +29.7 / +6.3 ps | -19.5 / -0.1 |
-| Setup / hold, tracker | +12.9 / +14.4 ps | +27.6 / +13.4 ps | +14.7 / -1.0 |
-| Setup / hold, base top | +36.6 / +10.5 ps | +23.9 / +1.1 ps | -12.7 / -9.4 |
-| Setup / hold, narrowed top | +16.0 / +9.5 ps | +19.1 / +6.4 ps | +3.1 / -3.1 |
-| IR drop: slice, tracker, base top, narrowed top | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | +0.04, +0.04, -0.14, +0.03 |
-| Routed cells less taps and fill: slice, tracker, base top, narrowed top | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,824 (base layers 25,511), 13,935, 13,302 | +582, +1,269, +910, +232 |
-| Spare cells with their ties in those | none | 702, 540, 290, 290 | |
-| Hold buffers: slice, tracker, base top, narrowed top | 458, 2,339, 171, 173 | 802, 2,367 (+3 of the ECO), 446, 163 | +344, +31, +275, -10 |
-| Hold buffers in the base engine (at most 15,000) | 4,342 | 6,024 | +1,682 |
-| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 ps | +15.5 / +7.3, +233.2 / +4.4 ps | -20.7 / -28.8, +6.3 / -3.8 |
-| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 ps | +15.5 / +30.5, +237.1 / +8.6 ps | -5.7 / -9.3, +12.7 / +0.4 |
-| Skew SS / FF, base and narrowed | 64 / 86, 64 / 86 ps | 76 / 96, 87 / 85 ps | +12 / +10, +23 / -1 |
+| Setup / hold, tracker | +12.9 / +14.4 ps | +29.0 / +12.6 ps | +16.1 / -1.8 |
+| Setup / hold, base top | +36.6 / +10.5 ps | +23.9 / +0.9 ps | -12.7 / -9.6 |
+| Setup / hold, narrowed top | +16.0 / +9.5 ps | +19.1 / +6.2 ps | +3.1 / -3.3 |
+| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 ps | +14.3 / +7.7, +233.2 / +4.5 ps | -21.9 / -28.4, +6.3 / -3.7 |
+| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 ps | +14.3 / +30.3, +238.5 / +8.6 ps | -6.9 / -9.5, +14.1 / +0.4 |
+| Skew SS / FF, base and narrowed | 64 / 86, 64 / 86 ps | 76 / 97, 87 / 85 ps | +12 / +11, +23 / -1 |
 | Clock windows (plan 480 to 560 ps; partitions 200 to 250 ps) | met | base top's registers 485 to 561, narrowed 475 to 563, tracker 208 to 253 ps | missed by up to 5 ps, listed |
+| IR drop | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | +0.04, +0.04, -0.14, +0.03 |
 
 The spares' share of the cell area is 2.07% to 2.1% at every level; the tracker's
-further rise is the STALL_COUNT patch (308 gates and its repair). Cell counts are
-from `make cell-kinds` on that run's build. The hold buffers rose in the slice and the
-base top, where the scan chains now pass the spare flops of distant clusters; the
-hops were not read one by one. The scan chains'
-last flops stay where placement put them (ff5627f, `runs/r16_endpoints_and_setup_repair.rst`),
+further rise is the STALL_COUNT patch (308 gates) and its larger setup repair in the
+base layers. The slice's hold buffers rose at the SRAMs' write pins (360 against 22 in release
+1.1), not in the scan chains. Nothing in the flow balances an SRAM's clock buffer
+against the registers that write it. In release 1.1 the tree was brought into its
+window by 634 delay cells on early leaves, which moved the registers later but not the
+SRAMs' taps; in release 1.2 the tree, spare flops included, fitted the window's width
+and one delay cell at its root moved everything, so each SRAM is now clocked about 24 ps after its
+write registers at the fast corner (`runs/r19_release_1_2.rst`). The base top's 446 are
+mostly at its output ports (229); they were not read one by one. The scan chains' last flops
+stay where placement put them (ff5627f, `runs/r16_endpoints_and_setup_repair.rst`),
 and the kit's delay cells stay barred after a trial on both partitions
 (`runs/r17_hold_buffers_delay_cells.rst`). Release 1.1 stays buildable: `git checkout
 60862c9` (tag `v1.1`), then `make slice-abstract tracker-abstract top-final
-narrow-final` with an empty build folder; such a build at the start of this work gave
-the four final DEF sums of release 1.1's record.
+narrow-final` with an empty build folder; such a build at the start of this release's
+work gave the four final DEF sums of release 1.1's record.
 
 ## Outline
 
@@ -319,23 +352,26 @@ reason in `runs/r18_spares_and_stall_count_eco.rst`.
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
   throughput/row_interleave).
-- Release 1.2 is not signed off. `make signoff` of 2f424ec failed the tracker's
-  mutant check (fixed in 1a69fcd, seen passing alone) and so the tops' `levels`, and
-  the read-back of the views (fixed in f69dd07, seen passing on that run's hand-off).
-  A whole `make signoff --record` and the release runs of the final commit are still
-  to be made, and the tag v1.2 set.
 - The STALL_COUNT ECO on spare cells alone, in the metal and via layers, misses setup
   by 1.34 ns after four attempts (`signoff/pending`, eco/metal_only); the tracker takes
   the patch's logic as new cells with its placement frozen.
 - Clock windows moved by the spare cells: the tracker's registers reach 253 ps (window
   200 to 250 ps), the base top's own registers 561 ps and the narrowed top's 475 to
   563 ps (plan 480 to 560); skew stays within 100 ps (`signoff/pending`). At the fast
-  corner the registers still arrive later slice by slice along the trunk, skew 96 ps
-  at the base top; balancing the taps at the fast corner was not tried.
-- Margins that fell with the spare cells: base top sign-off hold +1.1 ps (release 1.1
-  +10.5), slice setup +29.7 ps (+49.2), flat hold at FF +4.4 ps at the base top. The
-  hold buffers rose in the slice (458 to 802) and the base top (171 to 446); the hops
-  between far spare flops were not read one by one.
+  corner the registers still arrive later slice by slice along the trunk, skew 97 ps
+  at the base top, 3 ps inside the limit; balancing the taps at the fast corner was not
+  tried.
+- Margins that fell with the spare cells: base top sign-off hold +0.9 ps (release 1.1
+  +10.5), from the tracker's `upd_data` outputs through its timing view to the top's
+  distribution registers at the fast corner (flat timing reads no hold path under
+  +4.5 ps there); slice setup +29.7 ps (+49.2); flat setup +14.3 ps at both tops, on
+  a path between two spare flops that the ECO took.
+- The hold buffers rose in the slice (458 to 802) at the SRAMs' write pins: the SRAMs'
+  clock buffers are not balanced against their write registers, and release 1.2's tree
+  no longer delays those registers leaf by leaf (`runs/r19_release_1_2.rst`). Padding
+  each SRAM's buffer to its registers' arrival would change the base layers, so it was
+  not done. The base top's 446 (171 in release 1.1), mostly at output ports, were not
+  read one by one.
 - The kit's delay cells stay barred (`doc/spec.rst`, Delay cells): on the tracker they
   broke slew and capacitance limits once routed and went onto port buffers. Of the
   slice's 458 hold buffers of release 1.1, 247 are needed at sign-off, all on input
