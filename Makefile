@@ -26,15 +26,13 @@ tracker_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_tracker*.sv)
 tracker_BOXES :=
 tracker_CLOCKS := clk reg_clk
 tracker_CORNERS := slow fast
-# the tracker's base layers; its final layout is the ECO on them (mk/layout_eco.mk)
-tracker_BUILD_NAME := tracker_base
 
 top_TOP := ppe_top
 top_RTL ?= rtl/ppe_pkg.sv $(WRAPPERS) $(sort $(wildcard rtl/ppe_top*.sv)) rtl/ppe_tracker.sv rtl/ppe_slice.sv
 top_BOXES := ppe_tracker ppe_slice
 top_CLOCKS := clk reg_clk
 top_CORNERS := slow fast
-top_BLOCK_VIEWS = $(BUILD)/tracker_base/ppe_tracker $(BUILD)/slice/ppe_slice
+top_BLOCK_VIEWS = $(BUILD)/tracker/ppe_tracker $(BUILD)/slice/ppe_slice
 top_BLOCK_LEFS = $(addsuffix .lef,$(top_BLOCK_VIEWS))
 top_BLOCK_LIBS = $(foreach corner,$(VIEW_CORNERS),$(addsuffix _$(corner).lib,$(top_BLOCK_VIEWS)) \
   $(addsuffix _$(corner).insertion,$(top_BLOCK_VIEWS)))
@@ -66,7 +64,7 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl) flow/kit.mk tools/tools.mk $(PNR_HOOKS)
 FORCE:
 
 define level_rules
-$(1)_DIR := $(BUILD)/$(or $($(1)_BUILD_NAME),$(1))
+$(1)_DIR := $(BUILD)/$(1)
 $(1)_SDC := constraints/$$($(1)_TOP)_flow.sdc
 $(1)_SDC_FILES := $$(wildcard constraints/$$($(1)_TOP)*.sdc)
 $(1)_NETLIST := $$($(1)_DIR)/synth.v
@@ -200,5 +198,5 @@ ci-flow: slice-place
 -include mk/checks.mk
 -include mk/proofs.mk
 -include mk/release.mk
+-include mk/bench.mk
 -include mk/layout_eco.mk
--include mk/eco.mk

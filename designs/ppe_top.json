@@ -1,18 +1,18 @@
 {
   "top": "ppe_top",
   "files": [
-    "build/eco/src/rtl/ppe_pkg.sv",
-    "build/eco/src/rtl/ppe_sync.sv",
-    "build/eco/src/rtl/ppe_reset_sync.sv",
-    "build/eco/src/rtl/ppe_clock_gate.sv",
-    "build/eco/src/rtl/ppe_sram_64x256.sv",
-    "build/eco/src/rtl/ppe_sram_256x32.sv",
-    "build/eco/src/rtl/ppe_tracker_*.sv",
-    "build/eco/src/rtl/ppe_tracker.sv",
-    "build/eco/src/rtl/ppe_slice_*.sv",
-    "build/eco/src/rtl/ppe_slice.sv",
-    "build/eco/src/rtl/ppe_top_*.sv",
-    "build/eco/src/rtl/ppe_top.sv"
+    "rtl/ppe_pkg.sv",
+    "rtl/ppe_sync.sv",
+    "rtl/ppe_reset_sync.sv",
+    "rtl/ppe_clock_gate.sv",
+    "rtl/ppe_sram_64x256.sv",
+    "rtl/ppe_sram_256x32.sv",
+    "rtl/ppe_tracker_*.sv",
+    "rtl/ppe_tracker.sv",
+    "rtl/ppe_slice_*.sv",
+    "rtl/ppe_slice.sv",
+    "rtl/ppe_top_*.sv",
+    "rtl/ppe_top.sv"
   ],
   "inc": [],
   "clocks": [
@@ -42,11 +42,11 @@
   "bench": {
     "top": "ppe_tb",
     "files": [
-      "build/eco/src/tb/ppe_tb.sv"
+      "tb/ppe_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/src/tests/cases"
+      "tests/cases"
     ],
     "plusargs": [
       "+test=workload",
@@ -64,7 +64,7 @@
     ]
   },
   "spec": "doc/spec.rst",
-  "model": "build/eco/src/model/ppe_model.py",
+  "model": "model/ppe_model.py",
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x32",

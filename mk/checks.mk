@@ -11,19 +11,15 @@ simulator = $(if $(strip $(FOUR_STATE_SIM)),$(FOUR_STATE_SIM),$(error FOUR_STATE
 # scan shift through the stitched netlist of a stage
 SCAN_STAGE ?= place
 
-# the tracker's final netlist is its ECO's, in the ECO's folder
-slice_SCAN_DIR = $(slice_DIR)
-tracker_SCAN_DIR = $(if $(filter final,$(SCAN_STAGE)),$(BUILD)/tracker,$(tracker_DIR))
-top_SCAN_DIR = $(top_DIR)
 slice_SCAN_BLOCKS :=
 tracker_SCAN_BLOCKS :=
-top_SCAN_BLOCKS = $(slice_DIR)/$(SCAN_STAGE).v $(tracker_SCAN_DIR)/$(SCAN_STAGE).v
+top_SCAN_BLOCKS = $(slice_DIR)/$(SCAN_STAGE).v $(tracker_DIR)/$(SCAN_STAGE).v
 
 define scan_rules
 .PHONY: scan-$(1)
-scan-$(1): $$($(1)_SCAN_DIR)/$(SCAN_STAGE).odb $$(patsubst %.v,%.odb,$$($(1)_SCAN_BLOCKS))
+scan-$(1): $$($(1)_DIR)/$(SCAN_STAGE).odb $$(patsubst %.v,%.odb,$$($(1)_SCAN_BLOCKS))
 	@echo "scan shift of $$($(1)_TOP) after $(SCAN_STAGE)"
-	@python3 scripts/scan/scan_bench.py --netlist $$($(1)_SCAN_DIR)/$(SCAN_STAGE).v --top $$($(1)_TOP) \
+	@python3 scripts/scan/scan_bench.py --netlist $$($(1)_DIR)/$(SCAN_STAGE).v --top $$($(1)_TOP) \
 	  --models $(CELL_MODELS) $(MACRO_MODELS) --settings flow/$(1)/setup.tcl \
 	  $$(if $$($(1)_SCAN_BLOCKS),--stub $$($(1)_SCAN_BLOCKS)) \
 	  --simulator '$$(simulator)' --out $(CHECKS_DIR)/scan/$(1)
@@ -43,15 +39,14 @@ scan-chip: $(top_DIR)/$(SCAN_STAGE).odb $(patsubst %.v,%.odb,$(top_SCAN_BLOCKS))
 	  --simulator '$(simulator)' --out $(CHECKS_DIR)/scan/chip
 
 # reset of every control output in four-state RTL simulation
-# on the sources with the ECO patch applied (mk/eco.mk)
-slice_FOUR_STATE_RTL = $(call eco_rtl,$(slice_RTL))
-tracker_FOUR_STATE_RTL = $(call eco_rtl,$(tracker_RTL))
-top_FOUR_STATE_RTL = $(call eco_rtl,$(top_RTL) $(slice_RTL) $(tracker_RTL))
+slice_FOUR_STATE_RTL = $(slice_RTL)
+tracker_FOUR_STATE_RTL = $(tracker_RTL)
+top_FOUR_STATE_RTL = $(top_RTL) $(slice_RTL) $(tracker_RTL)
 FOUR_STATE_REPLACE ?=
 
 define four_state_rules
 .PHONY: four-state-$(1)
-four-state-$(1): $(BUILD)/eco/src.stamp
+four-state-$(1):
 	@python3 scripts/four_state/four_state.py --level $(1) \
 	  --files $$($(1)_FOUR_STATE_RTL) $(MACRO_MODELS) $(CELL_MODELS) \
 	  $$(if $$(strip $$(FOUR_STATE_REPLACE)),--replace $$(FOUR_STATE_REPLACE)) \
@@ -77,11 +72,11 @@ LATENCY_THREADS ?= 4
 LATENCY_OUT ?= $(CHECKS_DIR)/latency
 
 .PHONY: latency
-latency: $(BUILD)/eco/src.stamp
+latency:
 	python3 scripts/latency/latency.py --out $(LATENCY_OUT) --threads $(LATENCY_THREADS) \
-	  --rtl $(call eco_rtl,$(top_RTL) $(slice_RTL) $(tracker_RTL)) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
-	  --netlist synth $(top_DIR)/synth.v $(slice_DIR)/synth.v $(BUILD)/tracker/synth.v \
-	  --netlist final $(top_DIR)/final.v $(slice_DIR)/final.v $(BUILD)/tracker/final.v
+	  --rtl $(top_RTL) $(slice_RTL) $(tracker_RTL) --cells $(CELL_MODELS) --macros $(MACRO_MODELS) \
+	  --netlist synth $(top_DIR)/synth.v $(slice_DIR)/synth.v $(tracker_DIR)/synth.v \
+	  --netlist final $(top_DIR)/final.v $(slice_DIR)/final.v $(tracker_DIR)/final.v
 
 # channels of the narrowed floorplan against the base revision's routed demand
 .PHONY: check-channels
@@ -94,7 +89,7 @@ CELL_LEVELS ?= slice tracker top narrow
 
 .PHONY: cell-kinds
 cell-kinds:
-	python3 scripts/cells/cell_kinds.py $(CELL_LEVELS) --build $(BUILD) --folder tracker=$(notdir $(tracker_DIR))
+	python3 scripts/cells/cell_kinds.py $(CELL_LEVELS) --build $(BUILD)
 
 .PHONY: scan four-state checks-print-%
 scan: $(addprefix scan-,$(CHECK_LEVELS)) scan-chip

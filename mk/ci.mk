@@ -5,7 +5,7 @@ comma := ,
 CI_MAKEFILES := $(firstword $(MAKEFILE_LIST)) $(lastword $(MAKEFILE_LIST))
 
 CI_OUT := $(BUILD)/ci/run
-CI_STEPS := signoff-top flow-slice early-slice early-tracker early-top floorplan-slice checks
+CI_STEPS := signoff-top flow-slice early-slice early-tracker early-top floorplan-slice tracker-bench checks
 CI_JOBS ?= 3
 
 # one step: its own log, a result file, and one line on the console
@@ -28,28 +28,31 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# the sign-off configurations read the sources with the ECO patch applied
-ci-step-signoff-top: $(BUILD)/eco/src.stamp
+ci-step-signoff-top:
 	@$(call ci_step,signoff-top,signoff run signoff/ppe_top.toml --only lock$(comma)design$(comma)bench$(comma)mutants$(comma)coverage --out $(CI_OUT)/s_top)
 
 ci-step-flow-slice:
 	@$(call ci_step,flow-slice,$(MAKE) --no-print-directory ci-flow)
 
-ci-step-early-slice: ci-step-flow-slice $(BUILD)/eco/src.stamp
+ci-step-early-slice: ci-step-flow-slice
 	@$(call ci_step,early-slice,signoff run signoff/ppe_slice.toml --early $(slice_DIR)/place.def --out $(CI_OUT)/early_slice)
 
-ci-step-early-tracker: $(BUILD)/eco/src.stamp
-	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-eco-synth && signoff run signoff/ppe_tracker.toml --early $(BUILD)/tracker/synth.v --out $(CI_OUT)/early_tracker)
+ci-step-early-tracker:
+	@$(call ci_step,early-tracker,$(MAKE) --no-print-directory tracker-synth && signoff run signoff/ppe_tracker.toml --early $(tracker_NETLIST) --out $(CI_OUT)/early_tracker)
 
-ci-step-early-top: $(BUILD)/eco/src.stamp
+ci-step-early-top:
 	@$(call ci_step,early-top,$(MAKE) --no-print-directory top-synth && signoff run signoff/ppe_top.toml --early $(top_NETLIST) --out $(CI_OUT)/early_top)
 
 ci-step-floorplan-slice: ci-step-flow-slice
 	@$(call ci_step,floorplan-slice,python3 scripts/check_floorplan.py slice --placed $(slice_DIR)/place.def \
 	  --floorplan $(slice_DIR)/floorplan.def --settings flow/slice/setup.tcl flow/slice/floorplan.tcl)
 
+# the tracker's unit bench, with the saturation step that the sign-off runs leave out
+ci-step-tracker-bench:
+	@$(call ci_step,tracker-bench,$(MAKE) --no-print-directory tracker-bench BENCH_DIR=$(CI_OUT)/bench)
+
 # pytest exits 5 when it collects nothing, which must not pass for a run of the checks
-ci-step-checks: $(BUILD)/eco/src.stamp
+ci-step-checks:
 	@$(call ci_step,checks,python3 -m pytest -q -p no:cacheprovider tests $(wildcard model); code=$$?; \
 	  [ $$code -ne 5 ] || echo "no test was collected"; exit $$code)
 

@@ -52,7 +52,7 @@ release_step = mkdir -p $(SIGNOFF_OUT); if ( $(2) ) > $(SIGNOFF_OUT)/$(1).log 2>
 .PHONY: signoff
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
-	@$(call release_step,layouts,$(MAKE) --no-print-directory slice-abstract tracker-abstract tracker-eco-abstract tracker-eco-synth top-final narrow-final handoff)
+	@$(call release_step,layouts,$(MAKE) --no-print-directory slice-abstract tracker-abstract top-final narrow-final handoff)
 	@{ $(call release_step,signoff-slice,signoff run signoff/ppe_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); } & \
 	  { $(call release_step,signoff-tracker,signoff run signoff/ppe_tracker.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); }; wait
 	@{ $(call release_step,signoff-top,signoff run signoff/ppe_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)); } & \

@@ -2,7 +2,7 @@
 
 It works on transferred beats and executed register accesses, not on
 cycles, so stalls, result interleaving and the order of survivor requests
-lie outside it.
+lie outside it. The caller reports stalled cycles for STALL_COUNT.
 """
 
 ROWS = 64
@@ -52,6 +52,7 @@ ERASURES = 0x05
 MARK_CHUNK = 0x06
 MARK_ROW_PARITY = 0x07
 MARK_COL_PARITY = 0x08
+STALL_COUNT = 0x09
 
 # fault bits
 OUT_OF_SEQUENCE = 1 << 0
@@ -208,6 +209,7 @@ class Engine:
         self.mode = IDLE
         self.fault = 0
         self.fault_count = 0
+        self.stall_count = 0
         self.recovered = False
         self.passes = 0
         self.state = [[ABSENT] * COLS for _ in range(ROWS)]
@@ -243,7 +245,7 @@ class Engine:
             self._mark(value >> 6, lambda: self._set_row_parity_bad(value & 0x3F))
         elif addr == MARK_COL_PARITY:
             self._mark(value >> 5, lambda: self._set_col_parity_bad(value & 0x1F))
-        elif addr in (STATUS, FAULT_COUNT, POOL_FREE, ERASURES):
+        elif addr in (STATUS, FAULT_COUNT, POOL_FREE, ERASURES, STALL_COUNT):
             pass
         else:
             self._flag(BAD_MARK)
@@ -261,6 +263,8 @@ class Engine:
             return POOL - self._pool_held()
         if addr == ERASURES:
             return self.erasures() | min(self.passes, 255) << 16
+        if addr == STALL_COUNT:
+            return self.stall_count
         return 0
 
     def erasures(self):
@@ -301,12 +305,14 @@ class Engine:
         if command == OPEN_WRITE and self.mode == IDLE:
             self._clear_group()
             self.fault_count = 0
+            self.stall_count = 0
             self.row_count = [COLS] * ROWS
             self.col_count = [ROWS] * COLS
             self.mode = WRITE
         elif command == OPEN_REBUILD and self.mode == IDLE:
             self._clear_group()
             self.fault_count = 0
+            self.stall_count = 0
             self.row_count = [0] * ROWS
             self.col_count = [0] * COLS
             self.row_parity_bad = [False] * ROWS
@@ -356,6 +362,10 @@ class Engine:
         return bool(self.outstanding) or any(chunk[0] != KIND_HOST for chunk in self.open)
 
     # ingest
+
+    def stall(self, cycles=1):
+        """Cycles in which a beat was offered and not taken."""
+        self.stall_count = min(self.stall_count + cycles, MASK32)
 
     def ingest(self, kind, row, col, beat, error=False, data=0):
         """One transferred beat; returns the fault bit that dropped it, or 0."""

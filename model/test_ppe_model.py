@@ -36,7 +36,9 @@ def test_reset_values():
     assert engine.reg_read(m.POOL_FREE) == 32
     assert engine.reg_read(m.FAULT) == 0
     assert engine.reg_read(m.ERASURES) == 0
+    assert engine.reg_read(m.STALL_COUNT) == 0
     assert engine.reg_read(m.CTRL) == 0
+    assert engine.reg_read(0x0A) == 0
     assert engine.reg_read(0x3F) == 0
 
 
@@ -333,6 +335,46 @@ def test_fault_count_saturates():
     engine.reg_write(m.CTRL, 7)
     engine.reg_write(m.CTRL, 7)
     assert engine.reg_read(m.FAULT_COUNT) == 0xFFFF
+
+
+def test_stall_count():
+    engine = m.Engine()
+    engine.stall(3)
+    engine.stall()
+    assert engine.reg_read(m.STALL_COUNT) == 4
+    engine.reg_write(m.STALL_COUNT, 0)
+    assert engine.reg_read(m.STALL_COUNT) == 4
+    assert engine.reg_read(m.FAULT) == 0
+    assert engine.reg_read(m.FAULT_COUNT) == 0
+    engine.reg_write(0x0A, 0)
+    assert engine.reg_read(m.FAULT) == m.BAD_MARK
+    assert engine.reg_read(m.FAULT_COUNT) == 1
+
+    # only an accepted OPEN_WRITE or OPEN_REBUILD and a core reset clear it
+    engine.reg_write(m.CTRL, m.ABORT)
+    assert engine.reg_read(m.STALL_COUNT) == 4
+    engine.reg_write(m.CTRL, m.OPEN_WRITE)
+    assert engine.reg_read(m.STALL_COUNT) == 0
+    engine.stall(5)
+    engine.reg_write(m.CTRL, m.OPEN_WRITE)
+    assert engine.reg_read(m.FAULT) & m.BAD_COMMAND
+    assert engine.reg_read(m.STALL_COUNT) == 5
+    engine.reg_write(m.CTRL, m.ABORT)
+    assert engine.reg_read(m.STALL_COUNT) == 5
+    engine.reg_write(m.CTRL, m.OPEN_REBUILD)
+    assert engine.reg_read(m.STALL_COUNT) == 0
+    engine.stall(2)
+    engine.reset()
+    assert engine.reg_read(m.STALL_COUNT) == 0
+
+
+def test_stall_count_saturates():
+    engine = m.Engine()
+    engine.stall(0xFFFFFFFE)
+    engine.stall()
+    assert engine.reg_read(m.STALL_COUNT) == 0xFFFFFFFF
+    engine.stall(7)
+    assert engine.reg_read(m.STALL_COUNT) == 0xFFFFFFFF
 
 
 def main():

@@ -409,6 +409,8 @@ module ppe_tracker
     .clk              (clk),
     .rst_n            (core_rst_n),
     .scan_en          (scan_en),
+    .ingest_valid     (ingest_valid),
+    .ingest_ready     (ingest_ready),
     .creq             (creq),
     .request_write    (request_write),
     .request_address  (request_address),

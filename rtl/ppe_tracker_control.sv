@@ -5,6 +5,10 @@ module ppe_tracker_control
   input  logic                rst_n,
   input  logic                scan_en,
 
+  // ingest port, for the stall count
+  input  logic                ingest_valid,
+  input  logic                ingest_ready,
+
   // register requests held in the reg_clk domain
   input  logic                creq,
   input  logic                request_write,
@@ -71,6 +75,7 @@ module ppe_tracker_control
   localparam logic [5:0] ADDR_MARK_CHUNK = 6'h06;
   localparam logic [5:0] ADDR_MARK_ROW_PARITY = 6'h07;
   localparam logic [5:0] ADDR_MARK_COL_PARITY = 6'h08;
+  localparam logic [5:0] ADDR_STALL_COUNT = 6'h09;
 
   typedef enum logic [1:0] {
     F_WAIT,
@@ -84,6 +89,9 @@ module ppe_tracker_control
   logic         recovered;
   logic [9:0]   fault;
   logic [15:0]  fault_count;
+  logic         stall_seen;
+  logic         stall_clear;
+  logic [31:0]  stall_count;
   logic         busy;
   logic         creq_sync;
   logic         answer;
@@ -148,7 +156,7 @@ module ppe_tracker_control
   assign mark_chunk = writing && request_address == ADDR_MARK_CHUNK && mark_ok && mode == MODE_SETUP;
   assign row_parity_mark = writing && request_address == ADDR_MARK_ROW_PARITY && mark_ok && mode == MODE_SETUP;
   assign col_parity_mark = writing && request_address == ADDR_MARK_COL_PARITY && mark_ok && mode == MODE_SETUP;
-  assign bad_mark = writing && request_address > ADDR_POOL_FREE + 6'd1 &&
+  assign bad_mark = writing && request_address > ADDR_POOL_FREE + 6'd1 && request_address != ADDR_STALL_COUNT &&
                     !(mark_ok && mode == MODE_SETUP);
   assign mark = mark_chunk;
   assign fault_clear = writing && request_address == ADDR_FAULT ? request_data[9:0] : '0;
@@ -164,6 +172,7 @@ module ppe_tracker_control
       ADDR_FAULT_COUNT: register_value = {16'd0, fault_count};
       ADDR_POOL_FREE: register_value = {26'd0, free_count};
       ADDR_ERASURES: register_value = {8'd0, passes, 4'd0, erasures};
+      ADDR_STALL_COUNT: register_value = stall_count;
       default: register_value = '0;
     endcase
   end
@@ -314,6 +323,22 @@ module ppe_tracker_control
       fault_count <= '0;
     end else begin
       fault_count <= count_sum[16] ? 16'hffff : count_sum[15:0];
+    end
+  end
+
+  // Ingest stalls are counted a cycle late because ingest_valid arrives late in
+  // the cycle, and the count is cleared a cycle late so that its clear leaves
+  // the command decode through a flop.
+  always_ff @(posedge clk) begin
+    stall_seen <= ingest_valid && !ingest_ready;
+    stall_clear <= open_write || open_rebuild;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stall_clear) begin
+      stall_count <= '0;
+    end else if (stall_seen && stall_count != '1) begin
+      stall_count <= stall_count + 32'd1;
     end
   end
 

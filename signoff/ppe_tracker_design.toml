@@ -103,6 +103,6 @@ reason = "the register port reset arrives asynchronously and is synchronized in 
 
 [[extra_bench]]
 top = "tb_tracker"
-files = ["build/eco/src/tests/tracker/tracker_tb_pkg.sv", "build/eco/src/tests/tracker/tracker_slice_stub.sv",
-         "build/eco/src/tests/tracker/tracker_back_end.sv", "build/eco/src/tests/tracker/tb_tracker.sv"]
+files = ["tests/tracker/tracker_tb_pkg.sv", "tests/tracker/tracker_slice_stub.sv", "tests/tracker/tracker_back_end.sv",
+         "tests/tracker/tb_tracker.sv"]
 plusargs = ["+test=error_change"]

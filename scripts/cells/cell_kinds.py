@@ -356,14 +356,11 @@ def main():
     parser = argparse.ArgumentParser(description="cells that each flow step added to a level, from its routed layout")
     parser.add_argument("levels", nargs="+", choices=LEVELS)
     parser.add_argument("--build", default=str(ROOT / "build"), help="folder holding one folder per level")
-    parser.add_argument("--folder", action="append", default=[], metavar="LEVEL=NAME",
-                        help="a level whose flow folder has another name, such as tracker=tracker_base")
     arguments = parser.parse_args()
 
     results, checks = {}, []
     for level in arguments.levels:
-        folders = dict(entry.split("=", 1) for entry in arguments.folder)
-        build = Path(arguments.build) / folders.get(level, level)
+        build = Path(arguments.build) / level
         try:
             result = classify(build)
             summary = routed_summary(build)

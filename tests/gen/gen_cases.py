@@ -39,6 +39,7 @@ OP_SURVIVOR_READY = 0x19
 OP_WRITE_ASYNC = 0x1A
 OP_SHARES = 0x1B
 OP_WAIT_TRANSFERS = 0x1C
+OP_STALL_COUNT = 0x1D
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -172,13 +173,14 @@ class Case:
 
     def write(self, addr, value):
         run = addr == m.CTRL and value & 7 == m.RUN and self.engine.mode == m.SETUP
+        clears = addr == m.CTRL and value & 7 in (m.OPEN_WRITE, m.OPEN_REBUILD) and self.engine.mode == m.IDLE
         if run:
             self.rebuild += 1
             assert self.rebuild < 16
             self.backend = m.BackEnd(self.engine, self.seed, self.unreadable)
             self.backend.served = len(self.engine.requests)
         self.engine.reg_write(addr, value)
-        self.op(OP_WRITE, addr | (value & ALL) << 6 | int(run) << 38 | max(self.rebuild, 0) << 39)
+        self.op(OP_WRITE, addr | (value & ALL) << 6 | int(run) << 38 | max(self.rebuild, 0) << 39 | int(clears) << 43)
         self._after()
 
     def command(self, command):
@@ -192,6 +194,13 @@ class Case:
     def expect(self, addr, value, mask):
         """A read whose masked value the model cannot give, such as a count of beats dropped after a reset."""
         self.op(OP_READ, addr | value << 6 | mask << 38)
+
+    def stall_count(self, exact=False, stalled=False):
+        """STALL_COUNT against the bench's own count of stalled cycles.
+
+        Exact where ingest is idle and no clear met a stall, and stalled where the run must have stalled.
+        """
+        self.op(OP_STALL_COUNT, int(exact) | int(stalled) << 1)
 
     def poll(self, addr, mask=ALL, tries=400):
         expected = self.engine.reg_read(addr)
@@ -326,14 +335,19 @@ def workload():
     case = Case("workload", 400000)
     case.command(m.OPEN_WRITE)
     case.read(m.STATUS)
+    case.stall_count(exact=True)
     case.group(1)
     case.measure(1500)
+    for _ in range(3):
+        case.wait(15000)
+        case.stall_count()
     case.sync()
     case.wait_results()
     case.poll(m.STATUS)
     case.read(m.POOL_FREE)
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
+    case.stall_count(exact=True)
     return case.finish()
 
 
@@ -621,12 +635,14 @@ def backpressure():
     case.ready(READY_LOW_FOR, 8000)
     case.rows(60, 4, 5)
     case.poll(m.STATUS, tries=2000)
+    case.stall_count(exact=True, stalled=True)
     case.command(m.OPEN_WRITE)
     case.rows(0, 4, 6)
     case.sync()
     case.wait_results()
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
+    case.stall_count(exact=True)
     return case.finish()
 
 
@@ -648,6 +664,17 @@ def faults():
     case.write(m.POOL_FREE, 1)
     for addr in (m.CTRL, m.STATUS, m.FAULT, m.FAULT_COUNT, m.POOL_FREE, m.ERASURES, m.MARK_CHUNK, 0x09, 0x3F):
         case.read(addr)
+
+    # STALL_COUNT ignores a write without a fault, and the address after it is unused
+    case.write(m.FAULT, 0x3FF)
+    case.write(m.STALL_COUNT, ALL)
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+    case.stall_count(exact=True)
+    case.write(0x0A, 1)
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+    case.read(0x0A)
 
     # a group and the faults of its beats
     case.command(m.OPEN_WRITE)
@@ -875,6 +902,7 @@ def core_reset():
     case.poll(m.FAULT)
     case.read(m.FAULT_COUNT)
     case.read(m.POOL_FREE)
+    case.stall_count(stalled=True)
     case.command(m.OPEN_WRITE)
     case.rows(5, 1)
     case.sync()
@@ -986,6 +1014,7 @@ def contention():
     case = Case("contention", 400000)
     case.seed = 25
     case.command(m.OPEN_WRITE)
+    case.stall_count(exact=True)
 
     # column accumulators: pairs of rows in step, each pair two beats behind the previous
     for col in range(m.COLS):
@@ -1000,6 +1029,9 @@ def contention():
             groups = [(0, 5, 1), (5, 11, 2), (11, 16, 1), (16, 22, 2), (22, 27, 1), (27, 32, 2)]
         for first, last, group in groups:
             case.chunks([(row, col) for col in range(first, last)], stagger=True, offset=2, group=group)
+    for _ in range(3):
+        case.wait(20000)
+        case.stall_count()
     case.sync()
     case.wait_results()
 
@@ -1013,11 +1045,13 @@ def contention():
     case.wait_results()
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
+    case.stall_count(exact=True, stalled=True)
 
     # five chunks of one row at a beat offset of 2, row after row, measured once the staging buffer
     # has filled; after the reset row r takes pool bank r, so its two columns in that bank wait until
     # the end and no beat of the window puts both updates in one bank
     case.core_reset(20)
+    case.stall_count(exact=True)
     case.command(m.OPEN_WRITE)
     case.measure(2000, window=4096, minimum=625, row_interleave=True)
     for row in range(8):
@@ -1026,10 +1060,22 @@ def contention():
             case.chunks([(row, col) for col in cols[first:first + 5]], stagger=True, offset=2)
     for row in range(8):
         case.chunks([(row, row), (row, row + 16)])
+    case.wait(3000)
+    case.stall_count()
     case.sync()
     case.wait_results()
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
+    case.stall_count(exact=True, stalled=True)
+
+    # ABORT keeps the count and OPEN_REBUILD clears it
+    case.command(m.ABORT)
+    case.poll(m.STATUS)
+    case.stall_count(exact=True, stalled=True)
+    case.command(m.OPEN_REBUILD)
+    case.stall_count(exact=True)
+    case.command(m.ABORT)
+    case.poll(m.STATUS)
     return case.finish()
 
 

@@ -13,6 +13,7 @@ module tb_tracker;
   localparam logic [5:0] MARK_CHUNK = 6'h06;
   localparam logic [5:0] MARK_ROW_PARITY = 6'h07;
   localparam logic [5:0] MARK_COL_PARITY = 6'h08;
+  localparam logic [5:0] STALL_COUNT = 6'h09;
 
   logic                clk = 1'b0;
   logic                reg_clk = 1'b0;
@@ -863,6 +864,118 @@ module tb_tracker;
     reg_write(FAULT, 32'h3ff);
   endtask
 
+  // STALL_COUNT against the bench's count of stalled edges since base, from start on: a read holds
+  // every stall seen before its request and none after its acknowledge
+  function automatic longint saturated(input longint count);
+    return count > 64'hffff_ffff ? 64'hffff_ffff : count;
+  endfunction
+
+  task automatic expect_stalls(input longint base, input longint start, input bit exact, input string name);
+    logic [31:0] data;
+    longint low;
+    longint high;
+    low = saturated(start + ingest_stalls - base);
+    reg_read(STALL_COUNT, data);
+    high = saturated(start + ingest_stalls - base);
+    check(!exact || low == high, $sformatf("%s: ingest stalled during an exact read", name));
+    check(!$isunknown(data) && longint'(data) >= low && longint'(data) <= high,
+          $sformatf("%s reads %0h, expected %0h to %0h", name, data, low, high));
+  endtask
+
+  // the update bus held until the staging buffer fills and ingest stalls
+  task automatic held_stalls(input int row, input longint base, input longint start);
+    longint stalls;
+    update_ready = 0;
+    stalls = ingest_stalls;
+    for (int col = 0; col < 8; col++) begin
+      u_back_end.push(0, row, col);
+    end
+    repeat (600) @(posedge clk);
+    expect_stalls(base, start, 1'b0, "STALL_COUNT while ingest stalls");
+    repeat (200) @(posedge clk);
+    expect_stalls(base, start, 1'b0, "STALL_COUNT while ingest stalls");
+    update_ready = 100;
+    wait_source_idle();
+    repeat (20) @(posedge clk);
+    check(ingest_stalls - stalls > 300, $sformatf("only %0d stalls with the update bus held", ingest_stalls - stalls));
+  endtask
+
+  // the stall count: increments, writes, the clears and saturation
+  task automatic stall_count();
+    logic [31:0] data;
+    logic [31:0] faults;
+    longint base;
+    reg_write(FAULT, 32'h3ff);
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    base = ingest_stalls;
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after OPEN_WRITE");
+    held_stalls(0, base, 0);
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after the stalls");
+
+    // a write to STALL_COUNT is taken and ignored, one to the next address flags BAD_MARK
+    reg_read(FAULT_COUNT, faults);
+    reg_write(STALL_COUNT, 32'd0);
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after a write to it");
+    expect_register(FAULT, 32'h3ff, 32'h000, "FAULT after a write to STALL_COUNT");
+    expect_register(FAULT_COUNT, 32'hffff, faults, "FAULT_COUNT after a write to STALL_COUNT");
+    reg_write(6'h0a, 32'd1);
+    expect_register(FAULT, 32'h3ff, 32'h200, "FAULT after a write to address 0x0A");
+    expect_register(FAULT_COUNT, 32'hffff, faults + 1, "FAULT_COUNT after a write to address 0x0A");
+    expect_register(6'h0a, 32'hffff_ffff, 32'd0, "address 0x0A");
+    reg_write(FAULT, 32'h3ff);
+
+    // ABORT keeps the count, OPEN_REBUILD clears it
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after ABORT");
+    open_rebuild();
+    base = ingest_stalls;
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after OPEN_REBUILD");
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 200);
+
+    // from near the top it saturates, and OPEN_WRITE clears it
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    // The count is set near the top through the RTL's hierarchy, which the
+    // sign-off command's flattened and mutated copies do not keep.
+`ifdef TRACKER_RTL_HIERARCHY
+    @(negedge clk);
+    force dut.u_control.stall_count = 32'hffff_ff00;
+    @(negedge clk);
+    release dut.u_control.stall_count;
+    base = ingest_stalls;
+    expect_stalls(base, 64'hffff_ff00, 1'b1, "STALL_COUNT set near the top");
+    held_stalls(1, base, 64'hffff_ff00);
+    expect_stalls(base, 64'hffff_ff00, 1'b1, "STALL_COUNT after saturating");
+    reg_read(STALL_COUNT, data);
+    check(data == 32'hffff_ffff, $sformatf("STALL_COUNT reads %0h, not saturated", data));
+`else
+    $display("saturation step left out: the bench is built without TRACKER_RTL_HIERARCHY");
+`endif
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    reg_write(CTRL, 32'd1);
+    wait_mode(1, 100);
+    base = ingest_stalls;
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after OPEN_WRITE from saturation");
+
+    // the core reset clears it
+    held_stalls(2, base, 0);
+    reg_write(CTRL, 32'd4);
+    wait_mode(0, 2000);
+    reg_read(STALL_COUNT, data);
+    check(data != '0, "no stall counted before the core reset");
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    wait_mode(0, 2000);
+    base = ingest_stalls;
+    expect_stalls(base, 0, 1'b1, "STALL_COUNT after the core reset");
+  endtask
+
   string test;
 
   initial begin
@@ -888,6 +1001,8 @@ module tb_tracker;
     if (test != "all") begin
       if (test == "error_change") begin
         error_change();
+      end else if (test == "stall_count") begin
+        stall_count();
       end else begin
         check(1'b0, $sformatf("unknown test %s", test));
       end
@@ -932,6 +1047,7 @@ module tb_tracker;
     update_ready = 100;
     interleave = 4;
     error_change();
+    stall_count();
     finish_bench();
   end
 

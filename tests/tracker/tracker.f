@@ -16,6 +16,7 @@ rtl/ppe_tracker_control.sv
 rtl/ppe_tracker_regport.sv
 rtl/ppe_tracker.sv
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+tests/tracker/rtl_hierarchy.sv
 tests/tracker/tracker_tb_pkg.sv
 tests/tracker/tracker_slice_stub.sv
 tests/tracker/tracker_back_end.sv

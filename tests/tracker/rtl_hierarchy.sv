@@ -1,0 +1,1 @@
+`define TRACKER_RTL_HIERARCHY
