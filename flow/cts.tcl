@@ -14,6 +14,12 @@ source $flow/$::env(FLOW_LEVEL)/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
+# the memories' clocks are set against setup as the repair leaves it
+if {[info exists memory_buffers]} {
+  repair_timing -setup
+  balance_memory_clocks clk $hold_margin $memory_setup_floor $memory_buffers $memory_pads
+  estimate_parasitics -placement
+}
 protect_spare_flops
 repair_tree_timing $hold_margin
 detailed_placement

@@ -29,6 +29,9 @@ if {![info exists tree_limits]} {
   set tree_limits $insertion_limits
 }
 even_clock_tree $skew_limit
+if {[info exists register_center]} {
+  center_root $root $register_center $pad_cells $pad_tolerance
+}
 if {[llength $root_delays] > 0} {
   center_insertion clk $tree_limits $root_delays
   delay_early_leaves clk $tree_limits [lindex $root_delays 0]

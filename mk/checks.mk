@@ -91,6 +91,12 @@ CELL_LEVELS ?= slice tracker top narrow
 cell-kinds:
 	python3 scripts/cells/cell_kinds.py $(CELL_LEVELS) --build $(BUILD)
 
+# each macro's clock against the median of its write and read registers, at SS
+# and FF, on the partitions' final layouts; it never builds them
+.PHONY: memory-clocks
+memory-clocks:
+	python3 scripts/clock/memory_clocks.py slice tracker --build $(BUILD) --out $(CHECKS_DIR)/memory
+
 .PHONY: scan four-state checks-print-%
 scan: $(addprefix scan-,$(CHECK_LEVELS)) scan-chip
 four-state: $(addprefix four-state-,$(CHECK_LEVELS))

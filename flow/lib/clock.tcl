@@ -219,6 +219,62 @@ proc pad_clock_input {inst target candidates tolerance} {
   return $count
 }
 
+# Delay cells ahead of the root of a tree until its registers centre on the
+# target. Cells that an earlier call put there are taken out first, so the
+# call can follow a change of the tree below.
+proc center_root {root center candidates tolerance} {
+  foreach pad [root_pads $root] {
+    $pad setDoNotTouch 0
+  }
+  foreach pad [root_pads $root] {
+    remove_clock_delay $pad
+  }
+  estimate_parasitics -placement
+  set root_input "[$root getName]/[[[clock_input $root] getMTerm] getName]"
+  set count 0
+  for {set round 0} {$round < 4} {incr round} {
+    lassign [insertion_range clk] early late
+    set shift [expr {$center - ($early + $late) / 2.0}]
+    if {$shift < $tolerance} {
+      break
+    }
+    incr count [pad_clock_input $root [expr {[clock_arrival $root_input] + $shift}] $candidates $tolerance]
+  }
+  foreach pad [root_pads $root] {
+    set_dont_touch [$pad getName]
+  }
+  lassign [insertion_range clk] early late
+  puts [format "clock: %d delay cells at the root, top registers %.1f to %.1f ps" $count $early $late]
+}
+
+proc root_pads {root} {
+  set pads {}
+  set index 0
+  while {[set pad [[ord::get_db_block] findInst "[$root getName]_pad$index"]] ne "NULL"} {
+    lappend pads $pad
+    incr index
+  }
+  return $pads
+}
+
+# the drive of a tree cell that brings a pin nearest its target arrival
+proc tune_drive {inst pin_name target masters} {
+  set best ""
+  set best_error 1e30
+  foreach master_name $masters {
+    $inst swapMaster [[ord::get_db] findMaster $master_name]
+    estimate_parasitics -placement
+    set error [expr {abs([clock_arrival $pin_name] - $target)}]
+    if {$error < $best_error} {
+      set best $master_name
+      set best_error $error
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return $best
+}
+
 proc clock_pad_index {inst} {
   set index 0
   while {[[ord::get_db_block] findInst "[$inst getName]_pad$index"] ne "NULL"} {
@@ -300,4 +356,156 @@ proc check_partition_arrivals {taps limits} {
   if {$failed} {
     fail "partition registers outside the clock window"
   }
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  if {$count == 0} {
+    error "median of no values"
+  }
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle]) / 2.0}]
+}
+
+# clock arrivals of the registers that a memory's inputs come from (write)
+# and that its outputs reach (read)
+proc memory_register_arrivals {macro clock_pin} {
+  set cell [get_cells $macro]
+  set inputs {}
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin name] ne $clock_pin} {
+      lappend inputs $pin
+    }
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  set result {}
+  foreach {kind registers} [list write [get_fanin -to $inputs -startpoints_only -only_cells] \
+                                 read [get_fanout -from $outputs -endpoints_only -only_cells]] {
+    set arrivals {}
+    foreach register $registers {
+      set pin [get_pins -quiet "[get_full_name $register]/CLK"]
+      if {$pin ne ""} {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if {[llength $arrivals] == 0} {
+      error "no $kind registers of $macro"
+    }
+    dict set result $kind [median $arrivals]
+  }
+  return $result
+}
+
+# Each memory's clock is set from its own buffer so that the memory's write
+# pins meet hold with the margin at every corner of the session, as late as
+# that allows. The memory needs 50 ps of hold, and its clock and its write
+# registers' part high in the tree, where the OCV derates still act, so a
+# memory clocked with its registers misses hold at the fast corner. Each
+# buffer is tried on its leaf's input net and one level up, behind each chain
+# of delay cells of the list, placed at the tap, in every drive of the list. Setup through
+# the memory's pins is kept above a floor.
+proc memory_clock_pads {buffer} {
+  set pads {}
+  set index 0
+  while {[set pad [[ord::get_db_block] findInst "[$buffer getName]_pad$index"]] ne "NULL"} {
+    lappend pads $pad
+    incr index
+  }
+  return $pads
+}
+
+proc memory_clock_arrival {buffer sink tap master pads} {
+  foreach pad [memory_clock_pads $buffer] {
+    remove_clock_delay $pad
+  }
+  [$buffer findITerm A] connect $tap
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  set driver [leaf_driver $tap]
+  foreach pad_master $pads index [lsearch -all $pads *] {
+    set pad [insert_clock_delay $buffer $pad_master "[$buffer getName]_pad$index"]
+    if {$driver ne ""} {
+      $pad setLocation {*}[$driver getLocation]
+    }
+  }
+  estimate_parasitics -placement
+  return [clock_arrival $sink]
+}
+
+proc memory_pin_slacks {macro clock_pin} {
+  set hold 1e30
+  set setup 1e30
+  foreach pin [get_pins -of_objects [get_cells $macro]] {
+    if {[get_property $pin name] eq $clock_pin} {
+      continue
+    }
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $setup} {
+      set setup $slack
+    }
+    if {[get_property $pin direction] eq "input"} {
+      set slack [get_property $pin slack_min]
+      if {$slack ne "INF" && $slack < $hold} {
+        set hold $slack
+      }
+    }
+  }
+  return [list $hold $setup]
+}
+
+proc balance_memory_clocks {clock_pin hold_margin setup_floor masters pad_chains} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set macro [$inst getName]
+    set buffer [$block findInst "${macro}_clock"]
+    if {$buffer eq "NULL"} {
+      error "no clock buffer of $macro"
+    }
+    set sink "$macro/$clock_pin"
+    lassign [memory_pin_slacks $macro $clock_pin] hold_before setup_before
+    set leaf_tap [[$buffer findITerm A] getNet]
+    set taps [list $leaf_tap]
+    set driver [leaf_driver $leaf_tap]
+    if {$driver ne "" && ![catch {clock_input $driver} parent]} {
+      lappend taps [$parent getNet]
+    }
+
+    # the latest setting that meets the hold margin and the setup floor, else
+    # the one that misses the worse of the two by least
+    set best ""
+    set best_score -1e30
+    foreach tap $taps {
+      foreach pads $pad_chains {
+        foreach master $masters {
+          set arrival [memory_clock_arrival $buffer $sink $tap $master $pads]
+          lassign [memory_pin_slacks $macro $clock_pin] hold setup
+          set score [expr {min($hold - $hold_margin, $setup - $setup_floor)}]
+          if {$score >= 0} {
+            set score [expr {1000.0 + $arrival}]
+          }
+          if {$score > $best_score} {
+            set best_score $score
+            set best [list $tap $master $pads]
+          }
+        }
+      }
+    }
+    lassign $best tap master pads
+    memory_clock_arrival $buffer $sink $tap $master $pads
+    lassign [memory_pin_slacks $macro $clock_pin] hold setup
+    set_dont_touch [$buffer getName]
+    foreach pad [memory_clock_pads $buffer] {
+      set_dont_touch [$pad getName]
+    }
+    set level [expr {$tap eq $leaf_tap ? "leaf" : "parent"}]
+    puts [format "clock: %s hold %.1f to %.1f ps, setup %.1f to %.1f ps, %s tap, %s, delay cells {%s}" \
+      $macro $hold_before $hold $setup_before $setup $level $master $pads]
+  }
+  global_connect
 }

@@ -26,6 +26,14 @@ set insertion_limits {200 250}
 set tree_limits {212 250}
 set root_delays {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set skew_limit 30
+
+# memory clocks: setup floor, buffer drives and delay chains at the tap
+set memory_setup_floor 20
+set memory_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set memory_pads {{} BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R
+  {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_SL} {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_R}}
+
 set hold_margin 11
 
 # margins of the repair on the routed design, derived in the specification

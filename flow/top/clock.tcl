@@ -1,8 +1,15 @@
-# the top's own registers are padded 12 ps early, since evening the tree
-# afterwards adds about that much
-set register_center 508.0
+# The top's own registers are centred on 514 ps once the tree is evened.
+# From the tree stage to flat timing of the routed chip, release 1.2's
+# earliest register moved 13 ps earlier and its latest, behind a clock gate,
+# 25 ps later, so the centre sits 6 ps below the window's.
+set register_center 514.0
 set pad_cells {HB4xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set pad_tolerance 9.0
+
+# the tap's drive then takes the pin to its target within a few ps
+set tap_cells {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
+  BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 
 set_wire_rc -clock -layer M5
 
@@ -44,18 +51,7 @@ foreach pin [$port_net getITerms] {
     set root [$pin getInst]
   }
 }
-set root_input "[$root getName]/[[[clock_input $root] getMTerm] getName]"
-set count 0
-for {set round 0} {$round < 4} {incr round} {
-  lassign [insertion_range clk] early late
-  set shift [expr {$register_center - ($early + $late) / 2.0}]
-  if {$shift < $pad_tolerance} {
-    break
-  }
-  incr count [pad_clock_input $root [expr {[clock_arrival $root_input] + $shift}] $pad_cells $pad_tolerance]
-}
-lassign [insertion_range clk] early late
-puts [format "clock: %d delay cells at the root, top registers %.1f to %.1f ps" $count $early $late]
+center_root $root $register_center $pad_cells $pad_tolerance
 
 foreach entry $partition_taps {
   lassign $entry pin tap
@@ -67,8 +63,9 @@ foreach entry $partition_taps {
   set tap_input "[$tap getName]/A"
   set count [pad_clock_input $tap [expr {[clock_arrival $tap_input] + $target - [clock_arrival $pin_name]}] \
     $pad_cells $pad_tolerance]
-  puts [format "clock: %s pin at %.1f ps after %d delay cells, target %.1f" [$inst getName] \
-    [clock_arrival $pin_name] $count $target]
+  set drive [tune_drive $tap $pin_name $target $tap_cells]
+  puts [format "clock: %s pin at %.1f ps after %d delay cells and a %s tap, target %.1f" [$inst getName] \
+    [clock_arrival $pin_name] $count $drive $target]
 }
 
 # repair must leave the trunk and the delays as they were set
