@@ -33,4 +33,4 @@ set hold_margin 16
 
 # margins of the repair on the routed design, derived in the specification
 set eco_setup_margin 20
-set eco_hold_margin 12
+set eco_hold_margin 17
