@@ -141,6 +141,18 @@ proc stitch_scan_chains {chains first_stage_patterns {band 10.0}} {
       if {[llength $members] == 0} {
         error "chain $scan_in has no flops"
       }
+
+      # A spare flop never ends a chain: an ECO that takes it would then
+      # drive the scan output, and its cluster may lie far from the pin.
+      for {set tail [expr {[llength $members] - 1}]} {$tail >= 0} {incr tail -1} {
+        if {![string match spare_* [[lindex $members $tail 3] getName]]} {
+          break
+        }
+      }
+      if {$tail < 0} {
+        error "chain $scan_in holds only spare flops"
+      }
+      set members [list {*}[lreplace $members $tail $tail] [lindex $members $tail]]
       set previous [port_net $block $scan_in]
       foreach member $members {
         set inst [lindex $member 3]

@@ -8,13 +8,13 @@ from collections import Counter
 from pathlib import Path
 
 SHARE = 0.02
-CLUSTER_CELLS = 24
+CLUSTER_CELLS = 16
 
 # spare kinds: the cell that stands for each group of the netlist's cells
 KINDS = (
     ("flop", "SDFHx1", re.compile(r"^(DFF|SDF)")),
-    ("inverter", "INVx1", re.compile(r"^(INV|CKINV)")),
-    ("buffer", "BUFx2", re.compile(r"^(BUF|HB)")),
+    ("inverter", "INVx2", re.compile(r"^(INV|CKINV)")),
+    ("buffer", "BUFx4", re.compile(r"^(BUF|HB)")),
     ("nand", "NAND2x1", re.compile(r"^N?AND")),
     ("nor", "NOR2x1", re.compile(r"^N?OR")),
     ("aoi", "AOI21x1 AOI22x1", re.compile(r"^(AOI?\d|MAJ)")),
@@ -22,6 +22,9 @@ KINDS = (
     ("xor", "XOR2x2", re.compile(r"^(XOR|FA|HA)")),
     ("xnor", "XNOR2x2", re.compile(r"^XNOR")),
 )
+# An ECO maps to simple gates and needs repeaters and inversions, which the
+# netlist's shares undercount, so these kinds have a floor in every cluster.
+FLOORS = {"INVx2": 3, "BUFx4": 2, "NAND2x1": 2, "NOR2x1": 2, "AOI21x1": 3, "OAI21x1": 3}
 LEFT_OUT = re.compile(r"^(TAPCELL|FILLER|DECAP|TIE|ICG)")
 CELL = re.compile(r"^\s*([A-Za-z0-9]+)_ASAP7_75t_(R|L|SL)\s+(\S+)")
 
@@ -112,7 +115,7 @@ def main():
         number = max(len(masters), round(counts[kind] / total * CLUSTER_CELLS))
         for index, base in enumerate(masters):
             share = number // len(masters) + (1 if index < number % len(masters) else 0)
-            mix.append((kind, f"{base}_ASAP7_75t_{flavour}", share))
+            mix.append((kind, f"{base}_ASAP7_75t_{flavour}", max(share, FLOORS.get(base, 1))))
     cluster_area = sum(sizes[master] * number for _, master, number in mix)
     clusters = max(1, round(SHARE * area / cluster_area))
 
