@@ -571,6 +571,33 @@ session measures the registers' earliest and latest arrival after the clock pin 
 writes them beside the views, and the slow corner's session fails when they lie
 outside 200 to 250 ps.
 
+Memory clocks
+-------------
+
+Each SRAM's clock pin is taken off the clock net while the tree is built, so that
+the tree builder does not give the macros a tree of their own, and is then driven
+by a buffer of its own beside the pin. The macro needs 50 ps of hold at its write
+pins at every corner, and its clock parts from its write registers' high in the
+tree, where the 5% derates still act on both paths, so an SRAM clocked with the
+median of its write registers misses hold at the fast corner by about 15 ps. In
+release 1.2 the SRAMs were clocked within 3 ps of that median at the fast corner,
+and the hold repair padded their write data with 360 buffers in each slice.
+
+The clock of each SRAM is therefore set with the timing repair after the tree, at
+the slow and fast corners together, once setup has been repaired. Its buffer is
+tried on the input net of the leaf buffer that it hangs beside and on the net one
+level up, behind no delay cell or behind one or two ``BUFx2`` cells at the tap, and
+in 12 drives of ``BUFx4`` to ``BUFx12f``. The setting kept is the latest one at
+which the SRAM's input pins meet the hold margin of the repair and setup through
+the SRAM keeps a floor (20 ps in the slice, and 5 ps in the tracker, whose staging
+buffer address comes late before the repair and is recovered by it). Where no
+setting meets both, the one that misses the worse of the two by least is kept. The
+buffer and its delay cells are then dont_touch.
+
+``make memory-clocks`` reports each SRAM's clock arrival on the final layout against
+the median clock arrival of the registers that its inputs come from and of those
+that its outputs reach, at the slow and fast corners.
+
 Top tree
 --------
 
@@ -706,6 +733,16 @@ The routed margin is therefore the worst difference to sign-off, rounded up, plu
 tree adds the 1st percentile of the drift from placement estimates to extraction, so
 that the routed repair meets only the tail: 11 ps in the slice, 18 ps in the tracker
 and 16 ps at the tops, which share their margins.
+
+Release 1.3 raises the routed margins of the tracker and the base top to 17 ps and
+the narrowed top's to 20 ps, with a setup margin of 30 ps there, to keep sign-off hold
+near release 1.1's (+14.4, +10.5 and +9.5 ps). With the derived margins the base
+layers of release 1.3 signed off at +9.3, +6.0 and +1.9 ps, and the narrowed top's
+setup at +7.1 ps. With the raised margins they signed off at +9.9, +8.8 and +7.3 ps,
+and +9.3 ps of setup, on the layouts of the release's work (run record *Release 1.3
+base layers*). The tracker's worst hold endpoints are input ports, whose reference
+register differs between the repair's session of two corners and sign-off's of one,
+so a larger routed margin pads far more endpoints than it lifts those.
 
 Both repairs pad only the endpoints that miss their margin. By default the router's
 repair also pads endpoints that meet the margin narrowly, for coupling and variation
@@ -924,30 +961,47 @@ standard-cell area is spent on them, in clusters of one fixed mix spread evenly
 over the area where cells can stand.
 
 The mix follows the level's own logic. ``scripts/spares/plan.py`` reads the routed
-netlist of release 1.1 and counts each cell as the two-input gates it holds (a gate
-of n inputs as n - 1, a full adder as two, a flop, inverter or buffer as one), in
-the spare kinds that stand for it: scan flops, inverters, buffers, NAND2 for AND and
-NAND gates, NOR2 for OR and NOR gates, AOI21 and AOI22 for the AND-OR gates, OAI21
-and OAI22 for the OR-AND gates, and XOR2 and XNOR2 for XOR, XNOR and adder cells.
-A cluster of 24 cells takes these shares, rounded, with at least one of each kind, which gives 26 to 29 cells.
-The number of clusters is 2% of the standard-cell area over the cluster's area.
-Every spare is a regular-threshold cell of the drive that the netlist uses most.
+netlist of release 1.2, the tracker's with the STALL_COUNT logic in it, and counts each
+cell as the two-input gates it holds (a gate of n inputs as n - 1, a full adder as two,
+a flop, inverter or buffer as one), in the spare kinds that stand for it: scan flops,
+inverters, buffers, NAND2 for AND and NAND gates, NOR2 for OR and NOR gates, AOI21 and
+AOI22 for the AND-OR gates, OAI21 and OAI22 for the OR-AND gates, and XOR2 and XNOR2
+for XOR, XNOR and adder cells. A cluster of 16 cells takes these shares, rounded, with
+at least one of each kind and the floors below. The number of clusters is 2% of the
+standard-cell area over the cluster's area. Every spare is a regular-threshold cell.
 The generated plans are ``flow/LEVEL/spares.tcl``.
+
+The plan of release 1.2 gave 24-cell clusters of single-drive cells in the netlist's
+shares. Its STALL_COUNT patch, routed on the tracker's spares alone, took all of their
+buffers, inverters, NAND2, NOR2 and OAI21 gates, 97 of its 382 cells stood in for a
+kind that had run short, and it missed setup on nets of up to 253 um driven by
+single-drive spares (run record *Spare cells and the STALL_COUNT ECO*). Three changes
+follow from that attempt.
+
+* Mix: an ECO maps to simple gates and needs repeaters and inversions, which the
+  netlist's shares undercount. Every cluster therefore holds at least 3 inverters,
+  2 buffers, 2 NAND2, 2 NOR2, 3 AOI21 and 3 OAI21.
+* Drive: the inverters are ``INVx2`` and the buffers ``BUFx4``, so that a spare can
+  repeat a net across clusters. The gates keep the single drive, since their inputs
+  are what a long net loads.
+* Spacing: clusters of 16 cells in the netlist's shares, before the floors, in place
+  of 24 give about a quarter more clusters for the same area, so the distance from any
+  cell to the nearest cluster falls by about a tenth.
 
 =========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
 Level      Cell area    Clusters  Flop  INV   BUF   NAND2  NOR2   AOI    OAI    XOR,   Spare area
-           (um2)                                                21, 22 21, 22 XNOR
+           (um2)                              x2    x4                    21, 22 21, 22 XNOR
 =========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
-slice      5,095.59     27        3     3     1     1      1      4, 4   4, 3   1, 1   101.17 um2
-tracker    3,734.32     20        3     3     2     2      1      4, 4   3, 3   1, 1   75.82 um2
-top        1,880.43     10        2     2     5     1      1      7, 7   1, 1   1, 1   37.76 um2
-narrowed   1,888.10     10        2     2     5     1      1      7, 7   1, 1   1, 1   37.76 um2
+slice      5,075.78     33 (27)   2     3     2     2      2      3, 2   3, 2   1, 1   101.04 um2
+tracker    3,827.64     25 (20)   2     3     2     2      2      3, 2   3, 2   1, 1   76.55 um2
+top        1,924.20     11 (10)   2     3     3     2      2      5, 4   3, 1   1, 1   38.97 um2
+narrowed   1,868.43     11 (10)   2     3     3     2      2      5, 4   3, 1   1, 1   38.97 um2
 =========  ===========  ========  ====  ====  ====  =====  =====  =====  =====  =====  ==========
 
-Counting cells rather than gates gave the tracker about twice the flops and
-buffers and half the complex gates. The STALL_COUNT patch (below) did not fit that
-mix, which held 21 OAI22 against the 35 that the patch maps to, so the plan counts
-gates.
+Cell areas are those of release 1.2's routed netlists without their spares, and the
+clusters of release 1.2 are given in parentheses. Counting cells rather than gates
+gave the tracker about twice the flops and buffers and half the complex gates, and
+the STALL_COUNT patch did not fit that mix, so the plan counts gates.
 
 The spares go in once the first global placement has given the logic its places.
 The cluster centres are found by k-means over a 2 um grid of free sites, clear of
@@ -960,39 +1014,48 @@ tree is built, so the tree builder balances them with the other registers and th
 lie in the insertion window, and the chains are stitched through them. They are
 made dont_touch once the tree is built, since the tree builder cannot take a
 dont_touch sink. A flop taken by an ECO therefore needs no new clock or scan wire.
+No chain ends on a spare flop: the last flop of each chain, which drives the scan
+output, is the nearest functional flop, because a spare flop's cluster can lie far
+from the scan output and an ECO that took it would drive that output.
 
 Starting utilization is measured at the floorplan, before the spares go in.
 
 Functional ECO
 --------------
 
-A change made after the base layers are fixed is an ECO on the base's final
-database. The RTL, tests and model stay as the base was built from them, and the
-change to them is a patch in ``eco/`` that make applies to a copy in
-``build/eco/src``. The new RTL is synthesized from that copy as the base was, and
-the final netlist is proved against it and against the RTL. The patch to the layout
-is the logic that the change adds, written in ``eco/`` in terms of the base
-netlist's registers and ports (``eco/stall_count_patch.sv``), with a table of the
-base pins that each of its ports reads or drives (``eco/stall_count_connect.tsv``).
-It is synthesized onto the spare kinds, each kind priced by how scarce it is, until
-the spares can hold it (``scripts/eco/map_patch.py``), and mapped to the nearest
-spares, after which moves and swaps among spares of a kind shorten its wires
-(``scripts/eco/assign.py``). A kind that runs short is taken by a larger gate of
-the same sense with inputs joined (NAND2 as OAI21, NOR2 as AOI21, an inverter as any
-inverting gate). The layout stage (``flow/patch.tcl``) connects the spares,
-destroys the wires of every touched net, and routes them again.
+A change made after the base layers are fixed is an ECO on the tracker's final
+database (``build/tracker``). The change goes into the sources, which are
+synthesized as the base was (``make tracker-patch-synth ECO_RTL=...``), and the
+final netlist is proved against that netlist and against the changed RTL. The patch
+to the layout is the logic that the change adds, written in terms of the base
+netlist's registers and ports (``ECO_PATCH_RTL``, its module ``ECO_PATCH_TOP`` and
+its constraints ``ECO_PATCH_SDC``), with a table of the base pins that each of its
+ports reads or drives (``ECO_CONNECT``). It is synthesized onto the spare kinds, each
+kind priced by how scarce it is, until the spares can hold it
+(``scripts/eco/map_patch.py``), and mapped to the nearest spares, after which moves
+and swaps among spares of a kind shorten its wires (``scripts/eco/assign.py``). A
+kind that runs short is taken by a larger gate of the same sense with inputs joined
+(NAND2 as OAI21, NOR2 as AOI21, an inverter as any inverting gate). The layout stage
+(``flow/patch.tcl``) connects the spares, destroys the wires of every touched net,
+and routes them again.
 
 Where a patch cannot close on spares alone, its logic is placed as new cells among
 the base cells, which are locked, and its registers still take spare flops, so the
 clock tree and the scan chains are kept. Fill is taken out for the new cells and
 placed again, and the patch alone is repaired on the routed extraction, with every
-base cell held (``make tracker-eco``, ``ECO_MODE=placed``, the default).
-``ECO_MODE=spares`` builds the metal-only layout into ``build/tracker_spares``.
+base cell held (``make tracker-patch``, ``ECO_MODE=placed``, the default, into
+``build/tracker_eco``). ``ECO_MODE=spares`` builds the metal-only layout into
+``build/tracker_eco_spares``, which ``signoff/ppe_tracker_metal.toml`` signs off with
+the base layers frozen. ``make tracker-patch-picture`` draws the patch over the
+layout, and ``scripts/eco/layers.py`` compares the wiring of two layouts layer by
+layer.
 
 STALL_COUNT
 ~~~~~~~~~~~
 
-The STALL_COUNT register is the first such change. Its patch holds 34 registers
+The STALL_COUNT register was the first such change, in release 1.2, and the last
+use of the ECO flow. Since release 1.3 it is part of the sources and of every
+level's base layers. Its patch holds 34 registers
 (the stall flag, the clear and the 32 bits of the count) and about 300 gates. The
 clear of the count is registered, so the count reads 0 from the second cycle after
 the command that clears it. Address 0x09 reaches the base decode as a read: the
@@ -1004,8 +1067,9 @@ patch drives them alone.
 On the spares alone the patch took 382 of the tracker's 540 spare cells, over
 nearly every cluster, with nets of up to 250 um driven by single-drive gates, and
 missed setup by 1.34 ns at the slow corner at sign-off (run record *Spare cells and the
-STALL_COUNT ECO*). The release therefore builds the tracker with the patch's logic
-placed as new cells, and the metal-only miss stays open in ``signoff/pending``.
+STALL_COUNT ECO*). Release 1.2 therefore built the tracker with the patch's logic
+placed as new cells, with 313 cells added and none moved. The spare plan of release
+1.3 (Spare cells) is revised on that attempt.
 
 
 Sizes

@@ -164,15 +164,13 @@ recorded from the first (`runs/r14_hold_recovery.rst`, `runs/r15_release_1_1.rst
 
 Release 1.2 builds every level from release 1.1's RTL with spare cells in its base
 layers, about 2% of each level's cell area in clusters spread evenly over the area
-where cells can stand (`doc/spec.rst`, Spare cells). The sources of release 1.1
-stay as they are in `rtl/`, `tb/`, `tests/` and `model/`, so that make rebuilds the
-base layers from them. The STALL_COUNT register (0x09, `doc/interface.rst`) is a
-patch to a copy of them, `eco/stall_count.patch`, which `make eco-sources` applies in
-`build/eco/src`; the sign-off configurations and the checks read that copy. The
-tracker's base layers are built in `build/tracker_base`, and `make tracker-eco`
-puts the patch on them in `build/tracker`, which the tops merge without a new layout
-of their own. `make eco-bench` runs the model tests, the tracker's unit bench with
-the count's saturation, the twelve top runs and four-state on the patched copy.
+where cells can stand (`doc/spec.rst`, Spare cells). In release 1.2 the sources of
+release 1.1 stayed as they were, and the STALL_COUNT register (0x09,
+`doc/interface.rst`) was a patch that make applied to a copy of them; the tracker's
+base layers were built without it and the patch was put on them as an ECO, which
+the tops merged without a new layout of their own. Release 1.3 moves the register
+into the sources (RTL freeze, below), and the patch and its copy are gone from the
+tree; they stay in the commits of release 1.2 (tag `v1.2`).
 
 `make signoff` of 8600259 from a clean checkout passed all 14 steps with SIGNOFF PASS
 at every level (`runs/r19_release_1_2.rst`). The release runs, `make signoff
@@ -295,10 +293,12 @@ make handoff-check                 # reads the views back
 make signoff                       # every level from sources, the sign-off runs and own checks
 make signoff SIGNOFF_RECORD=--release   # the same with each level's release run
 make ci                            # the test command that .ci/run calls
-make eco-sources                   # the sources with the ECO patch, in build/eco/src
-make eco-bench                     # model, tracker and top benches on the patched copy
-make tracker-eco                   # the tracker's ECO on its base layers (ECO_MODE=spares: metal only)
-make tracker-eco-picture           # the patched tracker with the ECO drawn over it
+make bench                         # model tests, tracker unit bench with its saturation step, top bench, four-state
+make memory-clocks                 # each SRAM's clock against its write and read registers, SS and FF
+make tracker-patch ECO_PATCH_RTL=... ECO_PATCH_TOP=... ECO_PATCH_SDC=... ECO_CONNECT=...
+                                   # a late change as an ECO on the tracker's final layout (ECO_MODE=spares: metal only)
+make tracker-patch-synth ECO_RTL=...   # the changed RTL synthesized as the base was, for the ECO's proofs
+make tracker-patch-picture ...     # the patched tracker with the ECO drawn over it
 ```
 
 Every stage reruns only when the content of its inputs changes, and the layout stages
@@ -314,8 +314,10 @@ side, then of both tops, at 6 cores each; more ran this 48 GB machine out of mem
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the top, the
 slice through global placement and its equivalence proof against the RTL, `signoff run
---early` on every level, the floorplan and scan script on the placed slice, and the
-project's own Python checks (`tests/`, `model/`). It prints a closing line
+--early` on every level, the floorplan and scan script on the placed slice, the
+tracker's unit bench with the count's saturation step (`make tracker-bench`, which
+the sign-off command's flattened copies cannot run), and the project's own Python
+checks (`tests/`, `model/`). It prints a closing line
 `N passed, N failed`.
 
 The top-level testbench (`tb/ppe_tb.sv`) has twelve runs, each checked against the
@@ -335,16 +337,18 @@ own checks, each seen to fail on bad inputs in `tests/`:
 | `make scan` | a pattern shifted through every chain of each level's netlist and of the chip |
 | `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make cell-kinds` | the cells that each flow step added, by kind (`runs/r07_cell_kinds.rst`) |
+| `make memory-clocks` | each SRAM's clock arrival on the final layouts against the median arrival of its write registers and of its read registers, at SS and FF; a report, which fails on a missing or unreadable table |
 | `scripts/hold/hold_margins.py` | hold slack by path class, and its drift between stages, between the repair's timer and sign-off, and between a level and flat timing (the margins of `doc/spec.rst`) |
 | `make mutant-proofs` | the surviving mutants slice 15 and tracker 3 against the original RTL, and changes of the same lines that must be found different |
 
 ## RTL freeze
 
 RTL freeze is declared at commit 4fd5d0b. From then on every change under `rtl/` needs
-a reason from a report, a review or a failing test, recorded in `runs/`. No file under
-`rtl/` has changed since. The STALL_COUNT register of release 1.2 is a change made as an
-ECO, so it is a patch (`eco/stall_count.patch`) that make applies to a copy, with its
-reason in `runs/r18_spares_and_stall_count_eco.rst`.
+a reason from a report, a review or a failing test, recorded in `runs/`. The only
+change since is the STALL_COUNT register, made in release 1.2 as an ECO patch to a
+copy of the sources (`runs/r18_spares_and_stall_count_eco.rst`) and moved into
+`rtl/`, `model/`, `tb/` and `tests/` in release 1.3, since every level's base layers
+are laid out again (`runs/r20_release_1_3_base_layers.rst`).
 
 ## Open items
 
