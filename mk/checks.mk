@@ -97,6 +97,12 @@ cell-kinds:
 memory-clocks:
 	python3 scripts/clock/memory_clocks.py slice tracker --build $(BUILD) --out $(CHECKS_DIR)/memory
 
+# the routed slice with its clock tree and each SRAM's own clock buffer drawn
+.PHONY: slice-clock-picture
+slice-clock-picture:
+	python3 scripts/pictures/clock_overlay.py $(slice_DIR)/final.def --lef $(KIT_CELL_LEFS) $(KIT_MACRO_LEFS) \
+	  --width 400 --out $(slice_DIR)/clock.png
+
 .PHONY: scan four-state checks-print-%
 scan: $(addprefix scan-,$(CHECK_LEVELS)) scan-chip
 four-state: $(addprefix four-state-,$(CHECK_LEVELS))
