@@ -97,6 +97,14 @@ cell-kinds:
 memory-clocks:
 	python3 scripts/clock/memory_clocks.py slice tracker --build $(BUILD) --out $(CHECKS_DIR)/memory
 
+# one memory's clock path: make memory-path MEMORY_LEVEL=slice MEMORY_MACRO=NAME [MEMORY_CORNER=fast]
+.PHONY: memory-path
+MEMORY_CORNER ?= fast
+memory-path:
+	python3 scripts/clock/memory_clocks.py $(or $(MEMORY_LEVEL),$(error MEMORY_LEVEL is not set)) \
+	  --path $(or $(MEMORY_MACRO),$(error MEMORY_MACRO is not set)) --corner $(MEMORY_CORNER) \
+	  --build $(BUILD) --out $(CHECKS_DIR)/memory
+
 # the routed slice with its clock tree and each SRAM's own clock buffer drawn
 .PHONY: slice-clock-picture
 slice-clock-picture:

@@ -64,3 +64,15 @@ def test_blank_line_fails(tmp_path):
     write(tmp_path, GOOD, "\n")
     code, output = run(tmp_path)
     assert code == 1 and "is not 'macro" in output, output
+
+
+def test_path_without_layout_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "slice", "--path", "u_macro", "--build", str(tmp_path / "none"),
+                             "--out", str(tmp_path / "out")], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1 and "missing layout file" in result.stdout, result.stdout + result.stderr
+
+
+def test_path_takes_one_level(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), "slice", "tracker", "--path", "u_macro",
+                             "--out", str(tmp_path)], capture_output=True, text=True, timeout=60)
+    assert result.returncode == 1 and "--path takes one level" in result.stdout, result.stdout + result.stderr

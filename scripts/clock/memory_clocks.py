@@ -22,13 +22,13 @@ def environment(name):
     return value.split()
 
 
-def measure(build, level, corner, out):
+def measure(build, level, corner, out, macro=None):
     layout = build / level / "final.def"
     spef = build / level / "eco.spef"
     for path in (layout, spef):
         if not path.is_file():
             raise InputError(f"missing layout file {path}")
-    table = out / f"{level}_{corner}.tsv"
+    table = out / (f"{level}_{corner}.tsv" if macro is None else f"{level}_{corner}_{safe(macro)}.txt")
     table.unlink(missing_ok=True)
     rc = out / f"{level}_rc.tcl"
     rc.write_text(f"source {environment('KIT_RC')[0]}\nset_wire_rc -clock -layer M5\n")
@@ -36,14 +36,20 @@ def measure(build, level, corner, out):
                     MEMORY_LEFS=" ".join(environment("KIT_CELL_LEFS") + environment("KIT_MACRO_LEFS")),
                     MEMORY_LIBS=" ".join(environment("KIT_SLOW_LIBS" if corner == "slow" else "KIT_FAST_LIBS")),
                     MEMORY_DEF=str(layout), MEMORY_SPEF=str(spef), MEMORY_RC=str(rc), MEMORY_OUT=str(table),
-                    MEMORY_SDC=str(ROOT / "constraints" / f"{LEVELS[level]}_func.sdc"))
-    log = out / f"{level}_{corner}.log"
+                    MEMORY_SDC=str(ROOT / "constraints" / f"{LEVELS[level]}_func.sdc"),
+                    MEMORY_MACRO=macro or "")
+    log = out / (f"{level}_{corner}.log" if macro is None else f"{level}_{corner}_{safe(macro)}.log")
+    script = "memory_clocks.tcl" if macro is None else "memory_path.tcl"
     with open(log, "w") as handle:
-        result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "clock" / "memory_clocks.tcl")],
+        result = subprocess.run(["openroad", "-no_init", "-exit", str(ROOT / "scripts" / "clock" / script)],
                                 cwd=ROOT, env=settings, stdout=handle, stderr=subprocess.STDOUT, timeout=900)
     if result.returncode != 0 or not table.is_file():
         raise InputError(f"the arrival run for {level} at {corner} failed; see {log}")
     return table
+
+
+def safe(name):
+    return "".join(c if c.isalnum() else "_" for c in name)
 
 
 def arrivals(text, path, number):
@@ -80,9 +86,22 @@ def main():
     parser.add_argument("--build", default=str(ROOT / "build"))
     parser.add_argument("--out", required=True)
     parser.add_argument("--tables", action="store_true", help="read tables already in --out, run nothing")
+    parser.add_argument("--path", metavar="MACRO", help="report this memory's clock path at --corner instead")
+    parser.add_argument("--corner", choices=CORNERS, default="fast")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
+    if arguments.path:
+        if len(arguments.levels) != 1:
+            print("memory clocks: --path takes one level")
+            return 1
+        try:
+            report = measure(Path(arguments.build), arguments.levels[0], arguments.corner, out, arguments.path)
+        except InputError as error:
+            print(f"memory clocks: {error}")
+            return 1
+        print(report.read_text(), end="")
+        return 0
     try:
         lines = []
         for level in arguments.levels:
