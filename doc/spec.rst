@@ -843,6 +843,16 @@ scan flops more per slice widens each slice by about 3 um and the outline by abo
 The 34 64x256 macros and the 256x32 macro together take 53,258 um2, about 29% of
 the outline.
 
+The outline is fixed at RTL freeze: each partition's flow settings give its die
+width (``die_width_fixed``, 56.376 um for the tracker and 142.236 um for the slice,
+the widths of releases 1.0 to 1.2), and the floorplan reports the utilization that
+the fixed width comes to beside the width that the starting utilization alone would
+give. Release 1.3 moves the STALL_COUNT register into the tracker's RTL (19,481
+cells at synthesis against 19,043), which raises its cell area at the floorplan from
+3,269.6 to 3,331.0 um2. At the fixed width its starting utilization is 54.48%; sized
+at 54% it would be 56.862 um wide (13,203 um2, over the outline goal of 13,150 um2)
+and would move every slice, and the top's edges, 0.576 um east.
+
 Macro placement
 ---------------
 

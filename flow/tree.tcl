@@ -38,6 +38,14 @@ if {[llength $root_delays] > 0} {
 }
 detailed_placement
 estimate_parasitics -placement
+# Legalising the delay cells can move a leaf back below the window's early end
+# (the tracker at its fixed outline: 210.8 ps against 211); such leaves get
+# further passes, legalised again.
+if {[llength $root_delays] > 0 && [lindex [insertion_range clk] 0] < [lindex $tree_limits 0]} {
+  delay_early_leaves clk $tree_limits [lindex $root_delays 0] 4 5
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_insertion clk $tree_limits
 if {[info exists partition_taps]} {
   check_partition_arrivals $partition_taps $insertion_limits

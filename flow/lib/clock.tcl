@@ -116,12 +116,13 @@ proc leaf_driver {net} {
 }
 
 # Leaves whose registers come before the window, or within 4 ps of it, get a
-# delay cell ahead of their driver, in up to three passes. Each cell is kept only
-# if its leaf's latest register stays 4 ps inside the window.
-proc delay_early_leaves {clock limits master_name} {
+# delay cell ahead of their driver, in up to three passes (passes FIRST to
+# LAST, which name the cells). Each cell is kept only if its leaf's latest
+# register stays 4 ps inside the window.
+proc delay_early_leaves {clock limits master_name {first 1} {last 3}} {
   lassign $limits low high
   set guard 4.0
-  for {set pass 1} {$pass <= 3} {incr pass} {
+  for {set pass $first} {$pass <= $last} {incr pass} {
     set candidates {}
     dict for {leaf range} [leaf_arrivals $clock] {
       lassign $range early late

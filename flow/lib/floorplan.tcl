@@ -26,8 +26,11 @@ proc instances_of {master_name} {
 }
 
 # sizes the core from the cell area after scan insertion, so that cells and
-# macros fill the given share of it at the given height.
-proc block_outline {utilization die_height margin} {
+# macros fill the given share of it at the given height. A level whose outline
+# is fixed gives its die width: the core then takes that width, and the
+# utilization it comes to is reported beside the width that the share alone
+# would give.
+proc block_outline {utilization die_height margin {fixed_width ""}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
@@ -54,6 +57,15 @@ proc block_outline {utilization die_height margin} {
   }
   set core_height [expr {$die_height - 2 * $margin}]
   set core_width [snap_up [expr {($cell_area + $macro_area) / $utilization / $core_height}] $site_width]
+  if {$fixed_width ne ""} {
+    set sized [expr {$core_width + 2 * $margin}]
+    set core_width [expr {$fixed_width - 2 * $margin}]
+    if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6} {
+      error "the fixed die width $fixed_width um leaves a core off the site grid"
+    }
+    puts [format "outline: fixed die width %.3f um, utilization %.2f%% (%.3f um at %.0f%%)" \
+      $fixed_width [expr {100.0 * ($cell_area + $macro_area) / $core_width / $core_height}] $sized [expr {100.0 * $utilization}]]
+  }
   set die_width [expr {$core_width + 2 * $margin}]
   puts [format "outline: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
     $cell_area $macro_area $core_width $core_height $die_width $die_height]

@@ -1,4 +1,4 @@
-block_outline $utilization $die_height $core_margin
+block_outline $utilization $die_height $core_margin $die_width_fixed
 source $::env(KIT_TRACKS)
 
 set block [ord::get_db_block]

@@ -1,5 +1,8 @@
 set utilization 0.54
 set die_height 232.2
+# the outline fixed at RTL freeze (releases 1.0 to 1.2), which the top's floorplan
+# and the outline goal rest on; the utilization above sized it
+set die_width_fixed 56.376
 set core_margin 1.08
 set halo 3.0
 set port_buffers 1
