@@ -23,13 +23,60 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 {*}[tree_options $skew_limit]
 estimate_parasitics -placement
 
-# Trunk along the south channel, one repeater under each partition's clock pin.
-# Each tap is then delayed so that the partition's registers, at its own
-# measured insertion, center on the window.
+# Trunk along the south channel, one repeater under each partition's clock pin
+# and further repeaters between them, so that no trunk wire is longer than
+# trunk_segment. Each tap is then delayed so that the partition's registers, at
+# its own measured insertion, center on the window.
+#
+# The taps near the root wait for the far ones through delay cells, whose delay
+# halves from the slow corner to the fast one, while a long trunk wire's barely
+# changes; and routing made the wires of release 1.3's first layouts up to
+# 68 ps slower at the east end than the placement estimates that the taps were
+# set on. Shorter wires between repeaters make the trunk's delay mostly cell
+# delay, which follows the delay cells across corners, and leave less wire to
+# misjudge.
+set trunk_segment 80.0
+proc build_segmented_trunk {port_net pins repeater tap y tap_y segment} {
+  set block [ord::get_db_block]
+  set dbu [$block getDefUnits]
+  set ordered {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] - px py
+    lappend ordered [list [expr {$px / double($dbu)}] $pin]
+  }
+  set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+  set x0 [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set source $port_net
+  set taps {}
+  set stage 0
+  set index 0
+  foreach entry [lsort -real -index 0 $ordered] {
+    lassign $entry x pin
+    set between [expr {int(ceil(($x - $x0) / $segment)) - 1}]
+    for {set k 1} {$k <= $between} {incr k} {
+      set cell [make_clock_cell $repeater "clock_trunk$stage" $source [expr {$x0 + ($x - $x0) * $k / ($between + 1.0)}] $y]
+      set source [[$cell findITerm Y] getNet]
+      incr stage
+    }
+    set cell [make_clock_cell $repeater "clock_trunk$stage" $source $x $y]
+    set source [[$cell findITerm Y] getNet]
+    incr stage
+    set branch [make_clock_cell $tap "clock_tap$index" $source $x $tap_y]
+    $pin connect [[$branch findITerm Y] getNet]
+    lappend taps [list $pin $branch]
+    incr index
+    set x0 $x
+  }
+  global_connect
+  puts "clock: trunk of $stage repeaters for [llength $taps] partition taps, wires of at most $segment um"
+  return $taps
+}
+
 set port_net [[[ord::get_db_block] findBTerm clk] getNet]
 set trunk_y [expr {$bus_channel / 2.0 - 1.0}]
 set tap_y [expr {$bus_channel - 3.0}]
-set partition_taps [build_clock_trunk $port_net $partition_pins BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL $trunk_y $tap_y]
+set partition_taps [build_segmented_trunk $port_net $partition_pins BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  $trunk_y $tap_y $trunk_segment]
 
 create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
 set trunk_nets {}
