@@ -132,7 +132,7 @@ $$($(1)_DIR)/eco.odb: $$($(1)_DIR)/eco.sig
 	@cat $$($(1)_DIR)/eco_summary.txt
 
 $$($(1)_DIR)/final.sig: $$($(1)_DIR)/eco.odb FORCE
-	@$$(call sign,$$($(1)_DIR)/eco.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $$($(1)_BLOCK_GDS),$(PNR_THREADS) $$($(1)_CORNERS))
+	@$$(call sign,$$($(1)_DIR)/eco.odb flow/final.tcl flow/merge_gds.py $$(wildcard flow/$(1)/*.tcl) $$($(1)_EXTRA_FLOW) $(FLOW_LIB) $$($(1)_BLOCK_GDS) $$(if $$($(1)_HOLD_TARGET),$(HOLD_ECO_FILES) $$($(1)_BLOCK_LIBS)),$(PNR_THREADS) $$($(1)_CORNERS) $$($(1)_HOLD_TARGET))
 
 $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	@echo "fill and layout of $$($(1)_TOP)"
@@ -140,6 +140,7 @@ $$($(1)_DIR)/final.gds: $$($(1)_DIR)/final.sig
 	@GDS_DEF=$$($(1)_DIR)/final.def GDS_OUT=$$@ GDS_BLOCK_LEFS='$$($(1)_BLOCK_LEFS)' GDS_BLOCKS='$$($(1)_BLOCK_GDS)' \
 	  klayout -zz -r flow/merge_gds.py > $$($(1)_DIR)/gds.log 2>&1 || { tail -n 20 $$($(1)_DIR)/gds.log; exit 1; }
 	@tail -n 1 $$($(1)_DIR)/gds.log
+	$$(if $$($(1)_HOLD_TARGET),@$$(call hold_eco,$(1)))
 
 # a partition's views come from its routed database, one corner a session
 $$($(1)_DIR)/abstract.sig: $$($(1)_DIR)/final.gds FORCE
@@ -200,3 +201,4 @@ ci-flow: slice-place
 -include mk/release.mk
 -include mk/bench.mk
 -include mk/layout_eco.mk
+-include mk/hold_eco.mk

@@ -2,7 +2,9 @@ set flow $::env(FLOW_ROOT)/flow
 set out $::env(FLOW_OUT)
 source $flow/lib/checks.tcl
 
-read_db $out/eco.odb
+# the routed design, or the hold ECO's once it has run (FLOW_FINAL_FROM=hold_eco)
+set from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "eco"}]
+read_db $out/$from.odb
 source $flow/$::env(FLOW_LEVEL)/setup.tcl
 
 # fillers only, since decaps dropped in after routing can crowd the wires
