@@ -82,6 +82,10 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 8600259    tracker  ECO          +0.014   0        0.013    0          0             60%
 8600259    top      repair       +0.021   0        0.012    0          0             channels
 8600259    narrow   repair       +0.028   0        0.012    0          0             channels
+21db460    slice    repair       +0.066   0        0.008    0          0             53% (floorplan)
+21db460    tracker  repair       +0.031   0        0.017    0          0             59.9%
+21db460    top      repair       +0.040   0        0.017    0          0             channels
+21db460    narrow   repair       +0.044   0        0.020    0          0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -123,3 +127,8 @@ Records of the runs that decided something:
 * ``r19_release_1_2.rst``: ``make signoff`` of 8600259 and the release runs of
   d5480c0, release 1.2 against release 1.1 level by level, the ECO's frozen figures,
   and the hold buffers at the slice's SRAM write pins.
+* ``r20_release_1_3_base_layers.rst``: release 1.3's base layers with STALL_COUNT in
+  the RTL: the outline kept from RTL freeze, the memory clocks (cause, fix and table
+  against release 1.2), the top's segmented trunk, hold traced to the port budgets'
+  reference register and to extraction, the hold buffers by need, the hold ECO from
+  sign-off's timing, and ``make signoff`` of 21db460.

@@ -2,12 +2,102 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The release runs of d5480c0 and the runs of ``make signoff`` of 8600259
-(release 1.2) come first, then the runs of ``make signoff`` of 2f424ec (release 1.2,
+left out. The runs of ``make signoff`` of 21db460 (release 1.3's base layers) come
+first, then the release runs of d5480c0 and the runs of ``make signoff`` of 8600259
+(release 1.2), then the runs of ``make signoff`` of 2f424ec (release 1.2,
 before its last fixes), then the release runs of 6d0903a and the runs of ``make
 signoff`` of b58926a (release 1.1), then the release runs of fe6f016 and the runs of
 ``make signoff`` of 708340b (release 1.0); the runs of earlier commits follow under
 their own headings.
+
+make signoff of 21db460
+-----------------------
+
+Lines copied from the console logs of ``make signoff`` (``--record``) run from a
+clean clone of 21db460 with an empty build folder. Only some checks are shown; each
+of the others passed or was not applicable. The first whole run of this work,
+``make signoff`` of 95e4bd4, failed the tracker's goals (``fail die_area_um2: 13203
+(at most 13150)``) and was stopped; ``runs/r20_release_1_3_base_layers.rst`` says why.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_top, base
+~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed
+    N/A   frozen       the configuration freezes nothing
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed
+~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  levels       2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Release runs of d5480c0
 -----------------------

@@ -14,56 +14,61 @@ review of the plan is `doc/design_review.rst`.
 ![routed narrowed top](runs/narrow_final.png)
 
 The picture is the routed and filled narrowed top (`make narrow-picture
-PICTURE_STAGE=final`), drawn from the layout that `make signoff` of 8600259 built:
+PICTURE_STAGE=final`), drawn from the layout that `make signoff` of 21db460 built:
 the tracker at the west end behind the strip of port buffers, and slices 0 to 3
 running east, with the bus channels north and south.
 
-**Status: release 1.2 is signed off (tag `v1.2`), with the items listed below.**
-Release 1.2 lays out every level again with spare cells in its base layers and adds
-the STALL_COUNT register to the tracker as an ECO on those base layers (Release 1.2
-below). `make signoff` of 8600259 from a clean checkout passed all 14 steps, with
-SIGNOFF PASS at every level: ppe_slice 28 passed, ppe_tracker 29 (frozen against its
-base layers), base top 29 and narrowed top 30 (`runs/r19_release_1_2.rst`). The
-release runs of d5480c0, which records that run, rebuilt the same DEF and GDS and
-passed all 14 steps, with SIGNOFF PASS at every level against the record. Listed and
-not met: the ECO in the metal and via layers alone missed setup, so the tracker takes
-the patch's logic as new cells with its placement frozen (eco/metal_only in
-`signoff/pending`); three clock windows are missed by up to 5 ps; and margins fell
-(Open items). Release 1.1 is 60862c9 (tag `v1.1`).
+**Status: release 1.2 is the signed-off release (tag `v1.2`). Release 1.3's base
+layers are built and signed off by `make signoff`; its release runs are not yet made,
+and it is not tagged.** Release 1.3 takes the STALL_COUNT register into the RTL and
+lays out every level's base layers again, with each SRAM's clock set against its
+write registers, the revised spare plan, the outline fixed at RTL freeze and a
+segmented clock trunk at the top (Release 1.3 below). `make signoff` of 21db460 from a
+clean checkout passed all 14 steps, with SIGNOFF PASS at every level: ppe_slice 28
+passed, ppe_tracker 28, base top 29 and narrowed top 30
+(`runs/r20_release_1_3_base_layers.rst`). Listed and not met: the tracker's sign-off
+hold (+10.8 ps) and the base top's (+5.5 ps) are under release 1.1's (+14.4 and +10.5
+ps); the base engine has 4,396 hold buffers against release 1.1's 4,342; three clock
+windows are missed by 2 to 6 ps; the tracker's starting utilization is 54.6% at the
+kept outline (Open items). A hold ECO from sign-off's own timing that meets the first
+two is in the flow, off by default, tried level by level. Release 1.1 is 60862c9
+(tag `v1.1`).
 
 ## Targets against measured results
 
-Figures are from `make signoff` of 8600259, run from a clean checkout with an empty
-build folder (`runs/r19_release_1_2.rst`): the installed `signoff` command run whole
-on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
-`runs/signoff_excerpts.rst`) and the project's own checks on the same layouts. They
-are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated. The tracker's
-figures are those of its final layout, the ECO on its base layers.
+Figures are from `make signoff` of 21db460, run from a clean checkout with an empty
+build folder (`runs/r20_release_1_3_base_layers.rst`): the installed `signoff` command
+run whole on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
+`runs/signoff_excerpts.rst`) and the project's own checks on the same layouts, with
+`make cell-kinds` and `make memory-clocks` on a build with the same DEF files. They
+are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +29.7 ps, hold +6.3 ps (slice); +29.0, +12.6 ps (tracker); base and narrowed top +23.9 and +19.1 ps setup, +0.9 and +6.2 ps hold | signoff slack | met at every level; base top hold +0.9 ps (release 1.1: +10.5) |
-| Flat timing across the levels | base top +14.3 ps setup, +7.7 ps hold (SS), +233.2 and +4.5 ps (FF); narrowed +14.3, +30.3, +238.5, +8.6 ps | `make flat-timing` | met |
-| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 676 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 676 per 1000 (listed) |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +79.7 ps, hold +6.4 ps (slice); +40.9, +10.8 ps (tracker); base and narrowed top +34.5 and +36.8 ps setup, +5.5 and +13.0 ps hold | signoff slack | met at every level |
+| Sign-off hold at least release 1.1's (slice +6.4, tracker +14.4, base top +10.5, narrowed +9.5 ps; release 1.3) | +6.4, +10.8, +5.5, +13.0 ps | signoff slack | met for the slice and narrowed top; not met for the tracker and base top (listed; the hold ECO reads +15.4 and +11.7 ps in trials) |
+| Sign-off setup at least +12.9 ps, no worst path at a spare cell (release 1.3) | +79.7, +40.9, +34.5, +36.8 ps; worst paths end at no spare cell | signoff slack | met |
+| Flat timing across the levels, hold at FF at least +8 ps | base top +31.7 ps setup, +40.8 ps hold (SS), +244.8 and +8.7 ps (FF); narrowed +31.7, +39.9, +241.5, +8.7 ps | `make flat-timing` | met |
+| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 677 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 677 per 1000 (listed) |
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps and skew within 100 ps | base 485 to 561 ps, skew 76 ps (SS), 280 to 377 ps, 97 ps (FF); narrowed 475 to 563 ps, 87 ps (SS), 280 to 365 ps, 85 ps (FF) | `make check-clock` on the flat arrivals | met |
-| Registers in 480 to 560 ps (plan); partitions 200 to 250 ps | base top's own registers 485 to 561 ps, narrowed top's 475 to 563 ps; tracker 208 to 253 ps, slice 213 to 247 ps | `make check-clock` | not met by up to 5 ps at three levels (listed in `signoff/pending`) |
-| SLVT at most 25% of cells | slice 4.9%, tracker 10.9% (placed); base top 13.0%, narrowed 10.4% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
-| Starting utilization 53% slices, 54% tracker | 53.0% and 54.1% at floorplan, without the spares; 54.4% and 56.1% placed | `make check-floorplan` | met |
+| Insertion at most 600 ps and skew within 100 ps | base 477 to 555 ps, skew 79 ps (SS), 278 to 362 ps, 84 ps (FF); narrowed 492 to 562 ps, 70 ps (SS), 277 to 369 ps, 93 ps (FF) | `make check-clock` on the flat arrivals | met |
+| Registers in 480 to 560 ps (plan); partitions 200 to 250 ps | base top's own registers 477 to 555 ps, narrowed top's 495 to 562 ps; tracker 212 to 256 ps, slice 211 to 244 ps | `make check-clock` | not met by 2 to 6 ps at three levels (listed in `signoff/pending`) |
+| SLVT at most 25% of cells | slice 4.6%, tracker 11.3% (placed); base top 16.9%, narrowed 13.6% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
+| Starting utilization 53% slices, 54% tracker | 53.0% and 54.6% at floorplan, without the spares, at the outline fixed at RTL freeze; 54.4% and 56.6% placed | `make check-floorplan` | slice met; tracker 0.6 points over with STALL_COUNT in the RTL (listed) |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
-| Channels at most 15 um, 10 um after the give-back | base 14.87 to 14.90 um, east 9.98 um; narrowed 9.83 to 9.97 um, east 10.00 um | `make check-floorplan` | met |
-| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, die 20.000 um narrower; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
-| Channel capacity of the narrowed top against the base's demand | smallest margin 341 tracks across the east channel | `make check-channels` | met |
+| Channels at most 15 um, 10 um after the give-back | as in release 1.2 (outline unchanged) | `make check-floorplan` | met |
+| Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, dies 699.996 and 679.996 um wide; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
+| Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks | `make check-channels` | met |
 | Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
-| Static IR drop within 3% (1.5% a level) | slice 0.61%, tracker 0.47%, base top 1.15%, narrowed top 1.44% | signoff ir | met; estimates, since the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,042, 19,475 (with STALL_COUNT) and 8,101 in the final netlists, buffers and ties aside; 31,177, 25,824, 13,935 and 13,302 after the routed repair | signoff size; `make cell-kinds` | met |
-| Hold buffers in the base engine at most 15,000 (release 1.1) | 6,024 (slice 802 each, tracker 2,370, top 446); narrowed top 163 | `make cell-kinds` | met |
-| Spare cells about 2% of each level's cell area (release 1.2) | slice 2.09%, tracker 2.07%, each top 2.1%, in 27, 20 and 10 clusters | `make cell-kinds`, signoff size | met |
-| STALL_COUNT as a metal-only ECO, frozen with base_layers kept (release 1.2) | metal-only form misses setup by 1.34 ns; the released form keeps ports, pins, pin order, outline, clock tree and placement (313 cells added, 0 removed, resized or moved, 425 nets rerouted) | signoff frozen and slack, tracker | not met in metal alone (listed); the fallback passes |
-| Cell area, power and leakage against release 1.1 (release 1.2) | area +1.7%, +4.7%, +4.5%, +1.1%; power -0.5%, +1.5%, -0.2%, -0.4% (slice, tracker, base top, narrowed top) | signoff size and power (`runs/signoff.csv`) | stated (Release 1.2); power is an estimate on the workload with the specification's SRAM power |
-| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | top 30/30 and 19/20; tracker 29/30, 19/20; slice 29/30, 20/20; lines and branches 100% (slice), 98.8% and 97.4% (tracker), 99.1% and 98.0% (top) | signoff mutants and coverage | met, in CI for the top |
+| Static IR drop within 3% (1.5% a level) | slice 0.56%, tracker 0.58%, base top 1.08%, narrowed top 1.49% | signoff ir | met; estimates, since the macro power is the specification's figure |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,481 (with STALL_COUNT) and 8,106 at synthesis; 31,778, 25,510, 13,639 and 13,632 after the routed repair | signoff size; `make cell-kinds` | met |
+| Hold buffers at the slice's SRAM pins back to release 1.1's order (22; release 1.3) | 13 (release 1.2: 360) | `make cell-kinds` | met |
+| Hold buffers in the base engine at most release 1.1's 4,342 (release 1.3) | 4,396 (slice 494 each, tracker 2,253, top 167); narrowed top 214 | `make cell-kinds` | not met by 54 (listed) |
+| Spare cells about 2% of each level's cell area | plans of 101.04, 76.55 and 38.97 um2 (1.99%, 2.00%, 2.03% of release 1.2's netlists), in 33, 25 and 11 clusters | `flow/LEVEL/spares.tcl`, `make cell-kinds` | met |
+| STALL_COUNT (release 1.2 as an ECO, release 1.3 in the RTL) | in `rtl/`, `model/`, `tb/`, `tests/`; the sources equal release 1.2's patched copy, one new test aside | `runs/r20_release_1_3_base_layers.rst` | met |
+| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | as release 1.2 on the same RTL; tracker 93.3% and 95.0%, lines 98.8%, branches 97.4% | signoff mutants and coverage | met, in CI for the top |
 
 ## Release 1.0
 
@@ -271,10 +276,77 @@ and the kit's delay cells stay barred after a trial on both partitions
 narrow-final` with an empty build folder; such a build at the start of this release's
 work gave the four final DEF sums of release 1.1's record.
 
+## Release 1.3
+
+Release 1.3 (in progress) lays out every level's base layers again for tape-out, with
+the STALL_COUNT register in the RTL (`runs/r20_release_1_3_base_layers.rst`):
+
+- STALL_COUNT is in `rtl/`, `model/`, `tb/` and `tests/`; the patch and its copy are
+  gone. The sources equal release 1.2's patched copy, one new test file aside, and the
+  tracker bench's saturation step runs in CI. The ECO flow stays for the next late
+  change (`make tracker-patch`); it was last used in release 1.2, where the change did
+  not close in the metal and via layers alone and took new cells with the placement
+  frozen (`runs/r18_spares_and_stall_count_eco.rst`, `runs/r19_release_1_2.rst`).
+- Memory clocks: each SRAM's own clock buffer is set after the tree to the latest
+  tap, drive and delay chain at which its write pins meet hold, with setup through it
+  above a floor. Release 1.2's late buffer hung on a 22-load net 42 um from its driver
+  (48 ps input slew at FF). The slice's SRAMs now lead the median of their write
+  registers by 3.5 to 15.0 ps at FF (release 1.2: 1.8 ps before to 3.2 ps after), and
+  the hold buffers at their pins fell from 360 to 13; the table of every SRAM at SS
+  and FF is in the run record (`make memory-clocks`).
+- The outline is fixed at RTL freeze: sized at 54% with STALL_COUNT, the tracker came
+  out 13,203 um2 against its goal of 13,150, so each partition's settings give its
+  die width (tracker 56.376 um, starting utilization 54.6%).
+- The top's clock trunk has repeaters between the partition taps, no wire over 80 um:
+  fast-corner skew 112 to 93 ps at the narrowed top.
+- The spare plan is derived again from release 1.2's netlists, with floors for the
+  kinds that the metal-only attempt ran out of, INVx2 and BUFx4, and 16-cell clusters
+  (`doc/spec.rst`, Spare cells); no scan chain ends on a spare flop.
+- Hold: the tracker's worst hold is an input whose port budget counts from a register
+  that the sign-off command's SDC helper picks differently in the router's session
+  (6 ps later at FF), and the base top's is a partition-to-top path whose capture
+  clock the sign-off extraction makes 10 ps later. A hold ECO from sign-off's own
+  timing (`mk/hold_eco.mk`, off by default) took them to +15.4 and +11.7 ps with 44
+  and 2 buffers in trials; no whole sign-off run has been made with it.
+
+Release 1.3 (`make signoff` of 21db460) against releases 1.2 (`make signoff` of
+8600259) and 1.1 (of b58926a); four figures are given slice, tracker, base top,
+narrowed top. Power is the sign-off command's estimate at the typical corner.
+
+| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
+| --- | --- | --- | --- |
+| Verdict | PASS at every level | PASS at every level | PASS at every level (release runs not made) |
+| Cells at synthesis | 24,047, 19,043, 8,106, 8,106 | the same (ECO 19,481) | 24,047, 19,481, 8,106, 8,106 |
+| Routed cells | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,824, 13,935, 13,302 | 31,778, 25,510, 13,639, 13,632 |
+| Hold buffers | 458, 2,339, 171, 173 | 802, 2,370, 446, 163 | 494, 2,253, 167, 214 |
+| Hold buffers at macro or partition pins | 22 (slice) | 360, 635, 129, 138 | 13, 452, 132, 136 |
+| Hold buffers in the base engine | 4,342 | 6,024 | 4,396 |
+| Spare cells | none | 702, 540, 290, 290 (with ties) | 759, 575, 297, 297 (ties apart) |
+| Cell area (um2) | 5,095.6, 3,734.3, 1,880.4, 1,888.1 | 5,184.0, 3,908.7, 1,965.0, 1,909.3 | 5,242.9, 3,926.7, 1,935.1, 1,942.8 |
+| Power (mW) | 66.53, 28.80, 302.36, 302.28 | 66.17, 29.22, 301.75, 301.18 | 66.69, 28.75, 303.15, 303.16 |
+| Leakage (mW) | 1.062, 0.427, 0.041, 0.041 | 1.060, 0.438, 0.036, 0.032 | 1.056, 0.434, 0.042, 0.036 |
+| Setup (ps) | +49.2, +12.9, +36.6, +16.0 | +29.7, +29.0, +23.9, +19.1 | +79.7, +40.9, +34.5, +36.8 |
+| Hold (ps) | +6.4, +14.4, +10.5, +9.5 | +6.3, +12.6, +0.9, +6.2 | +6.4, +10.8, +5.5, +13.0 |
+| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 | +14.3 / +7.7, +233.2 / +4.5 | +31.7 / +40.8, +244.8 / +8.7 |
+| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 | +14.3 / +30.3, +238.5 / +8.6 | +31.7 / +39.9, +241.5 / +8.7 |
+| Skew SS / FF, base and narrowed (ps) | 64 / 86, 64 / 86 | 76 / 97, 87 / 85 | 79 / 84, 70 / 93 |
+| Register windows | met | missed by up to 5 ps at three levels | missed by 2 to 6 ps at three levels |
+| IR drop | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | 0.56, 0.58, 1.08, 1.49% |
+
+![routed slice with its clock tree](runs/slice_clock.png)
+
+The routed slice of 21db460 (`make slice-clock-picture`): the clock tree in yellow
+and orange, each SRAM's own clock buffer, delay cells and wires in red, the eight
+SRAMs in green. Release 1.2 stays buildable: `git checkout 259ad3b` (tag `v1.2`),
+then `make slice-abstract tracker-abstract top-final narrow-final` with an empty
+build folder; such a build of the slice and tracker base in this work gave release
+1.2's recorded DEF sums.
+
 ## Outline
 
-The outline is fixed with the RTL freeze. The tracker is 56.376 um wide (its 3 macros
-and its cells at 54% starting utilization) and each slice 142.236 um (8 macros and its
+The outline is fixed with the RTL freeze, and each partition's settings give its die
+width. The tracker is 56.376 um wide (its 3 macros and its cells at 54% starting
+utilization before STALL_COUNT was in its RTL, 54.6% with it) and each slice 142.236 um (8 macros and its
 cells at 53%), all 232.2 um tall (33,027 and 13,091 um2, under the goals of 33,100 and
 13,150). At the top, a strip of rows 3.024 um wide along the west edge holds the
 buffers of the west ports, and the tracker stands east of it. Partition origins lie on
@@ -295,6 +367,8 @@ make signoff SIGNOFF_RECORD=--release   # the same with each level's release run
 make ci                            # the test command that .ci/run calls
 make bench                         # model tests, tracker unit bench with its saturation step, top bench, four-state
 make memory-clocks                 # each SRAM's clock against its write and read registers, SS and FF
+make memory-path MEMORY_LEVEL=slice MEMORY_MACRO=...   # one SRAM's clock path at one corner (MEMORY_CORNER)
+make tracker-final tracker_HOLD_TARGET=15   # with the hold ECO from sign-off's own timing (any level; off by default)
 make tracker-patch ECO_PATCH_RTL=... ECO_PATCH_TOP=... ECO_PATCH_SDC=... ECO_CONNECT=...
                                    # a late change as an ECO on the tracker's final layout (ECO_MODE=spares: metal only)
 make tracker-patch-synth ECO_RTL=...   # the changed RTL synthesized as the base was, for the ECO's proofs
@@ -309,6 +383,13 @@ OpenROAD, KLayout (`$PYTHON_EXE` with its module), Verilator and the four team t
 named there, and `make mutant-proofs` needs Yosys with its SystemVerilog reader and
 ABC (`yosys-abc`). `make signoff` runs the whole sign-off of the slice and tracker side by
 side, then of both tops, at 6 cores each; more ran this 48 GB machine out of memory.
+
+The hold ECO (`mk/hold_eco.mk`, `flow/hold_eco.tcl`) runs after the fill for a level
+whose `LEVEL_HOLD_TARGET` is given: the sign-off command's slack step on the filled
+layout, delay buffers in front of every endpoint that one of its sessions reads under
+the target, the fill again, and the slack step once more, which must read the target.
+It is off by default: the layouts of `runs/r20_release_1_3_base_layers.rst` were
+built without it, and its trial there is on the tracker alone.
 
 ## Tests
 
@@ -338,6 +419,8 @@ own checks, each seen to fail on bad inputs in `tests/`:
 | `make four-state` | no control output unknown after reset, in four-state simulation |
 | `make cell-kinds` | the cells that each flow step added, by kind (`runs/r07_cell_kinds.rst`) |
 | `make memory-clocks` | each SRAM's clock arrival on the final layouts against the median arrival of its write registers and of its read registers, at SS and FF; a report, which fails on a missing or unreadable table |
+| `scripts/hold/through_summary.py` | the hold buffers by need, from the tables that `through_buffers.tcl` writes in sign-off sessions (each buffer's worst path and its slack less the buffers' delay): needed, margin only, spare and untimed |
+| `scripts/hold/eco_list.py` | the hold ECO's list: endpoints under the target in any sign-off session, with the buffers each needs; fails on an output port under the target |
 | `scripts/hold/hold_margins.py` | hold slack by path class, and its drift between stages, between the repair's timer and sign-off, and between a level and flat timing (the margins of `doc/spec.rst`) |
 | `make mutant-proofs` | the surviving mutants slice 15 and tracker 3 against the original RTL, and changes of the same lines that must be found different |
 
@@ -352,30 +435,32 @@ are laid out again (`runs/r20_release_1_3_base_layers.rst`).
 
 ## Open items
 
-- Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
+- Five or more chunks of one row interleaved at distinct beats sustain 677 beats per
   1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
   deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
   throughput/row_interleave).
-- The STALL_COUNT ECO on spare cells alone, in the metal and via layers, misses setup
-  by 1.34 ns after four attempts (`signoff/pending`, eco/metal_only); the tracker takes
-  the patch's logic as new cells with its placement frozen.
-- Clock windows moved by the spare cells: the tracker's registers reach 253 ps (window
-  200 to 250 ps), the base top's own registers 561 ps and the narrowed top's 475 to
-  563 ps (plan 480 to 560); skew stays within 100 ps (`signoff/pending`). At the fast
-  corner the registers still arrive later slice by slice along the trunk, skew 97 ps
-  at the base top, 3 ps inside the limit; balancing the taps at the fast corner was not
-  tried.
-- Margins that fell with the spare cells: base top sign-off hold +0.9 ps (release 1.1
-  +10.5), from the tracker's `upd_data` outputs through its timing view to the top's
-  distribution registers at the fast corner (flat timing reads no hold path under
-  +4.5 ps there); slice setup +29.7 ps (+49.2); flat setup +14.3 ps at both tops, on
-  a path between two spare flops that the ECO took.
-- The hold buffers rose in the slice (458 to 802) at the SRAMs' write pins: the SRAMs'
-  clock buffers are not balanced against their write registers, and release 1.2's tree
-  no longer delays those registers leaf by leaf (`runs/r19_release_1_2.rst`). Padding
-  each SRAM's buffer to its registers' arrival would change the base layers, so it was
-  not done. The base top's 446 (171 in release 1.1), mostly at output ports, were not
-  read one by one.
+- Release 1.3's release runs are not made and it is not tagged.
+- Sign-off hold under release 1.1's: tracker +10.8 ps (+14.4), at the ingest inputs,
+  where the SDC helper picks a different reference register for the router than for
+  sign-off; base top +5.5 ps (+10.5), where sign-off's extraction puts the top's
+  capture clock 10 ps later than the router's. The hold ECO from sign-off's timing
+  meets both in trials but is off in the recorded layouts.
+- Hold buffers in the base engine 4,396, 54 over release 1.1's 4,342. Of the base
+  top's 167, 132 are needed at sign-off (123 at the tracker's register port), 20 serve
+  the repair margin, 8 are spare and 7 feed scan enables, which no mode times; the
+  tracker's 2,253 (452 at SRAM pins, most at stage SRAM 0, whose tap is 87 um away and
+  which even its earliest tap leaves short of hold) and the slice's 494 were not read
+  one by one.
+- Clock windows missed by 2 to 6 ps (`signoff/pending`): the tracker's registers reach
+  256 ps (window 200 to 250), the base top's own registers start at 477 ps and the
+  narrowed top's spare_01 flops reach 562 ps (plan 480 to 560). The top's tap delays
+  are set on placement estimates, and the routed east tap comes 23 to 37 ps late; the
+  trim stage's flavour swaps take back part of it. Skew is within 100 ps.
+- The tracker's starting utilization is 54.6% at the outline kept from RTL freeze
+  (54%), since STALL_COUNT is now in its RTL.
+- No metal-only ECO has been run on these base layers (`signoff/pending`,
+  eco/metal_only).
+- The narrowed top's IR drop, 1.49%, is 0.01 points under 1.5% a level.
 - The kit's delay cells stay barred (`doc/spec.rst`, Delay cells): on the tracker they
   broke slew and capacitance limits once routed and went onto port buffers. Of the
   slice's 458 hold buffers of release 1.1, 247 are needed at sign-off, all on input
