@@ -473,8 +473,11 @@ one of its sessions (both modes, all three corners, ``scripts/hold/signoff_endpo
 reads under the target gets one delay buffer for each 10 ps it lacks, in front of its
 pin, with every other cell locked and the touched nets routed again, the layout is
 filled again, and the slack step runs once more; the stage fails if it reads less
-than the target. In a clean clone of a42887a with an empty build folder (the layouts
-of 21db460 up to the fill):
+than the target. In a clone of the work (the stage's files as committed in a42887a, the
+tracker's run before the last edit of ``mk/hold_eco.mk``, which only skips the
+second slack step when nothing is under the target), with a build folder that
+started from copies of the build of 21db460; the flow laid each level out again
+from the floorplan to the same routed design before the stage:
 
 * ``make tracker-final tracker_HOLD_TARGET=15``: 44 of 11,488 endpoints under 15 ps,
   44 buffers; sign-off hold +10.8 to +15.4 ps, setup +40.9 ps unchanged.
