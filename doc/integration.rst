@@ -322,7 +322,8 @@ sign-off runs and ``make flat-timing``.
 Open items
 ==========
 
-* Five or more chunks of one row interleaved at distinct beats sustain 676 beats per
-  1,000 cycles, not one a cycle.
+* Five or more chunks at distinct beats with updates in one bank take less than one
+  beat a cycle (677 per 1,000 in the bench's contention run, never below 500; see
+  the specification, Bank pipeline).
 * The SRAM macros have a typical-only Liberty model derated by 10% at every corner,
   so all timing on macro paths is an estimate.

@@ -108,10 +108,11 @@ Ingest stalls (``ingest_ready`` low) during reset and during every clear of the
 status memory (INIT), on bank conflicts, behind result backpressure, while the first beat of a row waits for a
 row accumulator that a pending drain will free, and while a column update of a
 new group waits for that column's previous parity to leave. It can also stall when
-five or more chunks of one row interleave at distinct beats. A stall never loses a
+five or more chunks at distinct beats have updates in one bank (rows ``p`` and
+``p + 16`` and columns ``c`` and ``c + 16`` share a bank). A stall never loses a
 beat. In a write group whose beats never put their row and column update in one
-bank, and in which at most four chunks of a row interleave, the engine takes one
-beat every cycle in steady state. STALL_COUNT counts the stalled cycles (see
+bank, and in which at most four chunks at distinct beats have updates in one bank,
+the engine takes one beat every cycle in steady state. STALL_COUNT counts the stalled cycles (see
 `STALL_COUNT`_).
 
 
@@ -221,7 +222,10 @@ Bits       Field    Meaning
 ``[2:0]``  command  1 OPEN_WRITE, 2 OPEN_REBUILD, 3 RUN, 4 ABORT
 =========  =======  ============================================
 
-A command is judged against the mode in the cycle in which it is executed. A
+A command is judged against the mode in the cycle in which it is executed. A beat
+is judged against the mode in the cycle in which it leaves the lookup, up to three
+beats after its transfer and later while ingest stalls, so a beat taken before a
+command, or before the INIT that it starts, can be judged after it. A
 command that does not fit that mode, and the codes 0, 5, 6 and 7, are ignored,
 counted in FAULT_COUNT and flag BAD_COMMAND. OPEN_WRITE, OPEN_REBUILD and the end
 of an ABORT each pass through INIT while the status memory is cleared.
@@ -241,7 +245,8 @@ follows an ABORT ends only when every survivor chunk requested before it has arr
 and been discarded and every accumulator has been cleared. A write group ends, and the engine returns to
 IDLE, when the last of its 2,048 chunks completes. The parities still being drained
 then leave afterwards, and the next group's updates to those accumulators wait for
-them.
+them. Result backpressure can hold the last beat in the lookup, so firmware reads
+STATUS for IDLE before its next command.
 
 
 STATUS
@@ -255,7 +260,8 @@ Bits       Field          Meaning
 ``[4]``    recovered      1 when the last rebuild ended with no erasure remaining
 =========  =============  =========================================================
 
-REBUILD is shown while a pass issues requests, and FLUSH while a pass end, the end
+REBUILD is shown until the pass has scanned every row or column and placed its
+last request on the survivor port, taken or not, and FLUSH while a pass end, the end
 of the rebuild or an ABORT waits for outstanding survivors, drains and clears.
 INIT is held while the memories are cleared after a core reset, and while the
 status memory is cleared after OPEN_WRITE and OPEN_REBUILD and at the end of an
@@ -279,7 +285,7 @@ Bit  Name             Set by
 1    WRONG_KIND       host data outside WRITE, or a survivor outside REBUILD and FLUSH
 2    DUPLICATE        beat 0 of a host chunk that has already completed in this group
 3    ROW_COMPLETE     beat 0 of a host chunk in a row whose 32 chunks have completed
-4    POOL_EMPTY       beat 0 of the first chunk of a row while no row accumulator is free and no drain is pending
+4    POOL_EMPTY       beat 0 of the first chunk of a row while no row accumulator is free and no drain of a row accumulator is pending
 5    BAD_COMMAND      a command that does not fit the mode, or an unused code
 6    TOO_MANY_OPEN    beat 0 of a chunk while 8 chunks are open
 7    UNREADABLE       a survivor chunk with the error bit
@@ -295,7 +301,7 @@ FAULT_COUNT, POOL_FREE and ERASURES
 Register     Bits         Field      Meaning
 ===========  ===========  =========  ===========================================================================================================
 FAULT_COUNT  ``[15:0]``   count      dropped beats plus ignored commands and marks, saturating at 0xFFFF, cleared by OPEN_WRITE and OPEN_REBUILD
-POOL_FREE    ``[5:0]``    free       row accumulators not held by a row, 0 to 32
+POOL_FREE    ``[5:0]``    free       row accumulators not held by a row and with no drain or clear pending, 0 to 32
 ERASURES     ``[11:0]``   remaining  data chunks marked or found erased and not yet rebuilt
 ERASURES     ``[23:16]``  passes     passes finished since the last RUN, saturating at 255
 ===========  ===========  =========  ===========================================================================================================
@@ -316,11 +322,12 @@ STALL_COUNT  ``[31:0]``  count  cycles in which a beat was offered and not taken
 
 A stalled cycle is a rising edge of ``clk`` at which ``ingest_valid`` is high and
 ``ingest_ready`` is low, whatever the cause. Firmware reads the count to see what
-bank conflicts, the row interleave limit and result backpressure cost on its own
+bank conflicts, the bank interleave limit and result backpressure cost on its own
 traffic. The count is cleared where FAULT_COUNT is, by a core reset and by an
 accepted OPEN_WRITE or OPEN_REBUILD. ABORT leaves it unchanged. Stalls in INIT are
 counted, and stalls while the core reset is in effect are not, except in its last
-cycle.
+cycle, so a stall at any of the first eight ``clk`` edges after ``rst_n`` rises may or
+may not be counted.
 
 The engine registers each stall before it counts it, so the count follows the port
 one cycle late. A read executed in cycle n returns the stalls up to cycle n-2. The
@@ -364,7 +371,9 @@ erased, and its row and column counts and ERASURES fall by one. An unreadable da
 survivor abandons its target, whose accumulator is cleared, and marks that
 survivor erased, which raises its counts and ERASURES. An unreadable parity
 abandons its target and marks that parity unreadable, which is not a new erasure.
-The remaining requests of an abandoned target are not issued, and its survivors
+The remaining requests of an abandoned target are not issued, except at most one
+that was prepared before its error beat was judged, which is issued and its answer
+discarded. Its survivors
 already requested are still awaited and discarded. A discarded survivor is taken at
 the ingest port like any other beat, but it is never sent to the slices and never
 waits for them. While the slices hold back updates, discarded survivors are still
@@ -472,8 +481,8 @@ clears every accumulator line and the status memory (INIT). The tracker's 256
 status words set the length of INIT.
 
 No port accepts a transfer while the logic behind it is in reset.
-``ingest_ready``, ``survivor_valid`` and ``result_valid`` are low from the moment
-the core reset takes effect until INIT has finished. ``reg_ack`` falls at the first
+``ingest_ready``, ``survivor_valid`` and ``result_valid`` are low from the eighth
+``clk`` edge after ``rst_n`` falls at the latest until INIT has finished. ``reg_ack`` falls at the first
 ``reg_clk`` edge at which ``reg_rst_n`` is low and stays low until the register side
 has left reset.
 
@@ -481,7 +490,7 @@ has left reset.
 Event                                     Outcome
 ========================================  ============================================================================================================================
 ``rst_n`` alone, core traffic             streams stop, chunks in flight and results not yet transferred are lost, and registers return to their reset values
-``rst_n`` alone, chunk open at the reset  its beats that arrive after the reset are dropped as OUT_OF_SEQUENCE
+``rst_n`` alone, chunk open at the reset  its beats that arrive after the reset are dropped, as WRONG_KIND outside WRITE or as OUT_OF_SEQUENCE in a new group
 ``rst_n`` alone, register access          an access already executed completes with its data, and one not yet executed is executed after INIT against the reset values
 ``reg_rst_n`` alone, register access      the access in flight is never acknowledged, and a write in flight may or may not take effect
 ``reg_rst_n`` alone, after the reset      no new access starts until the acknowledge from the core side is low

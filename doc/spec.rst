@@ -126,13 +126,15 @@ The allocator treats the pool as 16 banks (``p[3:0]``) of two entries (``p[4]``)
 and keeps a bank pointer. It takes the first bank at or after the pointer that has a
 free entry and no drain in progress, and falls back to the first bank with a free
 entry when every such bank is draining. Entry 0 of the bank is taken before entry 1,
-and the pointer then moves to the bank after the one taken. Successive rows
+and the pointer then moves to the bank after the one taken. The pointer is 0 after a
+core reset and carries over from one group to the next. Successive rows
 therefore fall in different slices and then different banks, and a drain shares
 its bank with the row being filled only when no other bank is free. The next index
 is picked in the same cycle as a take, so rows can open on consecutive beats.
 
-When the pool is empty and a drain is pending, the beat that opens a row waits for
-the release and is then accepted. When the pool is empty and no drain is pending, the
+When the pool is empty and a drain of a row accumulator is pending, the beat that
+opens a row waits for the release and is then accepted. When the pool is empty and
+no drain of a row accumulator is pending, the
 beat can never be served, so it is dropped and flagged POOL_EMPTY rather than
 stalling ingest for good. This is why at most 32 rows may be open at once.
 A ``rel_pulse`` bit for an accumulator with nothing pending is ignored.
@@ -270,15 +272,22 @@ keeps these rules.
    addresses of its 8 macros in parallel, and the readies rise about 67 cycles
    after ``rst_n`` rises.
 
-A bank keeps one update a cycle in steady state with up to four chunks of one row
-interleaved at any beats, and with any number of chunks in step (all at the same
-beat). A change in the number of chunks can cost a few cycles, and four chunks at a
-beat offset of 2 (each chunk starting two beats after the previous one) took 131
-cycles for 128 beats. With five or more chunks of one row at distinct beats, five
-or more reads in a row can fall on different lines of one macro, as they do at an
-even offset. The bank then stalls by rule 5 and loses no update, but the rate falls
-below one beat a cycle, and five chunks at offset 2 settle at 5 beats every 8
-cycles. A chunk whose row and column updates share a bank takes 2 cycles a beat.
+A bank keeps one update a cycle in steady state with up to four chunks at distinct
+beats whose updates fall in it, and with any number of chunks in step (all at the
+same beat). The updates of a bank come from its two row accumulators (rows of pool
+entries ``p`` and ``p + 16``) and its two column accumulators (columns ``c`` and
+``c + 16``), so the limit counts the chunks of all four together. A change in the
+number of chunks can cost a few cycles, and four chunks at a beat offset of 2 (each
+chunk starting two beats after the previous one) took 131 cycles for 128 beats.
+With five or more such chunks, five or more reads in a row can fall on different
+lines of one macro, as they do at an even offset. The bank then stalls by rule 5 and
+loses no update, but the rate falls below one beat a cycle. The bench's contention
+run measures it: after a core reset, rows 0 to 7 are written in turn, each as sets
+of five chunks at a beat offset of 2, and the engine takes 677 beats per 1,000
+cycles over a 4,096-cycle window. Rule 5 takes at most one read cycle from a macro
+for each result due at it, so without bank conflicts, drains and backpressure no
+such pattern falls below one beat every two cycles (500 per 1,000). A chunk whose
+row and column updates share a bank takes 2 cycles a beat.
 
 Forwarding
 ----------
@@ -497,8 +506,8 @@ Latency
 From its transfer on the ingest stream to the macro writes of both of its updates, a
 beat taken without contention takes at most 12 edges. A beat counts as taken without
 contention when its row and column updates land in different banks, and so do those
-of every beat taken in the 12 cycles before it, while no five chunks of one row are
-open at distinct beats and no drain or clear is held. A beat that bypasses the
+of every beat taken in the 12 cycles before it, while no five chunks at distinct
+beats have updates in one bank and no drain or clear is held. A beat that bypasses the
 staging buffer takes the 8 edges below.
 
 ====  ========================================  =======
@@ -589,8 +598,8 @@ tried on the input net of the leaf buffer that it hangs beside and on the net on
 level up, behind no delay cell or behind one or two ``BUFx2`` cells at the tap, and
 in 12 drives of ``BUFx4`` to ``BUFx12f``. The setting kept is the latest one at
 which the SRAM's input pins meet the hold margin of the repair and setup through
-the SRAM keeps a floor (20 ps in the slice, and 5 ps in the tracker, whose staging
-buffer address comes late before the repair and is recovered by it). Where no
+the SRAM keeps a floor of 20 ps (``memory_setup_floor`` in the settings of the slice
+and of the tracker). Where no
 setting meets both, the one that misses the worse of the two by least is kept. The
 buffer and its delay cells are then dont_touch.
 

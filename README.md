@@ -49,7 +49,7 @@ are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 | Sign-off hold at least release 1.1's (slice +6.4, tracker +14.4, base top +10.5, narrowed +9.5 ps; release 1.3) | +6.4, +10.8, +5.5, +13.0 ps | signoff slack | met for the slice and narrowed top; not met for the tracker and base top (listed; the hold ECO reads +15.4 and +11.7 ps in trials) |
 | Sign-off setup at least +12.9 ps, no worst path at a spare cell (release 1.3) | +79.7, +40.9, +34.5, +36.8 ps; worst paths end at no spare cell | signoff slack | met |
 | Flat timing across the levels, hold at FF at least +8 ps | base top +31.7 ps setup, +40.8 ps hold (SS), +244.8 and +8.7 ps (FF); narrowed +31.7, +39.9, +241.5, +8.7 ps | `make flat-timing` | met |
-| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 677 | bench runs workload and contention, signoff bench | met for up to four chunks of one row interleaved; five or more give 677 per 1000 (listed) |
+| Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 677 | bench runs workload and contention, signoff bench | met with at most four chunks at distinct beats updating one bank; five or more give 677 per 1000 in the contention run (listed) |
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
@@ -435,10 +435,10 @@ are laid out again (`runs/r20_release_1_3_base_layers.rst`).
 
 ## Open items
 
-- Five or more chunks of one row interleaved at distinct beats sustain 677 beats per
-  1,000 cycles (at least 625 by the bench), not one a cycle. A write buffer one entry
-  deeper per macro would cost about 4,096 cells a slice (`signoff/pending`,
-  throughput/row_interleave).
+- Five or more chunks at distinct beats with updates in one bank take less than one
+  beat a cycle: 677 per 1,000 in the contention run, never below 500 (`doc/spec.rst`,
+  Bank pipeline). A write buffer one entry deeper per macro would cost about 4,096
+  cells a slice (`signoff/pending`, throughput/row_interleave).
 - Release 1.3's release runs are not made and it is not tagged.
 - Sign-off hold under release 1.1's: tracker +10.8 ps (+14.4), at the ingest inputs,
   where the SDC helper picks a different reference register for the router than for
