@@ -9,7 +9,9 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[1]
 sys.path.insert(0, str(ROOT / "scripts" / "flat_timing"))
+sys.path.insert(0, str(ROOT / "scripts" / "clock"))
 
+from clock_tree import Tree, TreeError, read_tree  # noqa: E402
 from flat_timing import digest, input_names  # noqa: E402
 
 LEVELS = {"slice": "ppe_slice", "tracker": "ppe_tracker"}
@@ -71,27 +73,50 @@ def measure(level, corner, stage, tables):
 
 
 def read_table(path):
-    if not path.is_file() or path.stat().st_size == 0:
-        raise InputError(f"missing arrival table {path}")
-    rows = []
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        if line.startswith("#"):
-            continue
-        words = line.split("\t")
-        if len(words) != 5:
-            raise InputError(f"{path}:{number} is not 'pin, cell, clock, early, late'")
-        try:
-            rows.append((words[0], words[1], words[2], float(words[3]), float(words[4])))
-        except ValueError:
-            raise InputError(f"{path}:{number} holds no arrival times") from None
-    return rows
+    try:
+        return read_tree(path)
+    except TreeError as error:
+        raise InputError(str(error)) from None
 
 
-def registers(rows, clock):
-    found = [row for row in rows if row[2] == clock and not row[1].startswith(("fakeram", "ppe_"))]
-    if not found:
-        raise InputError(f"no {clock} register in the table")
-    return min(row[3] for row in found), max(row[4] for row in found), len(found)
+# macros and partition views have clock pins but are no registers of the tree
+def counted(pin):
+    return not pin.cell.startswith(("fakeram", "ppe_"))
+
+
+def clock_tree(pins, clock):
+    try:
+        return Tree(pins, clock, counted)
+    except TreeError as error:
+        raise InputError(str(error)) from None
+
+
+def span(registers):
+    return min(pin.nominal_early for pin in registers), max(pin.nominal_late for pin in registers), len(registers)
+
+
+def insertion_text(tree):
+    late, pin = tree.insertion()
+    return late, (f"{len(tree.registers)} {tree.clock} registers, latest late arrival with the derates {late:.1f} ps "
+                  f"at {pin} (at most {INSERTION_MAX_PS:.0f})")
+
+
+def skew_text(tree):
+    pair = tree.skew()
+    if pair is None:
+        raise InputError(f"the {tree.clock} tree holds a single register, so it has no skew")
+    return pair.skew, (f"{len(tree.registers)} {tree.clock} registers, skew {pair.skew:.1f} ps with the derates, "
+                       f"common path pessimism removed: {pair.late_pin} late against {pair.early_pin} early, parting at "
+                       f"{pair.common} ({pair.credit:.1f} ps removed); at most {SKEW_MAX_PS:.0f}")
+
+
+def figures(name, tree):
+    late, _ = tree.insertion()
+    pair = tree.skew()
+    early_nominal, late_nominal = tree.nominal()
+    print(f"note: {name} {tree.clock}: with the derates insertion {late:.1f} ps, skew "
+          f"{'none' if pair is None else f'{pair.skew:.1f} ps'} with the common path pessimism removed; "
+          f"nominal {early_nominal:.1f} to {late_nominal:.1f} ps ({late_nominal - early_nominal:.1f} ps apart)")
 
 
 # The flat run reads every level's netlist and extraction from the build, and
@@ -131,20 +156,20 @@ class Build:
 
 def read_flat(flat, build, layout, corner):
     table = flat / f"{layout}_{corner}.arrivals.tsv"
-    rows = read_table(table)
+    pins = read_table(table)
     build.match(flat / f"{layout}_{corner}.inputs", layout)
+    tree = clock_tree(pins, "clk")
     groups = {}
-    for pin, cell, clock, early, late in rows:
-        head = pin.split("/", 1)[0]
-        groups.setdefault((head if head in PARTITIONS else "top", clock), []).append((pin, cell, clock, early, late))
+    for pin in tree.registers:
+        head = pin.pin.split("/", 1)[0]
+        groups.setdefault(head if head in PARTITIONS else "top", []).append(pin)
     spans = {}
     for name in ("top",) + PARTITIONS:
-        try:
-            spans[name] = registers(groups.get((name, "clk"), []), "clk")
-        except InputError:
+        if name not in groups:
             where = "of the top's own" if name == "top" else f"under {name}/"
-            raise InputError(f"{table} holds no clk register {where}") from None
-    return rows, spans
+            raise InputError(f"{table} holds no clk register {where}")
+        spans[name] = span(groups[name])
+    return pins, tree, spans
 
 
 class Report:
@@ -177,21 +202,28 @@ def read_pending(path):
     return rows
 
 
+# insertion and skew take the arrivals with the derates and the window the
+# nominal ones; a partition's skew is judged at the fast corner
 def evaluate_partitions(report, tables):
     for level in LEVELS:
         for corner in CORNERS:
-            name = f"partition/{level}/{corner}"
+            name = f"window/partition/{level}/slow" if corner == "slow" else f"skew/partition/{level}/fast"
             try:
-                early, late, count = registers(read_table(tables / f"{level}_{corner}.tsv"), "clk")
+                tree = clock_tree(read_table(tables / f"{level}_{corner}.tsv"), "clk")
+                figures(f"{level}/{corner}", tree)
+                if corner == "fast":
+                    skew, text = skew_text(tree)
             except InputError as error:
                 report.cannot(name, error)
                 continue
             if corner == "slow":
                 low, high = PARTITION_WINDOW_PS
+                early, late, count = span(tree.registers)
                 report.add(name, low <= early and late <= high,
-                           f"{count} clk registers between {early:.0f} and {late:.0f} ps (window {low:.0f} to {high:.0f})")
+                           f"{count} clk registers between {early:.0f} and {late:.0f} ps, nominal arrivals without the derates "
+                           f"(window {low:.0f} to {high:.0f})")
             else:
-                report.add(name, late - early <= SKEW_MAX_PS, f"{count} clk registers between {early:.0f} and {late:.0f} ps")
+                report.add(name, skew <= SKEW_MAX_PS, text)
 
 
 # every register of a top layout, flat, grouped by partition instance
@@ -199,43 +231,47 @@ def evaluate_levels(report, flat, build, stage):
     usable = True
     for layout in LAYOUTS:
         for corner in CORNERS:
+            names = [f"insertion/{layout}/{corner}", f"skew/{layout}/{corner}"]
+            names += [f"window/{layout}/slow"] if corner == "slow" else []
             try:
                 if stage != "final":
                     raise InputError(f"the flat tables time the final layouts, not {stage}")
-                rows, spans = read_flat(flat, build, layout, corner)
+                pins, tree, spans = read_flat(flat, build, layout, corner)
+                figures(f"{layout}/{corner}", tree)
+                late, insertion = insertion_text(tree)
+                skew, text = skew_text(tree)
             except InputError as error:
-                report.cannot(f"levels/{layout}/{corner}", error)
-                report.cannot(f"reg_clk/{layout}/{corner}", error)
+                for name in names + [f"reg_clk/{layout}/{corner}"]:
+                    report.cannot(name, error)
                 usable = False
                 continue
 
-            early = min(span[0] for span in spans.values())
-            late = max(span[1] for span in spans.values())
-            count = sum(span[2] for span in spans.values())
-            text = ", ".join(f"{name} {span[0]:.0f} to {span[1]:.0f}" for name, span in spans.items())
-            problems = []
-            if late > INSERTION_MAX_PS:
-                problems.append(f"insertion {late:.0f} ps over {INSERTION_MAX_PS:.0f}")
-            if late - early > SKEW_MAX_PS:
-                problems.append(f"skew {late - early:.0f} ps over {SKEW_MAX_PS:.0f}")
-            if corner == "slow" and (early < WINDOW_PS[0] or late > WINDOW_PS[1]):
-                problems.append(f"registers outside {WINDOW_PS[0]:.0f} to {WINDOW_PS[1]:.0f} ps")
-            report.add(f"levels/{layout}/{corner}", not problems,
-                       f"{count} clk registers by level (ps): {text}; skew {late - early:.0f} ps"
-                       + (f"; {'; '.join(problems)}" if problems else ""))
+            report.add(names[0], late <= INSERTION_MAX_PS, insertion)
+            report.add(names[1], skew <= SKEW_MAX_PS, text)
+            if corner == "slow":
+                low, high = WINDOW_PS
+                early = min(value[0] for value in spans.values())
+                latest = max(value[1] for value in spans.values())
+                count = sum(value[2] for value in spans.values())
+                levels = ", ".join(f"{name} {value[0]:.0f} to {value[1]:.0f}" for name, value in spans.items())
+                outside = [name for name, value in spans.items() if value[0] < low or value[1] > high]
+                report.add(names[2], early >= low and latest <= high,
+                           f"{count} clk registers by level, nominal arrivals without the derates (ps): {levels}; "
+                           f"window {low:.0f} to {high:.0f}" + (f"; outside at {', '.join(outside)}" if outside else ""))
 
             try:
-                _, late, count = registers(rows, "reg_clk")
+                registers = clock_tree(pins, "reg_clk")
+                figures(f"{layout}/{corner}", registers)
+                late, text = insertion_text(registers)
             except InputError as error:
                 report.cannot(f"reg_clk/{layout}/{corner}", error)
                 continue
-            report.add(f"reg_clk/{layout}/{corner}", late <= INSERTION_MAX_PS,
-                       f"{count} reg_clk registers, insertion {late:.0f} ps (at most {INSERTION_MAX_PS:.0f})")
+            report.add(f"reg_clk/{layout}/{corner}", late <= INSERTION_MAX_PS, text)
     return usable
 
 
 def main():
-    parser = argparse.ArgumentParser(description="clock insertion and skew of the partitions and of every top layout")
+    parser = argparse.ArgumentParser(description="clock insertion, skew and arrival window of the partitions and of every top layout")
     parser.add_argument("--stage", default="final", help="partition layout stage whose DEF is read (build/LEVEL/STAGE.def)")
     parser.add_argument("--tables", help="read the partitions' arrival tables from here instead of measuring them")
     parser.add_argument("--flat", default=str(ROOT / "build" / "checks" / "flat"),

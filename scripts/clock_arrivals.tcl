@@ -17,15 +17,6 @@ if {[info exists ::env(ARRIVAL_SPEF)] && $::env(ARRIVAL_SPEF) ne ""} {
   estimate_parasitics -placement
 }
 
-# nominal arrivals: the window and skew targets are set without derates
-unset_timing_derate
-
-set out [open $::env(ARRIVAL_OUT) w]
-foreach clock [all_clocks] {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    puts $out [join [list [get_full_name $pin] [get_property $cell ref_name] [get_full_name $clock] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
-  }
-}
-close $out
+# arrivals with the derates for insertion and skew, and without them for the window
+source [file join [file dirname [info script]] clock clock_tree.tcl]
+write_clock_tree $::env(ARRIVAL_OUT)

@@ -44,7 +44,7 @@ def test_good_reports_pass():
     code, output = run("good")
     assert code == 0 and "FAIL" not in output, output
     assert "PASS  flat/top/slow/hold: worst slack 3.5 ps" in output, output
-    assert f"PASS  flat/top/fast/arrivals: 2 register clock pins in {CASES / 'good' / 'top_fast'}.arrivals.tsv" in output, output
+    assert f"PASS  flat/top/fast/arrivals: 2 register clock pins of 3 clock tree pins in {CASES / 'good' / 'top_fast'}.arrivals.tsv" in output, output
     assert "6 passed, 0 failed" in output, output
 
 
@@ -63,8 +63,8 @@ def test_open_outputs_are_left_out():
     ("missing", "FAIL  flat/top/fast: cannot run: missing timing summary"),
     ("no_arrivals", "FAIL  flat/top/slow/arrivals: cannot run: missing arrival table"),
     ("empty_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: missing arrival table"),
-    ("garbled_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: " + str(CASES / "garbled_arrivals" / "top_fast.arrivals.tsv:4")
-     + " is not 'pin, cell, clock, early, late'"),
+    ("garbled_arrivals", "FAIL  flat/top/fast/arrivals: cannot run: " + str(CASES / "garbled_arrivals" / "top_fast.arrivals.tsv:6")
+     + " is not 'pin, parent, cell, clock, edge, kind, early, late, nominal_early, nominal_late'"),
     ("no_record", "FAIL  flat/top/slow/arrivals: cannot run: missing input record"),
     ("no_open_list", "FAIL  flat/top/fast: cannot run: missing list of open outputs"),
     ("stray_open", "FAIL  flat/top/slow: cannot run: " + str(CASES / "stray_open" / "top_slow") + ".open_outputs names drivers"),

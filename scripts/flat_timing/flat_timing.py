@@ -12,8 +12,11 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE))
+sys.path.insert(0, str(HERE.parent / "clock"))
 
 import stitch  # noqa: E402
+from clock_tree import TreeError, read_tree  # noqa: E402
+
 TOPS = {"top": "ppe_top", "narrow": "ppe_top", "slice": "ppe_slice", "tracker": "ppe_tracker"}
 INSTANCES = {"u_slice0": "slice", "u_slice1": "slice", "u_slice2": "slice", "u_slice3": "slice", "u_tracker": "tracker"}
 CORNERS = ("slow", "fast")
@@ -220,25 +223,14 @@ def annotation(prefix):
 
 
 def arrivals(prefix):
-    path = Path(f"{prefix}.arrivals.tsv")
-    if not path.is_file() or path.stat().st_size == 0:
-        raise InputError(f"missing arrival table {path}")
-    count = 0
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        if line.startswith("#"):
-            continue
-        words = line.split("\t")
-        try:
-            if len(words) != 5:
-                raise ValueError
-            float(words[3]), float(words[4])
-        except ValueError:
-            raise InputError(f"{path}:{number} is not 'pin, cell, clock, early, late'") from None
-        count += 1
+    try:
+        pins = read_tree(f"{prefix}.arrivals.tsv")
+    except TreeError as error:
+        raise InputError(str(error)) from None
     record = Path(f"{prefix}.inputs")
     if not record.is_file() or not record.read_text().strip():
         raise InputError(f"missing input record {record}, so the table can't be matched to the layouts")
-    return count
+    return sum(pin.kind == "register" for pin in pins), len(pins)
 
 
 def evaluate(level, corners, out):
@@ -266,9 +258,9 @@ def evaluate(level, corners, out):
             print(f"{'PASS' if passed else 'FAIL'}  {name}/{kind}: worst slack {slack:.1f} ps, total {total:.1f} ps; "
                   f"worst path {paths[kind]}")
         try:
-            count = arrivals(prefix)
+            count, pins = arrivals(prefix)
             results.append(True)
-            print(f"PASS  {name}/arrivals: {count} register clock pins in {prefix}.arrivals.tsv")
+            print(f"PASS  {name}/arrivals: {count} register clock pins of {pins} clock tree pins in {prefix}.arrivals.tsv")
         except InputError as error:
             results.append(False)
             print(f"FAIL  {name}/arrivals: cannot run: {error}")

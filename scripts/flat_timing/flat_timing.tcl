@@ -54,20 +54,10 @@ report_worst_slack -min -digits 1 >> $out.summary
 report_tns -max -digits 1 >> $out.summary
 report_tns -min -digits 1 >> $out.summary
 
-# clock arrival at every register, nominal as in clock_arrivals.tcl, since the
-# window and skew targets are set without derates. The table takes its name
-# only once whole, so a run that stops leaves none.
-unset_timing_derate
-set table [open $out.arrivals.part w]
-foreach clock [all_clocks] {
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    puts $table [join [list [get_full_name $pin] [get_property $cell ref_name] [get_full_name $clock] \
-      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]] "\t"]
-  }
-}
-close $table
-file rename -force $out.arrivals.part $out.arrivals.tsv
+# the clock tree to every register, with the derates and without them, which
+# leaves the derates off for the endpoint slacks below
+source [file join [file dirname [info script]] .. clock clock_tree.tcl]
+write_clock_tree $out.arrivals.tsv
 
 # hold and setup slack at every endpoint, for the derivation of the repair margins
 source [file join [file dirname [info script]] .. hold endpoint_slacks.tcl]
