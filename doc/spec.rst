@@ -553,11 +553,23 @@ enters on the south edge beside the register port and clocks only the register
 block in the tracker. The two domains meet only in the register handshake.
 
 The requirements allow at most 600 ps of insertion delay and 100 ps of skew across
-every flop of every level. Both are met by one arrival window, in which every flop,
-the top's own included, is clocked between 480 and 560 ps at the slow corner. This
-leaves 40 ps below the insertion limit and 20 ps of the skew limit, and every level
-aims at the window's center, 520 ps. The same match is checked at the fast corner,
-where every flop must again lie within 100 ps of every other.
+every flop of every level, at the slow corner with the 5% derates. Both are planned
+with one window of nominal arrivals, in which every flop, the top's own included, is
+clocked between 480 and 560 ps at the slow corner. The window leaves 40 ps below the
+insertion limit for the late derate, and its width leaves 20 ps of the skew limit for
+the derates on the unshared part of two flops' clock paths. Every level aims at the
+window's center, 520 ps.
+
+``make check-clock`` judges insertion, skew and the window apart, at every top layout
+flat across its levels and at each partition. Insertion is the latest late arrival at
+a register clock pin with the derates. Skew is taken over every pair of registers of
+the clock, whether or not a path joins them: the late arrival of one less the early
+arrival of the other, both with the derates, less the difference between the late and
+early arrival at the pin where their clock paths part, as sign-off removes common path
+pessimism. At the tops insertion and skew are checked at the slow and fast corners,
+and at a partition skew is checked at the fast corner. The window is checked at the
+slow corner on arrivals without the derates. SRAM clock pins count in none of the
+three (Memory clocks).
 
 Each partition builds its own tree, with its registers between 200 and 250 ps after
 its clock pin at the slow corner, so the top must bring each partition pin to between

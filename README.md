@@ -30,7 +30,9 @@ passed, ppe_tracker 28, base top 29 and narrowed top 30
 hold (+10.8 ps) and the base top's (+5.5 ps) are under release 1.1's (+14.4 and +10.5
 ps); the base engine has 4,396 hold buffers against release 1.1's 4,342; three clock
 windows are missed by 2 to 6 ps; the tracker's starting utilization is 54.6% at the
-kept outline (Open items). A hold ECO from sign-off's own timing that meets the first
+kept outline (Open items). Skew measured with the derates and with common path
+pessimism removed is 113 to 127 ps at the tops, over the 100 ps limit (Open items).
+A hold ECO from sign-off's own timing that meets the first
 two is in the flow, off by default, tried level by level. Release 1.1 is 60862c9
 (tag `v1.1`).
 
@@ -53,8 +55,8 @@ are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps and skew within 100 ps | base 477 to 555 ps, skew 79 ps (SS), 278 to 362 ps, 84 ps (FF); narrowed 492 to 562 ps, 70 ps (SS), 277 to 369 ps, 93 ps (FF) | `make check-clock` on the flat arrivals | met |
-| Registers in 480 to 560 ps (plan); partitions 200 to 250 ps | base top's own registers 477 to 555 ps, narrowed top's 495 to 562 ps; tracker 212 to 256 ps, slice 211 to 244 ps | `make check-clock` | not met by 2 to 6 ps at three levels (listed in `signoff/pending`) |
+| Insertion at most 600 ps and skew within 100 ps, SS and FF | insertion 583 ps (SS) and 380 ps (FF) at the base top, 590 and 388 ps at the narrowed top; skew 127 and 113 ps at the base top, 123 and 122 ps at the narrowed top | `make check-clock` on the flat clock trees: the latest late arrival, and the worst pair of registers with common path pessimism removed | insertion met; skew not met at either top |
+| Registers in 480 to 560 ps (plan, nominal arrivals); partitions 200 to 250 ps | base top's own registers 477 to 555 ps, narrowed top's 495 to 562 ps; tracker 212 to 256 ps, slice 211 to 244 ps | `make check-clock`, without the derates | not met by 2 to 6 ps at three levels (listed in `signoff/pending`) |
 | SLVT at most 25% of cells | slice 4.6%, tracker 11.3% (placed); base top 16.9%, narrowed 13.6% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
 | Starting utilization 53% slices, 54% tracker | 53.0% and 54.6% at floorplan, without the spares, at the outline fixed at RTL freeze; 54.4% and 56.6% placed | `make check-floorplan` | slice met; tracker 0.6 points over with STALL_COUNT in the RTL (listed) |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
@@ -329,7 +331,7 @@ narrowed top. Power is the sign-off command's estimate at the typical corner.
 | Hold (ps) | +6.4, +14.4, +10.5, +9.5 | +6.3, +12.6, +0.9, +6.2 | +6.4, +10.8, +5.5, +13.0 |
 | Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 | +14.3 / +7.7, +233.2 / +4.5 | +31.7 / +40.8, +244.8 / +8.7 |
 | Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 | +14.3 / +30.3, +238.5 / +8.6 | +31.7 / +39.9, +241.5 / +8.7 |
-| Skew SS / FF, base and narrowed (ps) | 64 / 86, 64 / 86 | 76 / 97, 87 / 85 | 79 / 84, 70 / 93 |
+| Skew SS / FF, base and narrowed (ps, nominal latest less earliest) | 64 / 86, 64 / 86 | 76 / 97, 87 / 85 | 79 / 84, 70 / 93 |
 | Register windows | met | missed by up to 5 ps at three levels | missed by 2 to 6 ps at three levels |
 | IR drop | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | 0.56, 0.58, 1.08, 1.49% |
 
@@ -408,8 +410,8 @@ own checks, each seen to fail on bad inputs in `tests/`:
 
 | Check | What it judges |
 | --- | --- |
-| `make flat-timing LEVEL=top\|narrow` | setup and hold of each top with its partitions' netlists and extraction in place, at SS and FF, and the register arrivals that the clock check reads |
-| `make check-clock` | every register of every level of both tops against the window of 480 to 560 ps, insertion at most 600 ps and skew within 100 ps, on the flat arrivals; each partition against its own window |
+| `make flat-timing LEVEL=top\|narrow` | setup and hold of each top with its partitions' netlists and extraction in place, at SS and FF, and the clock tree to every register, with and without the derates, that the clock check reads |
+| `make check-clock` | insertion at most 600 ps and skew within 100 ps at SS and FF on the flat clock trees of both tops, with the derates and common path pessimism removed, over every pair of registers; every register of every level against the window of 480 to 560 ps at SS without the derates; each partition against its own window, and its skew at FF |
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains and layers |
 | `make check-pins` | the narrowed top's west and south pins where the base has them, east pins moved 20 um with the edge, no north pin |
 | `make check-channels` | the narrowed top's channel tracks against the base's routed demand |
@@ -455,7 +457,12 @@ are laid out again (`runs/r20_release_1_3_base_layers.rst`).
   256 ps (window 200 to 250), the base top's own registers start at 477 ps and the
   narrowed top's spare_01 flops reach 562 ps (plan 480 to 560). The top's tap delays
   are set on placement estimates, and the routed east tap comes 23 to 37 ps late; the
-  trim stage's flavour swaps take back part of it. Skew is within 100 ps.
+  trim stage's flavour swaps take back part of it.
+- Skew with the derates, common path pessimism removed, is over 100 ps at both tops:
+  127 ps (SS) and 113 ps (FF) at the base top, 123 and 122 ps at the narrowed top. At
+  SS the worst pairs part at the `clk` port, where the top's own tree and the trunk
+  to the partitions begin, so no pessimism is removed. Pairs within the trunk's
+  registers alone reach 103 ps (base) and 112 ps (narrowed) at SS.
 - The tracker's starting utilization is 54.6% at the outline kept from RTL freeze
   (54%), since STALL_COUNT is now in its RTL.
 - No metal-only ECO has been run on these base layers (`signoff/pending`,
