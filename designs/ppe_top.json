@@ -57,6 +57,8 @@
       "+test=backpressure",
       "+test=faults",
       "+test=abort",
+      "+test=erasures_kept",
+      "+test=pass_saturation",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=contention",

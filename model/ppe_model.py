@@ -611,16 +611,20 @@ def requests_of_pass(requests, pass_number):
 class BackEnd:
     """Flash back end: answers every request with its chunk, interleaved."""
 
-    def __init__(self, engine, seed, unreadable=()):
+    def __init__(self, engine, seed, unreadable=(), rebuilt_unreadable=()):
         self.engine = engine
         self.seed = seed
         self.unreadable = set(unreadable)
+        self.rebuilt_unreadable = set(rebuilt_unreadable)
         self.served = 0
 
     def beats(self, request):
         kind, first, second = request.chunk
-        # a rebuilt chunk comes from the buffer manager, which always reads
-        error = request.chunk in self.unreadable and not request.rebuilt
+        # a rebuilt chunk comes from the buffer manager, whose reads fail only where given
+        if request.rebuilt:
+            error = request.chunk in self.rebuilt_unreadable
+        else:
+            error = request.chunk in self.unreadable
         for beat in range(BEATS):
             if error:
                 data = (1 << 256) - 1

@@ -329,6 +329,42 @@ def test_second_unreadable_survivor_of_abandoned_target():
     assert [(r.row, r.col, r.pass_number) for r in engine.results] == [(20, 5, 1), (20, 9, 1), (20, 11, 1)]
 
 
+def test_erasures_kept_until_open_rebuild():
+    engine = m.Engine()
+    rebuild(engine, [(0, 0), (0, 1), (1, 0), (1, 1)])
+    assert engine.reg_read(m.ERASURES) == 4 | 2 << 16
+    engine.reg_write(m.CTRL, m.OPEN_WRITE)
+    assert engine.reg_read(m.ERASURES) == 4 | 2 << 16
+    engine.reg_write(m.CTRL, m.ABORT)
+    assert engine.reg_read(m.ERASURES) == 4 | 2 << 16
+    engine.reg_write(m.CTRL, m.OPEN_REBUILD)
+    assert engine.reg_read(m.ERASURES) == 0
+    engine.reg_write(m.MARK_CHUNK, 5 | 5 << 6)
+    engine.reg_write(m.CTRL, m.ABORT)
+    assert engine.reg_read(m.ERASURES) == 1
+    engine.reset()
+    assert engine.reg_read(m.ERASURES) == 0
+
+
+def test_passes_saturate():
+    # (0, 0) is rebuilt in every row pass and fails its read from the buffer manager in every column pass
+    engine = m.Engine()
+    rebuild(engine, [(0, 0), (1, 0), (1, 1)], col_parity_bad=[1])
+    backend = m.BackEnd(engine, 3, rebuilt_unreadable=[(m.KIND_SURVIVOR, 0, 0)])
+    while engine.pass_number < 258 and engine.mode in (m.REBUILD, m.FLUSH):
+        backend.serve(limit=len(engine.requests))
+        if engine.pass_number in (254, 255, 256):
+            assert engine.reg_read(m.ERASURES) >> 16 == min(engine.pass_number, 255)
+    assert engine.reg_read(m.ERASURES) == 3 | 255 << 16
+    assert engine.reg_read(m.STATUS) == m.REBUILD
+    for pass_number in (63, 64, 255, 256, 257):
+        words = [r.word() for r in m.requests_of_pass(engine.requests, pass_number)]
+        assert words and all(word >> 26 & 0x3F == pass_number % 64 for word in words)
+    flagged = [r for r in m.requests_of_pass(engine.requests, 257) if r.rebuilt]
+    assert [r.chunk for r in flagged] == [(m.KIND_SURVIVOR, 0, 0)]
+    assert engine.reg_read(m.FAULT) == m.UNREADABLE
+
+
 def test_fault_count_saturates():
     engine = m.Engine()
     engine.fault_count = 0xFFFE

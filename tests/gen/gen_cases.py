@@ -40,6 +40,7 @@ OP_WRITE_ASYNC = 0x1A
 OP_SHARES = 0x1B
 OP_WAIT_TRANSFERS = 0x1C
 OP_STALL_COUNT = 0x1D
+OP_WAIT_PASS = 0x1E
 
 READY_HIGH = 0
 READY_LOW = 1
@@ -65,6 +66,7 @@ class Case:
         self.seed = 0
         self.interleave = 4
         self.unreadable = set()
+        self.rebuilt_unreadable = set()
         self.optional = set()
         self.optional_requests = set()
         self.op(OP_LIMIT, limit)
@@ -77,7 +79,10 @@ class Case:
         while len(self.result_slots) < len(self.engine.results):
             result = self.engine.results[len(self.result_slots)]
             if result.kind == m.RESULT_REBUILT:
-                self.result_slots.append(self.rebuild << 8 | result.pass_number)
+                # pass bits 7:0 and 11:8 around the rebuild number, so that 0xFFFF stays free
+                assert result.pass_number < 1024
+                self.result_slots.append(self.rebuild << 8 | (result.pass_number & 0xFF)
+                                         | (result.pass_number >> 8) << 12)
             else:
                 self.result_slots.append(0xFFFF)
         while len(self.request_rebuilds) < len(self.engine.requests):
@@ -177,7 +182,7 @@ class Case:
         if run:
             self.rebuild += 1
             assert self.rebuild < 16
-            self.backend = m.BackEnd(self.engine, self.seed, self.unreadable)
+            self.backend = m.BackEnd(self.engine, self.seed, self.unreadable, self.rebuilt_unreadable)
             self.backend.served = len(self.engine.requests)
         self.engine.reg_write(addr, value)
         self.op(OP_WRITE, addr | (value & ALL) << 6 | int(run) << 38 | max(self.rebuild, 0) << 39 | int(clears) << 43)
@@ -271,22 +276,25 @@ class Case:
 
     # back end
 
-    def set_backend(self, seed, interleave=4, hold=False):
+    def set_backend(self, seed, interleave=4, hold=False, follow=False):
+        """With follow the bench's back end answers freely while only follow() serves the model."""
         self.seed = seed
         self.interleave = interleave
-        self.hold = hold
+        self.hold = hold or follow
         if self.backend is not None:
             self.backend.seed = seed
         self.op(OP_BACKEND, seed | interleave << 8 | int(hold) << 12)
         self._after()
 
-    def set_unreadable(self, chunk):
+    def set_unreadable(self, chunk, rebuilt=False):
+        """A survivor read that fails, from NAND or with rebuilt from the buffer manager."""
         kind, row, col = chunk
-        self.unreadable.add(chunk)
-        self.op(OP_UNREADABLE, col | row << 5 | kind << 11)
+        (self.rebuilt_unreadable if rebuilt else self.unreadable).add(chunk)
+        self.op(OP_UNREADABLE, col | row << 5 | kind << 11 | int(rebuilt) << 14)
 
     def clear_unreadable(self):
         self.unreadable.clear()
+        self.rebuilt_unreadable.clear()
         self.op(OP_UNREADABLE, 1 << 15)
 
     def wait_requests(self, count, timeout=100000):
@@ -295,6 +303,19 @@ class Case:
     def answer(self, count):
         self.op(OP_ANSWER, count)
         self._serve(self.backend.served + count)
+
+    def follow(self, pass_number):
+        """Serve the model until pass pass_number has issued its requests, with no operation for the bench.
+
+        For a rebuild that never ends by itself, with the model held and the bench's back end answering freely.
+        """
+        while self.engine.mode in (m.REBUILD, m.FLUSH) and self.engine.pass_number < pass_number:
+            self._serve(len(self.engine.requests))
+        assert self.engine.pass_number == pass_number
+
+    def wait_pass(self, pass_number, timeout=100000):
+        """Wait for the first request of pass pass_number, counted from RUN past the wrap of its field."""
+        self.op(OP_WAIT_PASS, pass_number | timeout << 32)
 
     def race(self, trials, row, col, beat):
         self.op(OP_RACE, trials | (m.KIND_HOST | row << 2 | col << 8 | beat << 13) << 18)
@@ -327,7 +348,10 @@ class Case:
                 optional = target.abandoned and request.chunk != target.cause or index in self.optional_requests
                 flags = 1 | (2 if optional else 0)
                 rebuild = self.request_rebuilds[index]
-                out.write(f"{flags:02x}{rebuild:02x}0000{request.word():08x}\n")
+                # the request word holds the pass modulo 64, and the count of wraps goes beside it
+                wraps = request.pass_number >> 6
+                assert wraps < 16
+                out.write(f"{flags:02x}{rebuild:02x}{wraps:04x}{request.word():08x}\n")
         return self
 
 
@@ -854,6 +878,72 @@ def abort():
     return case.finish()
 
 
+def erasures_kept():
+    case = Case("erasures_kept", 40000)
+    case.set_backend(29, 4)
+
+    # a square that no pass can rebuild, then a group and its abort
+    rebuild_setup(case, [(20, 10), (20, 11), (21, 10), (21, 11)])
+    case.command(m.RUN)
+    rebuild_end(case)
+    case.command(m.OPEN_WRITE)
+    case.read(m.ERASURES)
+    case.command(m.ABORT)
+    case.poll(m.STATUS)
+    case.read(m.ERASURES)
+
+    # OPEN_REBUILD clears it, then an abort in SETUP and one with every survivor outstanding
+    rebuild_setup(case, [(20, 10), (20, 11)])
+    case.command(m.ABORT)
+    case.poll(m.STATUS)
+    case.read(m.ERASURES)
+    case.set_backend(29, 4, hold=True)
+    rebuild_setup(case, [(20, 10), (20, 11), (21, 10), (21, 11), (40, 3)])
+    case.command(m.RUN)
+    case.wait_requests(32)
+    case.command(m.ABORT)
+    case.set_backend(29, 4)
+    case.sync(backend=True)
+    case.poll(m.STATUS)
+    case.read(m.ERASURES)
+    case.read(m.FAULT)
+
+    # a core reset clears it
+    case.core_reset(20)
+    case.quiet(300)
+    case.read(m.ERASURES)
+    return case.finish()
+
+
+def pass_saturation():
+    case = Case("pass_saturation", 200000)
+
+    # Every row pass rebuilds (0, 0) from row 0, and every column pass asks for it as a survivor of
+    # (1, 0), which the buffer manager fails to read, so (0, 0) is erased again and the passes never
+    # stop. ERASURES is read at the start of row passes 254, 256 and 258.
+    case.set_backend(30, 4, follow=True)
+    case.set_unreadable((m.KIND_SURVIVOR, 0, 0), rebuilt=True)
+    rebuild_setup(case, [(0, 0), (1, 0), (1, 1)], col_parity_bad=[1])
+    case.command(m.RUN)
+    for pass_number in (254, 256, 258):
+        case.follow(pass_number)
+        case.wait_pass(pass_number, timeout=200000)
+        case.read(m.ERASURES)
+
+    # the abort may come before pass 258 has issued every request
+    first = next(index for index, request in enumerate(case.engine.requests) if request.pass_number == 258)
+    case.requests_optional(first)
+    case.command(m.ABORT)
+    case.set_backend(30, 4)
+    case.sync(backend=True)
+    case.poll(m.STATUS)
+    case.read(m.ERASURES)
+    case.read(m.FAULT)
+    case.read(m.FAULT_COUNT)
+    case.clear_unreadable()
+    return case.finish()
+
+
 def core_reset():
     case = Case("core_reset", 100000)
     case.seed = 22
@@ -1127,6 +1217,8 @@ RUNS = {
     "backpressure": backpressure,
     "faults": faults,
     "abort": abort,
+    "erasures_kept": erasures_kept,
+    "pass_saturation": pass_saturation,
     "core_reset": core_reset,
     "reg_reset": reg_reset,
     "contention": contention,

@@ -403,7 +403,7 @@ the sign-off command's flattened copies cannot run), and the project's own Pytho
 checks (`tests/`, `model/`). It prints a closing line
 `N passed, N failed`.
 
-The top-level testbench (`tb/ppe_tb.sv`) has twelve runs, each checked against the
+The top-level testbench (`tb/ppe_tb.sv`) has fourteen runs, each checked against the
 reference model (`model/ppe_model.py`); the slice and tracker have unit benches of their
 own (`tests/slice`, `tests/tracker`), which their sign-off runs include. The project's
 own checks, each seen to fail on bad inputs in `tests/`:
