@@ -307,6 +307,7 @@ ERASURES     ``[23:16]``  passes     passes finished since the last RUN, saturat
 ===========  ===========  =========  ===========================================================================================================
 
 ERASURES keeps its value from the end of a rebuild until the next OPEN_REBUILD.
+Only a core reset and OPEN_REBUILD clear ERASURES. OPEN_WRITE and ABORT leave it unchanged.
 POOL_FREE follows the pool two cycles late.
 An unreadable survivor is flagged but is not a dropped beat and is not counted.
 

@@ -207,6 +207,7 @@ module ppe_tracker
     .column_pass       (column_pass),
     .init              (init),
     .init_write        (init_write),
+    .rebuild_open      (rebuild_open),
     .abort             (abort),
     .head_valid        (head_valid),
     .head_data         (head_data),

@@ -13,6 +13,7 @@ module ppe_tracker_lookup
   input  logic                column_pass,
   input  logic                init,
   input  logic                init_write,
+  input  logic                rebuild_open,
   input  logic                abort,
 
   // ingest register
@@ -704,13 +705,18 @@ module ppe_tracker_lookup
       for (int col = 0; col < COLS; col++) begin
         col_count[col] <= init_write ? 7'd64 : 7'd0;
       end
-      erasures <= '0;
     end else if (change_valid) begin
       row_count[change_row] <= change_up ? row_count[change_row] + 6'd1 : row_count[change_row] - 6'd1;
       col_count[change_col] <= change_up ? col_count[change_col] + 7'd1 : col_count[change_col] - 7'd1;
-      if (change_erasure) begin
-        erasures <= change_up ? erasures + 12'd1 : erasures - 12'd1;
-      end
+    end
+  end
+
+  // erasures outlive the rebuild, so OPEN_WRITE and the end of an ABORT leave them
+  always_ff @(posedge clk) begin
+    if (!rst_n || rebuild_open) begin
+      erasures <= '0;
+    end else if (change_valid && change_erasure) begin
+      erasures <= change_up ? erasures + 12'd1 : erasures - 12'd1;
     end
   end
 
