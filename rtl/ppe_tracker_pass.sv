@@ -96,6 +96,7 @@ module ppe_tracker_pass
   logic [7:0]   rebuilt_waiting;
   logic         released;
   logic [15:0]  sequence_number;
+  logic [5:0]   pass_number;
   logic         changed_now;
   logic         changed_before;
   logic         stop;
@@ -205,6 +206,7 @@ module ppe_tracker_pass
       state <= S_IDLE;
       column_pass <= 1'b0;
       passes <= '0;
+      pass_number <= '0;
       changed_now <= 1'b0;
       changed_before <= 1'b1;
       stop <= 1'b0;
@@ -233,6 +235,7 @@ module ppe_tracker_pass
               state <= S_WAIT;
               column_pass <= 1'b0;
               passes <= '0;
+              pass_number <= '0;
               changed_now <= 1'b0;
               changed_before <= 1'b1;
               stop <= 1'b0;
@@ -337,7 +340,11 @@ module ppe_tracker_pass
           S_END: begin
             if (outstanding == '0 && released) begin
               state <= S_WAIT;
-              passes <= passes + 8'd1;
+              // ERASURES saturates while the request field wraps
+              if (passes != 8'hff) begin
+                passes <= passes + 8'd1;
+              end
+              pass_number <= pass_number + 6'd1;
               column_pass <= !column_pass;
               changed_before <= changed_now || rebuilt || new_erasure;
               changed_now <= 1'b0;
@@ -409,10 +416,10 @@ module ppe_tracker_pass
   // a plain enable here keeps the launch early, as the request pins leave little time
   always_ff @(posedge clk) begin
     if (send_chunk) begin
-      survivor_req <= {sequence_number, passes[5:0], target_col, target_row, column_pass,
+      survivor_req <= {sequence_number, pass_number, target_col, target_row, column_pass,
                        saved_nibble[1:0] == STATE_REBUILT, 2'd0, request_col, request_row};
     end else if (send_parity) begin
-      survivor_req <= {sequence_number, passes[5:0], target_col, target_row, column_pass, 1'b0,
+      survivor_req <= {sequence_number, pass_number, target_col, target_row, column_pass, 1'b0,
                        column_pass ? 2'd2 : 2'd1,
                        column_pass ? line[4:0] : 5'd0,
                        column_pass ? 6'd0 : line};
