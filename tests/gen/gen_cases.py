@@ -79,7 +79,7 @@ class Case:
         while len(self.result_slots) < len(self.engine.results):
             result = self.engine.results[len(self.result_slots)]
             if result.kind == m.RESULT_REBUILT:
-                # pass bits 7:0 and 11:8 around the rebuild number, so that 0xFFFF stays free
+                # pass bits 9:8 go to bits 13:12, above the rebuild number, so that 0xFFFF stays free
                 assert result.pass_number < 1024
                 self.result_slots.append(self.rebuild << 8 | (result.pass_number & 0xFF)
                                          | (result.pass_number >> 8) << 12)
