@@ -3,8 +3,8 @@ BENCH_RULES := 1
 
 BENCH_DIR ?= $(BUILD)/checks/bench
 
-.PHONY: bench model-tests tracker-bench top-bench
-bench: model-tests tracker-bench top-bench four-state
+.PHONY: bench model-tests tracker-bench top-bench top-bench-depth
+bench: model-tests tracker-bench top-bench top-bench-depth four-state
 
 # pytest exits 5 when it collects nothing
 model-tests:
@@ -47,19 +47,19 @@ TOP_BENCH_RUNS = python3 -c 'import json, sys; \
   assert all(" " not in run for run in runs), "a run of several plusargs"; \
   print(" ".join(dict.fromkeys(runs)))' $(TOP_BENCH_DESIGNS)
 
-top-bench:
-	@echo "top bench build"
-	@mkdir -p $(TOP_BENCH_BUILD)
-	@files=$$($(TOP_BENCH_FILES)) || exit 1; \
+# build the bench into $(1) from the files that $(2) prints, then run every run that $(3) prints
+define top_bench_recipe
+	@mkdir -p $(1)
+	@files=$$($(2)) || exit 1; \
 	verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
 	  -Wno-SPECIFYIGN --top-module ppe_tb $$files models/*.sv $(TOP_BENCH_CELL_MODEL) \
-	  -Mdir $(TOP_BENCH_BUILD) -o tb > $(TOP_BENCH_BUILD)/build.log 2>&1 \
-	  || { tail -n 20 $(TOP_BENCH_BUILD)/build.log; exit 1; }
-	@period=$$($(TOP_BENCH_PERIOD)) && runs=$$($(TOP_BENCH_RUNS)) || exit 1; \
+	  -Mdir $(1) -o tb > $(1)/build.log 2>&1 \
+	  || { tail -n 20 $(1)/build.log; exit 1; }
+	@period=$$($(TOP_BENCH_PERIOD)) && runs=$$($(3)) || exit 1; \
 	failed=0; count=0; \
 	for run in $$runs; do \
-	  count=$$((count + 1)); log=$(TOP_BENCH_BUILD)/$${run#+test=}.log; start=$$(date +%s); \
-	  timeout $(TOP_BENCH_TIMEOUT) $(TOP_BENCH_BUILD)/tb $$run +period_ns=$$period > $$log 2>&1; code=$$?; \
+	  count=$$((count + 1)); log=$(1)/$${run#+test=}.log; start=$$(date +%s); \
+	  timeout $(TOP_BENCH_TIMEOUT) $(1)/tb $$run +period_ns=$$period > $$log 2>&1; code=$$?; \
 	  last=$$(grep -v '^- ' $$log | tail -n 1); \
 	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q -E '^(MISMATCH|BENCH FAIL|%Error|%Fatal)' $$log; then \
 	    result=pass; else result=fail; failed=$$((failed + 1)); fi; \
@@ -67,7 +67,28 @@ top-bench:
 	    $$(grep -c '^STALL_COUNT' $$log); \
 	  [ $$result = pass ] || grep -E '^(MISMATCH|BENCH FAIL|%Error|%Fatal)' $$log | head -n 5; \
 	done; \
-	echo "$$count top bench runs, $$failed failed"; \
+	echo "$$count top bench runs$(4), $$failed failed"; \
 	[ $$count -gt 0 ] && [ $$failed -eq 0 ]
+endef
+
+top-bench:
+	@echo "top bench build"
+	$(call top_bench_recipe,$(TOP_BENCH_BUILD),$(TOP_BENCH_FILES),$(TOP_BENCH_RUNS),)
+
+# The top bench at another PORT_QUEUE_DEPTH, built from a copy of the package in
+# its own build folder. The expected results hold at every depth, because the
+# model knows no queue.
+BENCH_DEPTH ?= 5
+BENCH_DEPTH_RUNS ?= +test=backpressure
+TOP_BENCH_DEPTH_BUILD = $(BENCH_DIR)/top_bench_depth_$(BENCH_DEPTH)
+TOP_BENCH_DEPTH_FILES = $(TOP_BENCH_FILES) | sed 's|rtl/ppe_pkg.sv|$(TOP_BENCH_DEPTH_BUILD)/ppe_pkg.sv|'
+
+top-bench-depth:
+	@echo "top bench build at PORT_QUEUE_DEPTH $(BENCH_DEPTH)"
+	@mkdir -p $(TOP_BENCH_DEPTH_BUILD)
+	@sed -E 's/(PORT_QUEUE_DEPTH = )[0-9]+;/\1$(BENCH_DEPTH);/' rtl/ppe_pkg.sv > $(TOP_BENCH_DEPTH_BUILD)/ppe_pkg.sv
+	@grep -q 'PORT_QUEUE_DEPTH = $(BENCH_DEPTH);' $(TOP_BENCH_DEPTH_BUILD)/ppe_pkg.sv \
+	  || { echo "PORT_QUEUE_DEPTH not found in rtl/ppe_pkg.sv"; exit 1; }
+	$(call top_bench_recipe,$(TOP_BENCH_DEPTH_BUILD),$(TOP_BENCH_DEPTH_FILES),echo $(BENCH_DEPTH_RUNS), at depth $(BENCH_DEPTH))
 
 endif
