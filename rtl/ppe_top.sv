@@ -90,6 +90,8 @@ module ppe_top
   // returns to the tracker
   logic [ACCS-1:0]     release_pulse;
   logic                rebuilt_left;
+  logic                row_left;
+  logic [ROW_W-1:0]    row_left_row;
 
   ppe_tracker u_tracker (
     .clk            (clk),
@@ -129,7 +131,9 @@ module ppe_top
     .upd_col_acc    (upd_col_acc),
     .upd_col_tag    (upd_col_tag),
     .rel_pulse      (release_pulse),
-    .rebuilt_left   (rebuilt_left)
+    .rebuilt_left   (rebuilt_left),
+    .row_left       (row_left),
+    .row_left_row   (row_left_row)
   );
 
   // stage F
@@ -358,6 +362,24 @@ module ppe_top
     end else begin
       rebuilt_seen <= result_valid & result_ready & (result_kind == RESULT_REBUILT) & (result_beat == BEAT_W'(BEATS - 1));
       rebuilt_left <= rebuilt_seen;
+    end
+  end
+
+  // row parity has left, staged the same way
+  logic             row_seen;
+  logic [ROW_W-1:0] row_seen_row;
+
+  always_ff @(posedge clk) begin
+    if (!top_rst_n) begin
+      row_seen <= 1'b0;
+      row_seen_row <= '0;
+      row_left <= 1'b0;
+      row_left_row <= '0;
+    end else begin
+      row_seen <= result_valid & result_ready & (result_kind == RESULT_ROW_PARITY) & (result_beat == BEAT_W'(BEATS - 1));
+      row_seen_row <= result_row;
+      row_left <= row_seen;
+      row_left_row <= row_seen_row;
     end
   end
 

@@ -50,7 +50,9 @@ module ppe_tracker
 
   // returns from the slices and the result merge
   input  logic [ACCS-1:0]     rel_pulse,
-  input  logic                rebuilt_left
+  input  logic                rebuilt_left,
+  input  logic                row_left,
+  input  logic [ROW_W-1:0]    row_left_row
 );
 
   logic                core_rst_n;
@@ -231,6 +233,8 @@ module ppe_tracker
     .offer_index       (offer_index),
     .offer_coming      (offer_coming),
     .col_pending       (col_pending),
+    .row_left          (row_left),
+    .row_left_row      (row_left_row),
     .pool_take         (look_take),
     .row_mark          (look_row_mark),
     .row_mark_index    (look_row_mark_index),

@@ -43,6 +43,8 @@ module ppe_tracker_lookup
   input  logic [4:0]          offer_index,
   input  logic                offer_coming,
   input  logic [31:0]         col_pending,
+  input  logic                row_left,
+  input  logic [ROW_W-1:0]    row_left_row,
   output logic                pool_take,
   output logic                row_mark,
   output logic [4:0]          row_mark_index,
@@ -120,6 +122,11 @@ module ppe_tracker_lookup
   logic [6:0]         arrived [32];
   logic [5:0]         other [32];
   logic [6:0]         rows_left;
+
+  // row parities not yet out of the engine: drained in any group, and drained before this group
+  logic [ROWS-1:0]    row_leaving;
+  logic [ROWS-1:0]    row_held;
+  logic [ROWS-1:0]    row_gone;
 
   // count change applied one cycle late
   logic               change_valid;
@@ -229,6 +236,7 @@ module ppe_tracker_lookup
   logic               table_release;
   logic               tag_write;
   logic               stall_pool;
+  logic               stall_row;
   logic               stall_col;
   logic               stall_info;
   logic               stall_queue;
@@ -444,11 +452,12 @@ module ppe_tracker_lookup
 
   // stalls, kept to early signals
   assign stall_pool = mode_write && kind_host && beat_first && !b_tag_valid && !offer_valid && offer_coming;
+  assign stall_row = mode_write && kind_host && beat_first && !b_tag_valid && |(row_held & b_row_select);
   assign stall_col = mode_write && kind_host && |(col_pending & b_col_select);
   assign stall_info = beat_first && !info_free;
   assign room_wanted = b_valid && (kind_host ? beat_last : (beat_first || beat_last || b_error));
   assign stall_queue = !queue_room && room_wanted;
-  assign b_stall = !taking || stage_stall || stall_pool || stall_col || stall_info || stall_queue;
+  assign b_stall = !taking || stage_stall || stall_pool || stall_row || stall_col || stall_info || stall_queue;
   assign b_fire = b_valid && !b_stall;
 
   // beat to the staging buffer
@@ -726,6 +735,20 @@ module ppe_tracker_lookup
     end
     for (int col = 0; col < COLS; col++) begin
       col_candidate[col] = col_count[col] == 7'd1 && !col_parity_bad[col];
+    end
+  end
+
+  // A row may open in a new group only once its previous parity has left the engine, because the
+  // row can take an accumulator in another slice and the two parities would share one tag.
+  assign row_gone = row_left ? ROWS'(1) << row_left_row : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_leaving <= '0;
+      row_held <= '0;
+    end else begin
+      row_leaving <= (row_leaving & ~row_gone) | (b_fire && write_row_drain ? b_row_select : '0);
+      row_held <= (init && init_write ? row_leaving : row_held) & ~row_gone;
     end
   end
 

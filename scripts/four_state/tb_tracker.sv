@@ -48,6 +48,8 @@ module tb;
   logic [TAG_W-1:0]    upd_col_tag;
   logic [ACCS-1:0]     rel_pulse = '0;
   logic                rebuilt_left = 1'b0;
+  logic                row_left = 1'b0;
+  logic [ROW_W-1:0]    row_left_row = '0;
   logic                scan_en = 1'b0;
   logic [4:0]          scan_in = '0;
   logic [4:0]          scan_out;

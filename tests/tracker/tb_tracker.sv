@@ -53,6 +53,8 @@ module tb_tracker;
   logic [TAG_W-1:0]    upd_col_tag;
   logic [ACCS-1:0]     rel_pulse;
   logic                rebuilt_left;
+  logic                row_left;
+  logic [ROW_W-1:0]    row_left_row;
 
   int interleave = 4;
   int source_ready = 100;
@@ -115,7 +117,9 @@ module tb_tracker;
     .upd_col_acc    (upd_col_acc),
     .upd_col_tag    (upd_col_tag),
     .rel_pulse      (rel_pulse),
-    .rebuilt_left   (rebuilt_left)
+    .rebuilt_left   (rebuilt_left),
+    .row_left       (row_left),
+    .row_left_row   (row_left_row)
   );
 
   tracker_back_end u_back_end (
@@ -155,7 +159,9 @@ module tb_tracker;
     .upd_col_acc   (upd_col_acc),
     .upd_col_tag   (upd_col_tag),
     .rel_pulse     (rel_pulse),
-    .rebuilt_left  (rebuilt_left)
+    .rebuilt_left  (rebuilt_left),
+    .row_left      (row_left),
+    .row_left_row  (row_left_row)
   );
 
   // no control output is unknown once the resets have been seen

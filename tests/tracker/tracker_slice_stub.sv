@@ -22,13 +22,17 @@ module tracker_slice_stub
   input  logic [TAG_W-1:0]    upd_col_tag,
 
   output logic [ACCS-1:0]     rel_pulse,
-  output logic                rebuilt_left
+  output logic                rebuilt_left,
+  output logic                row_left,
+  output logic [ROW_W-1:0]    row_left_row
 );
 
   logic [DATA_W-1:0] lines [ACCS][32];
   bit                busy [ACCS];
   longint            release_at [ACCS];
   longint            left_at [$];
+  longint            row_left_at [$];
+  int                row_left_rows [$];
   longint            now;
 
   int errors;
@@ -73,7 +77,11 @@ module tracker_slice_stub
         end
       end
       case (kind)
-        0: row_parities++;
+        0: begin
+          row_parities++;
+          row_left_at.push_back(now + longint'(left_delay));
+          row_left_rows.push_back(row);
+        end
         1: col_parities++;
         default: begin
           rebuilds++;
@@ -103,6 +111,8 @@ module tracker_slice_stub
       end
     end
     left_at.delete();
+    row_left_at.delete();
+    row_left_rows.delete();
   endtask
 
   initial begin
@@ -115,6 +125,7 @@ module tracker_slice_stub
     now++;
     rel_pulse <= '0;
     rebuilt_left <= 1'b0;
+    row_left <= 1'b0;
     if (!rst_n) begin
       restart();
       upd_ready <= 1'b0;
@@ -140,6 +151,11 @@ module tracker_slice_stub
       if (left_at.size() > 0 && now >= left_at[0]) begin
         void'(left_at.pop_front());
         rebuilt_left <= 1'b1;
+      end
+      if (row_left_at.size() > 0 && now >= row_left_at[0]) begin
+        void'(row_left_at.pop_front());
+        row_left <= 1'b1;
+        row_left_row <= ROW_W'(row_left_rows.pop_front());
       end
       upd_ready <= $urandom_range(99) < ready_percent;
     end
