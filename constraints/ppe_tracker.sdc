@@ -60,7 +60,7 @@ set_input_delay {*}$register_port -min 0 $register_inputs
 set_output_delay {*}$register_port -max 2550 $register_outputs
 set_output_delay {*}$register_port -min 0 $register_outputs
 
-# The update bus, release and rebuilt pins meet a top flop within about 300 um. That route
+# The update bus, release, rebuilt and row-left pins meet a top flop within about 300 um. That route
 # costs about 200 ps at the slow corner and a top flop's clock-to-output about 60 ps, so inputs
 # get 300 ps. The update outputs add stage F's select and setup (about 110 ps after synthesis)
 # and get 350 ps.
@@ -73,8 +73,8 @@ set_input_delay {*}$core -max 300 [get_ports upd_ready]
 set_input_delay {*}$core -min 0 [get_ports upd_ready]
 
 # returns from the slices and the result merge
-set_input_delay {*}$core -max 300 [get_ports {rel_pulse* rebuilt_left}]
-set_input_delay {*}$core -min 0 [get_ports {rel_pulse* rebuilt_left}]
+set_input_delay {*}$core -max 300 [get_ports {rel_pulse* rebuilt_left row_left*}]
+set_input_delay {*}$core -min 0 [get_ports {rel_pulse* rebuilt_left row_left*}]
 
 # reset from the top's pipeline flop
 set_input_delay {*}$core -max 300 [get_ports rst_n]

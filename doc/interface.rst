@@ -106,8 +106,10 @@ beat that breaks a rule is still transferred, then dropped as listed under
 
 Ingest stalls (``ingest_ready`` low) during reset and during every clear of the
 status memory (INIT), on bank conflicts, behind result backpressure, while the first beat of a row waits for a
-row accumulator that a pending drain will free, and while a column update of a
-new group waits for that column's previous parity to leave. It can also stall when
+row accumulator that a pending drain will free, while a column update of a
+new group waits for that column's previous parity to leave, and while the first
+beat of a row in a write group waits until that row's parity from an earlier
+group has left on the result stream. It can also stall when
 five or more chunks at distinct beats have updates in one bank (rows ``p`` and
 ``p + 16`` and columns ``c`` and ``c + 16`` share a bank). A stall never loses a
 beat. In a write group whose beats never put their row and column update in one
@@ -156,6 +158,8 @@ Result stream
 Each result is a chunk of 32 beats with its kind, row, column and beat number on
 every beat. Beats of one result leave in order, from beat 0 to beat 31. Beats of
 different results may interleave, so the buffer manager must sort them by tag.
+Two results with one tag never interleave: beat 0 of a result leaves only after
+beat 31 of the previous result with its tag.
 
 ====  ==========  ==========  ======================================================
 Kind  Row         Column      Produced when
@@ -245,8 +249,10 @@ follows an ABORT ends only when every survivor chunk requested before it has arr
 and been discarded and every accumulator has been cleared. A write group ends, and the engine returns to
 IDLE, when the last of its 2,048 chunks completes. The parities still being drained
 then leave afterwards, and the next group's updates to those accumulators wait for
-them. Result backpressure can hold the last beat in the lookup, so firmware reads
-STATUS for IDLE before its next command.
+them. The first chunk of a row in the next group waits until that row's previous
+parity has left on the result stream, so while ``result_ready`` is held low it can
+stall ingest for as long. Result backpressure can hold the last beat in the lookup,
+so firmware reads STATUS for IDLE before its next command.
 
 
 STATUS
@@ -324,8 +330,10 @@ STALL_COUNT  ``[31:0]``  count  cycles in which a beat was offered and not taken
 A stalled cycle is a rising edge of ``clk`` at which ``ingest_valid`` is high and
 ``ingest_ready`` is low, whatever the cause. Firmware reads the count to see what
 bank conflicts, the bank interleave limit and result backpressure cost on its own
-traffic. The count is cleared where FAULT_COUNT is, by a core reset and by an
-accepted OPEN_WRITE or OPEN_REBUILD. ABORT leaves it unchanged. Stalls in INIT are
+traffic. Result backpressure includes the cycles in which the first beat of a row
+waits for that row's parity from an earlier group to leave. The count is cleared
+where FAULT_COUNT is, by a core reset and by an accepted OPEN_WRITE or
+OPEN_REBUILD. ABORT leaves it unchanged. Stalls in INIT are
 counted, and stalls while the core reset is in effect are not, except in its last
 cycle, so a stall at any of the first eight ``clk`` edges after ``rst_n`` rises may or
 may not be counted.
@@ -464,6 +472,7 @@ A stall and a read of STALL_COUNT in one cycle                      the read lea
 A survivor of an abandoned target or of an aborted rebuild          discarded, flagging UNREADABLE only if it has the error bit
 A survivor chunk whose error bit changes between beats              unreadable from its first beat with the bit, which alone flags UNREADABLE
 A chunk rebuilt in one pass and needed in the next                  requested with the rebuilt bit, only after it has left on the result stream
+A row opened in a new group while its previous parity is leaving    its first beat waits until beat 31 of that parity has been transferred
 Beats of a host chunk that is open at an ABORT                      dropped, as WRONG_KIND outside WRITE or as OUT_OF_SEQUENCE in a new group
 A survivor that arrives after its rebuild has ended                 dropped as WRONG_KIND
 A register access during INIT                                       held without acknowledge and executed when INIT ends
@@ -637,6 +646,8 @@ Port                   Dir  Width  Meaning
 slice ``rel_pulse``    out  16     bit ``i`` pulses for one cycle when local accumulator ``i`` has finished a drain or clear
 tracker ``rel_pulse``  in   64     bit ``a`` pulses for one cycle when accumulator ``a`` is released
 ``rebuilt_left``       in   1      high for one cycle from the second edge after beat 31 of a rebuilt chunk leaves on ``result_*``
+``row_left``           in   1      high for one cycle from the second edge after beat 31 of a row parity leaves on ``result_*``
+``row_left_row``       in   6      row of that row parity, valid with ``row_left``
 =====================  ===  =====  ==================================================================================================
 
 A slice pulses ``rel_pulse`` once all 32 lines are zero and, for a drain, every

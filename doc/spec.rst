@@ -79,7 +79,7 @@ group state        tracker  status SRAM behind a merging write queue, row and co
 pass sequencer     tracker  rebuild passes, survivor requests, outstanding survivor count
 register block     tracker  register port in the ``reg_clk`` domain and the handshake into the core domain
 distribution       top      stage F of the update bus, slice decode, pending flags
-result merge       top      chain of three two-input round-robin stages, ``rebuilt_left``
+result merge       top      chain of three two-input round-robin stages, ``rebuilt_left``, ``row_left``
 reset and release  top      core reset synchronizer and pipeline, release pipeline
 port queues        slice    a row queue and a column queue, ``PORT_QUEUE_DEPTH`` entries each
 banks              slice    four banks, each with two 64x256 SRAMs and a read-modify-write pipeline
@@ -107,6 +107,22 @@ There are 64 accumulators of 1 KB. The 32 column accumulators are fixed, column
 ``c`` using accumulator ``32 + c``. The 32 row accumulators form a pool. A row gets
 one through the row tag table (64 entries of valid and pool index) when its first
 beat arrives, and returns it when its parity has been drained.
+
+The pool accumulator is released once every drained beat is in its slice's result
+FIFO, before the beats have left the engine, and the row tag table is cleared at
+OPEN_WRITE. A row of the next group can then take an accumulator in another
+slice, and the result merge would interleave its parity with the beats of the
+previous parity of that row still queued, both under one tag. The lookup
+therefore keeps a flag per row, set when the row's drain is marked and cleared
+by ``row_left`` for that row. OPEN_WRITE copies the flags into a second set of
+flags, which ``row_left`` also clears. While a row's second flag is set, the
+beat 0 of a host chunk that would take a new accumulator for that row waits in
+the lookup register, so the row opens only after its previous parity has left.
+Rows drained in the current group never have the second flag set, so a chunk of
+a completed row is dropped as ROW_COMPLETE or DUPLICATE without waiting. Column
+parities always drain through one accumulator and FIFO, and a rebuilt chunk's
+next use waits for ``rebuilt_left``, so neither needs the flags. Like the other
+stalls of the lookup, the wait is decided from flops alone.
 
 ================  =======================================
 Accumulator bits  Meaning
@@ -189,7 +205,8 @@ and OPEN_REBUILD, and at the end of an ABORT.
 The tracker sends no update to an accumulator between its drain and its release.
 The next group's updates to a column therefore wait for the release of that
 column's previous parity, and a row accumulator returns to the pool only when
-released.
+released. The first beat of a row in the next group waits until that row's
+previous parity has left the result stream (Ingest and lookup).
 
 Update bus and distribution
 ---------------------------
@@ -323,7 +340,9 @@ interleave and a paused drain never holds the stream.
 
 ``rebuilt_left`` is registered twice, because the result pins lie at the far end of
 the die from the tracker. It is high at the tracker for one cycle, from the second
-edge after beat 31 of a rebuilt chunk is transferred on ``result_*``.
+edge after beat 31 of a rebuilt chunk is transferred on ``result_*``. ``row_left``
+is staged the same way for beat 31 of a row parity, with the row in
+``row_left_row``.
 
 The top registers the ``rel_pulse`` bits of every slice twice on their way to the
 tracker, which then frees the accumulator.
@@ -667,7 +686,8 @@ Ports                                                                  Budget (p
 top ``ingest_ready`` output                                            500          equal to the survivor outputs
 top ``scan_in`` and ``scan_out``                                       300, 3,000   30% of the core clock period in func and in shift
 slice ``upd_*``, ``res_ready`` and ``rst_n`` inputs                    300          60 clock-to-output and 200 of route, with 40 of margin
-tracker ``upd_ready``, ``rel_pulse``, ``rebuilt_left``, ``rst_n``      300          as above
+tracker ``upd_ready``, ``rel_pulse`` and ``rst_n`` inputs              300          as above
+tracker ``rebuilt_left``, ``row_left`` and ``row_left_row`` inputs     300          as above
 slice ``res_data``, ``res_tag`` and ``rel_pulse`` outputs              350          200 of route, about 110 of top select logic and 30 of setup
 tracker ``upd_*`` outputs                                              350          as above
 slice ``upd_row_ready``, ``upd_col_ready`` and ``res_valid`` outputs   650          up to 420 of top logic, 30 of setup and 200 of route

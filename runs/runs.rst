@@ -132,3 +132,6 @@ Records of the runs that decided something:
   against release 1.2), the top's segmented trunk, hold traced to the port budgets'
   reference register and to extraction, the hold buffers by need, the hold ECO from
   sign-off's timing, and ``make signoff`` of 21db460.
+* ``r21_row_tag_reuse.rst``: two row parities of one row in flight across write groups,
+  the bench's beat order check, the reuse of a row in ``+test=backpressure``, and the
+  lookup's wait for ``row_left``, simulated and synthesized only.

@@ -25,7 +25,7 @@ TARGETS = {
         "supply_layer": "M6",
         "chains": {0: "clk", 1: "clk", 2: "clk", 3: "clk", 4: "reg_clk"},
         "pins": [("ingest_*", "W"), ("survivor_*", "W"), ("reg_clk", "S"), ("reg_rst_n", "S"), ("reg_*", "S"),
-                 ("upd_*", "N-east"), ("rel_pulse*", "N"), ("clk", "S-mid")],
+                 ("upd_*", "N-east"), ("rel_pulse*", "N"), ("rebuilt_left", "S"), ("row_left*", "S"), ("clk", "S-mid")],
     },
     "top": {
         "top_layer": "M7",

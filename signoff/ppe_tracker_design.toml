@@ -40,7 +40,7 @@ name = ["upd_valid", "upd_data*", "upd_beat*", "upd_row_*", "upd_col_*"]
 output_ns = [0.0, 0.35]
 
 [[timing.port]]
-name = ["upd_ready", "rel_pulse*", "rebuilt_left", "rst_n"]
+name = ["upd_ready", "rel_pulse*", "rebuilt_left", "row_left*", "rst_n"]
 input_ns = [0.0, 0.3]
 
 [[timing.port]]

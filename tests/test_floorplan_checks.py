@@ -53,6 +53,7 @@ def test_good_layouts_pass(level, placed, extra):
     ("tracker", "tracker_scan_domain.def", SLICE, "scan", "chain 1 should hold only clk flops"),
     ("tracker", "tracker_scan_meta.def", SLICE, "scan", "synchronizer first stage"),
     ("tracker", "tracker_macro_place.def", SLICE, "macros", "outside the western third"),
+    ("tracker", "tracker_pin_side.def", SLICE, "pin_sides", "row_left_row[0] on N"),
     ("top", "top_channel.def", TOP, "channels", "u_slice1 to u_slice2 20.00 um"),
     ("top", "top_channel.def", TOP + ["--revision", "narrowed"], "channels", "at most 10"),
     ("top", "top_scan_order.def", TOP, "partition_scan", "scan_in[9] does not reach u_slice1/scan_in[0]"),

@@ -47,7 +47,7 @@ set split [expr {$die_width / 2}]
 set_io_pin_constraint -region left:* -pin_names [port_names {ingest_* survivor_*}]
 set_io_pin_constraint -region top:$split-$die_width -pin_names [port_names {upd_*}]
 set_io_pin_constraint -region top:0-$split -pin_names [port_names {rel_pulse*}]
-set_io_pin_constraint -region bottom:* -pin_names [port_names {reg_* rst_n scan_* rebuilt_left}]
+set_io_pin_constraint -region bottom:* -pin_names [port_names {reg_* rst_n scan_* rebuilt_left row_left*}]
 set_io_pin_constraint -group -order -pin_names [port_names {upd_data*}]
 set_io_pin_constraint -group -order -pin_names [port_names {ingest_data*}]
 place_pin -pin_name clk -layer M5 -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary

@@ -58,6 +58,8 @@ def base_tracker():
                        ("scan_en", "INPUT", "M5", 64.0, 0.0), ("ingest_valid", "INPUT", "M4", 0.0, 40.0),
                        ("survivor_valid", "OUTPUT", "M4", 0.0, 30.0), ("reg_req", "INPUT", "M5", 20.0, 0.0),
                        ("upd_valid", "OUTPUT", "M5", 100.0, 200.0), ("rel_pulse[0]", "INPUT", "M5", 40.0, 200.0),
+                       ("rebuilt_left", "INPUT", "M5", 50.0, 0.0), ("row_left", "INPUT", "M5", 52.0, 0.0),
+                       ("row_left_row[0]", "INPUT", "M5", 54.0, 0.0),
                        ("VDD", "INOUT", "M6", 10.0, 100.0), ("VSS", "INOUT", "M6", 12.0, 100.0)]
     design["nets"]["clk"] = [("PIN", "clk")]
     design["nets"]["reg_clk"] = [("PIN", "reg_clk")]
@@ -242,6 +244,12 @@ def main():
     bad = copy.deepcopy(tracker)
     bad["components"][2] = ("u_state.u_sram.u_macro", "fakeram7_256x32", 80.0, 20.0, "FN")
     write_def(bad, HERE / "tracker_macro_place.def")
+
+    # a row-left pin on the north edge, away from the result merge
+    bad = copy.deepcopy(tracker)
+    bad["pins"] = [("row_left_row[0]", "INPUT", "M5", 54.0, 200.0) if pin[0] == "row_left_row[0]" else pin
+                   for pin in bad["pins"]]
+    write_def(bad, HERE / "tracker_pin_side.def")
 
     # a 20 um channel between two slices
     bad = copy.deepcopy(top)

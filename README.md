@@ -367,7 +367,8 @@ make handoff-check                 # reads the views back
 make signoff                       # every level from sources, the sign-off runs and own checks
 make signoff SIGNOFF_RECORD=--release   # the same with each level's release run
 make ci                            # the test command that .ci/run calls
-make bench                         # model tests, tracker unit bench with its saturation step, top bench, four-state
+make bench                         # model tests, tracker unit bench with its saturation step, top bench, backpressure at depth 5, four-state
+make top-bench-depth BENCH_DEPTH=3 # the top bench from a copy of rtl/ppe_pkg.sv at another PORT_QUEUE_DEPTH (BENCH_DEPTH_RUNS)
 make memory-clocks                 # each SRAM's clock against its write and read registers, SS and FF
 make memory-path MEMORY_LEVEL=slice MEMORY_MACRO=...   # one SRAM's clock path at one corner (MEMORY_CORNER)
 make tracker-final tracker_HOLD_TARGET=15   # with the hold ECO from sign-off's own timing (any level; off by default)
@@ -403,8 +404,10 @@ the sign-off command's flattened copies cannot run), and the project's own Pytho
 checks (`tests/`, `model/`). It prints a closing line
 `N passed, N failed`.
 
-The top-level testbench (`tb/ppe_tb.sv`) has fourteen runs, each checked against the
-reference model (`model/ppe_model.py`); the slice and tracker have unit benches of their
+The top-level testbench (`tb/ppe_tb.sv`) has twelve runs, the most that the sign-off
+command takes, each checked against the reference model (`model/ppe_model.py`) and
+held to the interface's beat order, so that no two results with one tag interleave;
+the slice and tracker have unit benches of their
 own (`tests/slice`, `tests/tracker`), which their sign-off runs include. The project's
 own checks, each seen to fail on bad inputs in `tests/`:
 
@@ -433,7 +436,10 @@ a reason from a report, a review or a failing test, recorded in `runs/`. The onl
 change since is the STALL_COUNT register, made in release 1.2 as an ECO patch to a
 copy of the sources (`runs/r18_spares_and_stall_count_eco.rst`) and moved into
 `rtl/`, `model/`, `tb/` and `tests/` in release 1.3, since every level's base layers
-are laid out again (`runs/r20_release_1_3_base_layers.rst`).
+are laid out again (`runs/r20_release_1_3_base_layers.rst`). After those layouts, the
+failing reuse of a row in `+test=backpressure` led to a change in the tracker's lookup and the top: a row of
+a new write group opens only once its previous parity has left the result stream
+(`runs/r21_row_tag_reuse.rst`). No layout has been built from that RTL yet.
 
 ## Open items
 
