@@ -57,8 +57,6 @@
       "+test=backpressure",
       "+test=faults",
       "+test=abort",
-      "+test=erasures_kept",
-      "+test=pass_saturation",
       "+test=core_reset",
       "+test=reg_reset",
       "+test=contention",

@@ -650,6 +650,9 @@ def rebuild():
     rebuild_end(case)
     case.read(m.STATUS)
     case.clear_unreadable()
+
+    # a rebuild whose passes never end
+    pass_saturation(case)
     return case.finish()
 
 
@@ -944,11 +947,16 @@ def abort():
     case.set_backend(21, 4, hold=False)
     rebuild_end(case)
     case.read(m.STATUS)
+
+    # ERASURES across OPEN_WRITE and ABORT
+    erasures_kept(case)
     return case.finish()
 
 
-def erasures_kept():
-    case = Case("erasures_kept", 40000)
+def erasures_kept(case):
+    """ERASURES from the end of a rebuild until the next OPEN_REBUILD or core reset."""
+    case.op(OP_LIMIT, 40000)
+    case.core_reset(20)
     case.set_backend(29, 4)
 
     # a square that no pass can rebuild, then a group and its abort
@@ -981,11 +989,12 @@ def erasures_kept():
     case.core_reset(20)
     case.quiet(300)
     case.read(m.ERASURES)
-    return case.finish()
 
 
-def pass_saturation():
-    case = Case("pass_saturation", 200000)
+def pass_saturation(case):
+    """ERASURES passes saturating at 255 while the request's pass field wraps."""
+    case.op(OP_LIMIT, 200000)
+    case.core_reset(20)
 
     # Every row pass rebuilds (0, 0) from row 0, and every column pass asks for it as a survivor of
     # (1, 0), which the buffer manager fails to read, so (0, 0) is erased again and the passes never
@@ -1010,7 +1019,6 @@ def pass_saturation():
     case.read(m.FAULT)
     case.read(m.FAULT_COUNT)
     case.clear_unreadable()
-    return case.finish()
 
 
 def core_reset():
@@ -1286,8 +1294,6 @@ RUNS = {
     "backpressure": backpressure,
     "faults": faults,
     "abort": abort,
-    "erasures_kept": erasures_kept,
-    "pass_saturation": pass_saturation,
     "core_reset": core_reset,
     "reg_reset": reg_reset,
     "contention": contention,
