@@ -24,10 +24,15 @@ source $flow/lib/scan.tcl
 source $flow/lib/report.tcl
 source $flow/lib/checks.tcl
 source $flow/$::env(FLOW_LEVEL)/setup.tcl
+# The window is judged by make check-clock on the routed arrivals with the clock
+# port's driving cell, which this session leaves out for the views, so a
+# partition's window is only reported here.
+lassign [insertion_range clk] early late first last
 if {$::env(FLOW_BLOCK_VIEWS) eq "" && $corner eq "slow"} {
-  check_insertion clk $insertion_limits
+  puts [format "clock: registers on clk clocked %.1f to %.1f ps after its pin without the port's driving cell, window %s to %s ps" \
+    $early $late {*}$insertion_limits]
+  puts "clock: earliest $first, latest $last"
 }
-lassign [insertion_range clk] early late
 
 # A top's window holds its partitions' registers as well, which make
 # check-clock judges across the levels, so its insertion takes them in: each
