@@ -86,6 +86,10 @@ d08a51d*   tracker  route        +0.021   0        0.001    0          0        
 21db460    tracker  repair       +0.031   0        0.017    0          0             59.9%
 21db460    top      repair       +0.040   0        0.017    0          0             channels
 21db460    narrow   repair       +0.044   0        0.020    0          0             channels
+c349c8b    slice    repair       +0.066   0        0.008    not read   0             53% (floorplan)
+c349c8b    tracker  repair       +0.007   0        0.017    not read   0             55.4% (floorplan)
+c349c8b    top      repair       +0.028   0        0.017    not read   0             channels
+c349c8b    narrow   repair       +0.034   0        0.020    not read   0             channels
 =========  =======  ===========  =======  =======  =======  =========  ============  ===========
 
 Records of the runs that decided something:
@@ -132,6 +136,8 @@ Records of the runs that decided something:
   against release 1.2), the top's segmented trunk, hold traced to the port budgets'
   reference register and to extraction, the hold buffers by need, the hold ECO from
   sign-off's timing, and ``make signoff`` of 21db460.
-* ``r21_row_tag_reuse.rst``: two row parities of one row in flight across write groups,
-  the bench's beat order check, the reuse of a row in ``+test=backpressure``, and the
-  lookup's wait for ``row_left``, simulated and synthesized only.
+* ``r21_tag_order_erasures_clock.rst``: two row parities of one row in flight across
+  write groups, ERASURES cleared by OPEN_WRITE and ABORT and its passes field wrapping
+  after 255, the bench steps that show each, the clock check with the derates and
+  common path pessimism removed, the new layouts of the tracker and both tops, and
+  ``make signoff`` of c349c8b.

@@ -2,13 +2,110 @@ Sign-off report excerpts
 ========================
 
 Lines copied from the console output of whole ``signoff run`` runs, with most notes
-left out. The runs of ``make signoff`` of 21db460 (release 1.3's base layers) come
-first, then the release runs of d5480c0 and the runs of ``make signoff`` of 8600259
+left out. The runs of ``make signoff`` of c349c8b (release 1.3's layouts with the
+defect mends) come first, then those of 21db460 (release 1.3's base layers), then the release runs of d5480c0 and the runs of ``make signoff`` of 8600259
 (release 1.2), then the runs of ``make signoff`` of 2f424ec (release 1.2,
 before its last fixes), then the release runs of 6d0903a and the runs of ``make
 signoff`` of b58926a (release 1.1), then the release runs of fe6f016 and the runs of
 ``make signoff`` of 708340b (release 1.0); the runs of earlier commits follow under
 their own headings.
+
+make signoff of c349c8b
+-----------------------
+
+Lines copied from the console logs of ``make signoff`` (``--record``) run from a
+clean clone of c349c8b with an empty build folder, on the layouts with the row tag,
+ERASURES and pass count mends (``runs/r21_tag_order_erasures_clock.rst``). Only some
+checks are shown; each of the others passed or was not applicable.
+
+ppe_slice
+~~~~~~~~~
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  equiv        6 of 6 items passed, 121 s
+    PASS  rtl          6 of 6 items passed, 172 s
+    PASS  lvs          7 of 7 items passed, 177 s
+    PASS  bench        15 of 15 items passed, 948 s
+    PASS  power        3 of 3 items passed, 950 s
+    PASS  slack        36 of 36 items passed, 965 s
+    PASS  ir           2 of 2 items passed, 1213 s
+    PASS  clocks       10 of 10 items passed, 1283 s
+    PASS  drc          3 of 3 items passed, 1674 s
+    PASS  mutants      2 of 2 items passed, 1763 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_tracker
+~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  lvs          7 of 7 items passed, 92 s
+    PASS  slack        36 of 36 items passed, 172 s
+    PASS  clocks       16 of 16 items passed, 742 s
+    PASS  bench        16 of 16 items passed, 801 s
+    PASS  power        4 of 4 items passed, 820 s
+    PASS  equiv        6 of 6 items passed, 1060 s
+    PASS  ir           2 of 2 items passed, 1069 s
+    PASS  rtl          7 of 7 items passed, 1248 s
+    PASS  drc          3 of 3 items passed, 1274 s
+    PASS  mutants      2 of 2 items passed, 1439 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_tracker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+ppe_top, base
+~~~~~~~~~~~~~
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 220 s
+    PASS  slack        36 of 36 items passed, 322 s
+    PASS  clocks       10 of 10 items passed, 660 s
+    PASS  rtl          6 of 6 items passed, 730 s
+    PASS  bench        16 of 16 items passed, 730 s
+    PASS  power        4 of 4 items passed, 930 s
+    PASS  ir           2 of 2 items passed, 1084 s
+    PASS  lvs          7 of 7 items passed, 1150 s
+    PASS  mutants      2 of 2 items passed, 2262 s
+    PASS  drc          3 of 3 items passed, 4281 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-base: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+ppe_top, narrowed
+~~~~~~~~~~~~~~~~~
+
+::
+
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 85 s
+    PASS  frozen       2 of 2 items passed, 103 s
+    PASS  rtl          6 of 6 items passed, 583 s
+    PASS  bench        16 of 16 items passed, 679 s
+    PASS  slack        36 of 36 items passed, 694 s
+    PASS  power        4 of 4 items passed, 804 s
+    PASS  clocks       10 of 10 items passed, 847 s
+    PASS  ir           2 of 2 items passed, 962 s
+    PASS  lvs          7 of 7 items passed, 1157 s
+    PASS  mutants      2 of 2 items passed, 2204 s
+    PASS  drc          3 of 3 items passed, 4270 s
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS ppe_top-narrowed: 30 passed; not applicable: antenna, rebuilt, faults, record
+
 
 make signoff of 21db460
 -----------------------

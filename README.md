@@ -14,7 +14,7 @@ review of the plan is `doc/design_review.rst`.
 ![routed narrowed top](runs/narrow_final.png)
 
 The picture is the routed and filled narrowed top (`make narrow-picture
-PICTURE_STAGE=final`), drawn from the layout that `make signoff` of 21db460 built:
+PICTURE_STAGE=final`), drawn from the layout that `make signoff` of c349c8b built:
 the tracker at the west end behind the strip of port buffers, and slices 0 to 3
 running east, with the bus channels north and south.
 
@@ -23,54 +23,56 @@ layers are built and signed off by `make signoff`; its release runs are not yet 
 and it is not tagged.** Release 1.3 takes the STALL_COUNT register into the RTL and
 lays out every level's base layers again, with each SRAM's clock set against its
 write registers, the revised spare plan, the outline fixed at RTL freeze and a
-segmented clock trunk at the top (Release 1.3 below). `make signoff` of 21db460 from a
-clean checkout passed all 14 steps, with SIGNOFF PASS at every level: ppe_slice 28
-passed, ppe_tracker 28, base top 29 and narrowed top 30
-(`runs/r20_release_1_3_base_layers.rst`). Listed and not met: the tracker's sign-off
-hold (+10.8 ps) and the base top's (+5.5 ps) are under release 1.1's (+14.4 and +10.5
-ps); the base engine has 4,396 hold buffers against release 1.1's 4,342; three clock
-windows are missed by 2 to 6 ps; the tracker's starting utilization is 54.6% at the
-kept outline (Open items). Skew measured with the derates and with common path
-pessimism removed is 113 to 127 ps at the tops, over the 100 ps limit (Open items).
-A hold ECO from sign-off's own timing that meets the first
-two is in the flow, off by default, tried level by level. Release 1.1 is 60862c9
-(tag `v1.1`).
+segmented clock trunk at the top (Release 1.3 below). Three RTL defects found after
+those layouts are mended: two row parities with one tag could interleave on the
+result stream, ERASURES was cleared by OPEN_WRITE and ABORT, and its passes field
+wrapped after 255. The tracker and both tops are laid out again with the mends
+(`runs/r21_tag_order_erasures_clock.rst`). `make signoff` of c349c8b from a clean
+checkout passed all 14 steps, with SIGNOFF PASS at every level: ppe_slice 28 passed,
+ppe_tracker 28, base top 29 and narrowed top 30. The clock check now measures
+insertion and skew with the 5% derates and common path pessimism removed, each item
+apart from the plan's window. Listed and not met (Open items): skew is 117 to 128 ps
+at both tops at SS and FF, over 100 ps; the clock windows are missed by up to 3 ps at
+the tracker and by under 1 ps at both tops; the tracker's starting utilization is
+55.4% at the kept outline, and its sign-off setup (+9.8 ps) and hold (+12.4 ps) are
+under release 1.3's bars of +12.9 and +14.4 ps. Release 1.1 is 60862c9 (tag `v1.1`).
 
 ## Targets against measured results
 
-Figures are from `make signoff` of 21db460, run from a clean checkout with an empty
-build folder (`runs/r20_release_1_3_base_layers.rst`): the installed `signoff` command
+Figures are from `make signoff` of c349c8b, run from a clean checkout with an empty
+build folder (`runs/r21_tag_order_erasures_clock.rst`): the installed `signoff` command
 run whole on each level with `--record` (figures in `runs/signoff.csv`, excerpts in
 `runs/signoff_excerpts.rst`) and the project's own checks on the same layouts, with
-`make cell-kinds` and `make memory-clocks` on a build with the same DEF files. They
-are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
+`make cell-kinds` on a build with the same DEF files. Release 1.3's base layers of
+21db460, before the mends, are recorded in `runs/r20_release_1_3_base_layers.rst`.
+Figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV unless stated.
 
 | Target | Measured | Source | State |
 | --- | --- | --- | --- |
-| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +79.7 ps, hold +6.4 ps (slice); +40.9, +10.8 ps (tracker); base and narrowed top +34.5 and +36.8 ps setup, +5.5 and +13.0 ps hold | signoff slack | met at every level |
-| Sign-off hold at least release 1.1's (slice +6.4, tracker +14.4, base top +10.5, narrowed +9.5 ps; release 1.3) | +6.4, +10.8, +5.5, +13.0 ps | signoff slack | met for the slice and narrowed top; not met for the tracker and base top (listed; the hold ECO reads +15.4 and +11.7 ps in trials) |
-| Sign-off setup at least +12.9 ps, no worst path at a spare cell (release 1.3) | +79.7, +40.9, +34.5, +36.8 ps; worst paths end at no spare cell | signoff slack | met |
-| Flat timing across the levels, hold at FF at least +8 ps | base top +31.7 ps setup, +40.8 ps hold (SS), +244.8 and +8.7 ps (FF); narrowed +31.7, +39.9, +241.5, +8.7 ps | `make flat-timing` | met |
+| Core clock 1.0 GHz, setup uncertainty 30 ps, hold 8 ps, both modes, SS and FF | setup +79.7 ps, hold +6.4 ps (slice); +9.8, +12.4 ps (tracker); base and narrowed top +20.2 and +12.9 ps setup, +11.2 and +11.2 ps hold | signoff slack | met at every level |
+| Sign-off hold at least release 1.1's (slice +6.4, tracker +14.4, base top +10.5, narrowed +9.5 ps; release 1.3) | +6.4, +12.4, +11.2, +11.2 ps | signoff slack | met for the slice and both tops; not met for the tracker (listed) |
+| Sign-off setup at least +12.9 ps, no worst path at a spare cell (release 1.3) | +79.7, +9.8, +20.2, +12.9 ps; worst paths end at no spare cell | signoff slack | met for the slice and both tops; not met for the tracker, whose worst path runs from `survivor_ready` to the pass sequencer's state (listed) |
+| Flat timing across the levels, hold at FF at least +8 ps | base top +30.0 ps setup, +38.5 ps hold (SS), +236.1 and +8.7 ps (FF); narrowed +18.9, +41.6, +228.5, +8.7 ps | `make flat-timing` | met |
 | Throughput one beat a cycle | `ingest_beats_per_kcycle` 1000; `row_interleave_beats_per_kcycle` 677 | bench runs workload and contention, signoff bench | met with at most four chunks at distinct beats updating one bank; five or more give 677 per 1000 in the contention run (listed) |
 | Ingest to macro write at most 12 cycles | worst 10 edges on every beat without contention (61,344 beats); 11 with a bank conflict (4,096 beats) | `make latency` on the RTL and on the synthesized and final netlists | met |
 | Register clock 200 MHz, asynchronous | crossings bounded and synchronized | signoff crossings, tracker and both tops | met |
 | Port delays (ingest 450, survivor 500, result 400, register 2.5 ns) | met at the top's ports, through a buffer of the top's own at every port | signoff slack and electrical, both tops | met |
-| Insertion at most 600 ps and skew within 100 ps, SS and FF | insertion 583 ps (SS) and 380 ps (FF) at the base top, 590 and 388 ps at the narrowed top; skew 127 and 113 ps at the base top, 123 and 122 ps at the narrowed top | `make check-clock` on the flat clock trees: the latest late arrival, and the worst pair of registers with common path pessimism removed | insertion met; skew not met at either top |
-| Registers in 480 to 560 ps (plan, nominal arrivals); partitions 200 to 250 ps | base top's own registers 477 to 555 ps, narrowed top's 495 to 562 ps; tracker 212 to 256 ps, slice 211 to 244 ps | `make check-clock`, without the derates | not met by 2 to 6 ps at three levels (listed in `signoff/pending`) |
-| SLVT at most 25% of cells | slice 4.6%, tracker 11.3% (placed); base top 16.9%, narrowed 13.6% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
-| Starting utilization 53% slices, 54% tracker | 53.0% and 54.6% at floorplan, without the spares, at the outline fixed at RTL freeze; 54.4% and 56.6% placed | `make check-floorplan` | slice met; tracker 0.6 points over with STALL_COUNT in the RTL (listed) |
+| Insertion at most 600 ps and skew within 100 ps, SS and FF | insertion 588.5 ps (SS) and 380.4 ps (FF) at the base top, 588.8 and 387.0 ps at the narrowed top; skew 127.5 and 118.1 ps at the base top, 117.2 and 127.0 ps at the narrowed top | `make check-clock` on the flat clock trees: the latest late arrival, and the worst pair of registers with common path pessimism removed | insertion met; skew not met at either top (listed in `signoff/pending`) |
+| Registers in 480 to 560 ps (plan, nominal arrivals); partitions 200 to 250 ps | base top 485 to 561 ps (8 tracker flops past 560 by 0.5 ps), narrowed top 489 to 561 ps (46 slice 3 flops past 560 by 0.8 ps); tracker 206 to 253 ps, slice 211 to 244 ps | `make check-clock`, without the derates | not met by up to 3 ps at three levels (listed in `signoff/pending`) |
+| SLVT at most 25% of cells | slice 4.6%, tracker 9.0% (placed); base top 17.3%, narrowed 15.3% (routed) | `make check-floorplan` (partitions) and the routed repair's summary (tops) | met |
+| Starting utilization 53% slices, 54% tracker | 53.0% and 55.4% at floorplan, without the spares, at the outline fixed at RTL freeze; 54.4% and 57.5% placed | `make check-floorplan` | slice met; tracker 1.4 points over with STALL_COUNT and the mends in the RTL (listed) |
 | Outline goals: slice 33,100, tracker 13,150, top 184,000 um2 | 33,027, 13,091, 183,505 (base) and 178,262 (narrowed) | signoff goals | met |
 | Channels at most 15 um, 10 um after the give-back | as in release 1.2 (outline unchanged) | `make check-floorplan` | met |
 | Narrowed revision keeps west and south pins, east pins move with the edge | 327 west and 128 south pins unchanged, 276 east pins 20 um west, dies 699.996 and 679.996 um wide; ports and pin order frozen against the base | `make check-pins` and signoff frozen | met |
 | Channel capacity of the narrowed top against the base's demand | smallest margin 346 tracks | `make check-channels` | met |
 | Layers: partitions M1 to M6, top M1 to M7; M8 and M9 power | as stated | signoff routing | met |
-| Static IR drop within 3% (1.5% a level) | slice 0.56%, tracker 0.58%, base top 1.08%, narrowed top 1.49% | signoff ir | met; estimates, since the macro power is the specification's figure |
-| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 19,481 (with STALL_COUNT) and 8,106 at synthesis; 31,778, 25,510, 13,639 and 13,632 after the routed repair | signoff size; `make cell-kinds` | met |
+| Static IR drop within 3% (1.5% a level) | slice 0.56%, tracker 0.52%, base top 1.09%, narrowed top 1.30% | signoff ir | met; estimates, since the macro power is the specification's figure |
+| Cells: slice 24,000, tracker 19,000, top 10,000 | 24,047, 20,302 (with STALL_COUNT and the mends) and 8,140 at synthesis; 31,778, 26,129, 13,884 and 13,457 after the routed repair | signoff size; `make cell-kinds` | within the sign-off bar; the tracker is 6.9% over its estimate (listed with its utilization) |
 | Hold buffers at the slice's SRAM pins back to release 1.1's order (22; release 1.3) | 13 (release 1.2: 360) | `make cell-kinds` | met |
-| Hold buffers in the base engine at most release 1.1's 4,342 (release 1.3) | 4,396 (slice 494 each, tracker 2,253, top 167); narrowed top 214 | `make cell-kinds` | not met by 54 (listed) |
+| Hold buffers in the base engine at most release 1.1's 4,342 (release 1.3) | 4,294 (slice 494 each, tracker 2,127, top 191); narrowed top 224 | `make cell-kinds` | met |
 | Spare cells about 2% of each level's cell area | plans of 101.04, 76.55 and 38.97 um2 (1.99%, 2.00%, 2.03% of release 1.2's netlists), in 33, 25 and 11 clusters | `flow/LEVEL/spares.tcl`, `make cell-kinds` | met |
-| STALL_COUNT (release 1.2 as an ECO, release 1.3 in the RTL) | in `rtl/`, `model/`, `tb/`, `tests/`; the sources equal release 1.2's patched copy, one new test aside | `runs/r20_release_1_3_base_layers.rst` | met |
-| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | as release 1.2 on the same RTL; tracker 93.3% and 95.0%, lines 98.8%, branches 97.4% | signoff mutants and coverage | met, in CI for the top |
+| STALL_COUNT (release 1.2 as an ECO, release 1.3 in the RTL) | in `rtl/`, `model/`, `tb/`, `tests/` | `runs/r20_release_1_3_base_layers.rst` | met |
+| Mutants (26 of 30, 14 of 20 control) and coverage (90%) | slice 29 of 30 and 20 of 20, tracker 29 and 19, top 30 and 19; lines and branches 100% and 100% (slice), 98.8% and 97.5% (tracker), 99.1% and 98.0% (top) | signoff mutants and coverage | met, in CI for the top |
 
 ## Release 1.0
 
@@ -289,6 +291,10 @@ the STALL_COUNT register in the RTL (`runs/r20_release_1_3_base_layers.rst`):
   change (`make tracker-patch`); it was last used in release 1.2, where the change did
   not close in the metal and via layers alone and took new cells with the placement
   frozen (`runs/r18_spares_and_stall_count_eco.rst`, `runs/r19_release_1_2.rst`).
+  That change's patch, its constraints and its connection table stay in `eco/`,
+  outside the build and CI, since the RTL now holds the register; they run at
+  259ad3b (tag `v1.2`) with `make tracker-eco` and `make tracker-eco
+  ECO_MODE=spares`.
 - Memory clocks: each SRAM's own clock buffer is set after the tree to the latest
   tap, drive and delay chain at which its write pins meet hold, with setup through it
   above a floor. Release 1.2's late buffer hung on a 22-load net 42 um from its driver
@@ -310,30 +316,38 @@ the STALL_COUNT register in the RTL (`runs/r20_release_1_3_base_layers.rst`):
   clock the sign-off extraction makes 10 ps later. A hold ECO from sign-off's own
   timing (`mk/hold_eco.mk`, off by default) took them to +15.4 and +11.7 ps with 44
   and 2 buffers in trials; no whole sign-off run has been made with it.
+- Three RTL defects found after those layouts are mended in the tracker and the top,
+  each with a bench step that fails before the mend: a row of a new write group now
+  opens only once its previous parity has left the result stream (`row_left`, two new
+  tracker inputs), ERASURES is cleared only by a core reset and OPEN_REBUILD, and its
+  passes field saturates at 255 while the request's pass field counts on. The tracker
+  and both tops were laid out again; the slice's layout is unchanged
+  (`runs/r21_tag_order_erasures_clock.rst`).
 
-Release 1.3 (`make signoff` of 21db460) against releases 1.2 (`make signoff` of
-8600259) and 1.1 (of b58926a); four figures are given slice, tracker, base top,
-narrowed top. Power is the sign-off command's estimate at the typical corner.
+Release 1.3's base layers (`make signoff` of 21db460) and its layouts with the mends
+(`make signoff` of c349c8b) against releases 1.2 (`make signoff` of 8600259) and 1.1
+(of b58926a); four figures are given slice, tracker, base top, narrowed top. Power is
+the sign-off command's estimate at the typical corner.
 
-| Figure | Release 1.1 | Release 1.2 | Release 1.3 |
-| --- | --- | --- | --- |
-| Verdict | PASS at every level | PASS at every level | PASS at every level (release runs not made) |
-| Cells at synthesis | 24,047, 19,043, 8,106, 8,106 | the same (ECO 19,481) | 24,047, 19,481, 8,106, 8,106 |
-| Routed cells | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,824, 13,935, 13,302 | 31,778, 25,510, 13,639, 13,632 |
-| Hold buffers | 458, 2,339, 171, 173 | 802, 2,370, 446, 163 | 494, 2,253, 167, 214 |
-| Hold buffers at macro or partition pins | 22 (slice) | 360, 635, 129, 138 | 13, 452, 132, 136 |
-| Hold buffers in the base engine | 4,342 | 6,024 | 4,396 |
-| Spare cells | none | 702, 540, 290, 290 (with ties) | 759, 575, 297, 297 (ties apart) |
-| Cell area (um2) | 5,095.6, 3,734.3, 1,880.4, 1,888.1 | 5,184.0, 3,908.7, 1,965.0, 1,909.3 | 5,242.9, 3,926.7, 1,935.1, 1,942.8 |
-| Power (mW) | 66.53, 28.80, 302.36, 302.28 | 66.17, 29.22, 301.75, 301.18 | 66.69, 28.75, 303.15, 303.16 |
-| Leakage (mW) | 1.062, 0.427, 0.041, 0.041 | 1.060, 0.438, 0.036, 0.032 | 1.056, 0.434, 0.042, 0.036 |
-| Setup (ps) | +49.2, +12.9, +36.6, +16.0 | +29.7, +29.0, +23.9, +19.1 | +79.7, +40.9, +34.5, +36.8 |
-| Hold (ps) | +6.4, +14.4, +10.5, +9.5 | +6.3, +12.6, +0.9, +6.2 | +6.4, +10.8, +5.5, +13.0 |
-| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 | +14.3 / +7.7, +233.2 / +4.5 | +31.7 / +40.8, +244.8 / +8.7 |
-| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 | +14.3 / +30.3, +238.5 / +8.6 | +31.7 / +39.9, +241.5 / +8.7 |
-| Skew SS / FF, base and narrowed (ps, nominal latest less earliest) | 64 / 86, 64 / 86 | 76 / 97, 87 / 85 | 79 / 84, 70 / 93 |
-| Register windows | met | missed by up to 5 ps at three levels | missed by 2 to 6 ps at three levels |
-| IR drop | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | 0.56, 0.58, 1.08, 1.49% |
+| Figure | Release 1.1 | Release 1.2 | Release 1.3, 21db460 | Release 1.3, c349c8b |
+| --- | --- | --- | --- | --- |
+| Verdict | PASS at every level | PASS at every level | PASS at every level (release runs not made) | PASS at every level (release runs not made) |
+| Cells at synthesis | 24,047, 19,043, 8,106, 8,106 | the same (ECO 19,481) | 24,047, 19,481, 8,106, 8,106 | 24,047, 20,302, 8,140, 8,140 |
+| Routed cells | 30,595, 24,555, 13,025, 13,070 | 31,177, 25,824, 13,935, 13,302 | 31,778, 25,510, 13,639, 13,632 | 31,778, 26,129, 13,884, 13,457 |
+| Hold buffers | 458, 2,339, 171, 173 | 802, 2,370, 446, 163 | 494, 2,253, 167, 214 | 494, 2,127, 191, 224 |
+| Hold buffers at macro or partition pins | 22 (slice) | 360, 635, 129, 138 | 13, 452, 132, 136 | 13, 440, 147, 174 |
+| Hold buffers in the base engine | 4,342 | 6,024 | 4,396 | 4,294 |
+| Spare cells | none | 702, 540, 290, 290 (with ties) | 759, 575, 297, 297 (ties apart) | 759, 575, 297, 297 (ties apart) |
+| Cell area (um2) | 5,095.6, 3,734.3, 1,880.4, 1,888.1 | 5,184.0, 3,908.7, 1,965.0, 1,909.3 | 5,242.9, 3,926.7, 1,935.1, 1,942.8 | 5,242.9, 3,988.7, 1,972.8, 1,943.4 |
+| Power (mW) | 66.53, 28.80, 302.36, 302.28 | 66.17, 29.22, 301.75, 301.18 | 66.69, 28.75, 303.15, 303.16 | 66.69, 28.68, 303.25, 303.06 |
+| Leakage (mW) | 1.062, 0.427, 0.041, 0.041 | 1.060, 0.438, 0.036, 0.032 | 1.056, 0.434, 0.042, 0.036 | 1.056, 0.435, 0.043, 0.040 |
+| Setup (ps) | +49.2, +12.9, +36.6, +16.0 | +29.7, +29.0, +23.9, +19.1 | +79.7, +40.9, +34.5, +36.8 | +79.7, +9.8, +20.2, +12.9 |
+| Hold (ps) | +6.4, +14.4, +10.5, +9.5 | +6.3, +12.6, +0.9, +6.2 | +6.4, +10.8, +5.5, +13.0 | +6.4, +12.4, +11.2, +11.2 |
+| Flat timing, base: SS setup / hold, FF setup / hold | +36.2 / +36.1, +226.9 / +8.2 | +14.3 / +7.7, +233.2 / +4.5 | +31.7 / +40.8, +244.8 / +8.7 | +30.0 / +38.5, +236.1 / +8.7 |
+| Flat timing, narrowed | +21.2 / +39.8, +224.4 / +8.2 | +14.3 / +30.3, +238.5 / +8.6 | +31.7 / +39.9, +241.5 / +8.7 | +18.9 / +41.6, +228.5 / +8.7 |
+| Skew SS / FF, base and narrowed (ps, nominal latest less earliest) | 64 / 86, 64 / 86 | 76 / 97, 87 / 85 | 79 / 84, 70 / 93 | 75 / 86, 72 / 99 (with the derates and pessimism removed: 128 / 118, 117 / 127) |
+| Register windows | met | missed by up to 5 ps at three levels | missed by 2 to 6 ps at three levels | missed by up to 3 ps at three levels |
+| IR drop | 0.57, 0.43, 1.29, 1.41% | 0.61, 0.47, 1.15, 1.44% | 0.56, 0.58, 1.08, 1.49% | 0.56, 0.52, 1.09, 1.30% |
 
 ![routed slice with its clock tree](runs/slice_clock.png)
 
@@ -391,8 +405,9 @@ The hold ECO (`mk/hold_eco.mk`, `flow/hold_eco.tcl`) runs after the fill for a l
 whose `LEVEL_HOLD_TARGET` is given: the sign-off command's slack step on the filled
 layout, delay buffers in front of every endpoint that one of its sessions reads under
 the target, the fill again, and the slack step once more, which must read the target.
-It is off by default: the layouts of `runs/r20_release_1_3_base_layers.rst` were
-built without it, and its trial there is on the tracker alone.
+It is off by default: the layouts of `runs/r20_release_1_3_base_layers.rst` and
+`runs/r21_tag_order_erasures_clock.rst` were built without it, and its trials ran on
+the layouts of 21db460 (the tracker at 15 ps and the base top at 11 ps).
 
 ## Tests
 
@@ -436,10 +451,13 @@ a reason from a report, a review or a failing test, recorded in `runs/`. The onl
 change since is the STALL_COUNT register, made in release 1.2 as an ECO patch to a
 copy of the sources (`runs/r18_spares_and_stall_count_eco.rst`) and moved into
 `rtl/`, `model/`, `tb/` and `tests/` in release 1.3, since every level's base layers
-are laid out again (`runs/r20_release_1_3_base_layers.rst`). After those layouts, the
-failing reuse of a row in `+test=backpressure` led to a change in the tracker's lookup and the top: a row of
-a new write group opens only once its previous parity has left the result stream
-(`runs/r21_row_tag_reuse.rst`). No layout has been built from that RTL yet.
+are laid out again (`runs/r20_release_1_3_base_layers.rst`). After those layouts,
+three failing bench runs led to changes in the tracker and the top: a row of a new
+write group opens only once its previous parity has left the result stream (row
+reuse in `+test=backpressure`), ERASURES is cleared only by a core reset and
+OPEN_REBUILD (`+test=abort`), and its passes field saturates at 255 while the
+survivor request's pass field counts on modulo 64 (`+test=rebuild`). The tracker and
+both tops were laid out again with them (`runs/r21_tag_order_erasures_clock.rst`).
 
 ## Open items
 
@@ -448,32 +466,31 @@ a new write group opens only once its previous parity has left the result stream
   Bank pipeline). A write buffer one entry deeper per macro would cost about 4,096
   cells a slice (`signoff/pending`, throughput/row_interleave).
 - Release 1.3's release runs are not made and it is not tagged.
-- Sign-off hold under release 1.1's: tracker +10.8 ps (+14.4), at the ingest inputs,
-  where the SDC helper picks a different reference register for the router than for
-  sign-off; base top +5.5 ps (+10.5), where sign-off's extraction puts the top's
-  capture clock 10 ps later than the router's. The hold ECO from sign-off's timing
-  meets both in trials but is off in the recorded layouts.
-- Hold buffers in the base engine 4,396, 54 over release 1.1's 4,342. Of the base
-  top's 167, 132 are needed at sign-off (123 at the tracker's register port), 20 serve
-  the repair margin, 8 are spare and 7 feed scan enables, which no mode times; the
-  tracker's 2,253 (452 at SRAM pins, most at stage SRAM 0, whose tap is 87 um away and
-  which even its earliest tap leaves short of hold) and the slice's 494 were not read
-  one by one.
-- Clock windows missed by 2 to 6 ps (`signoff/pending`): the tracker's registers reach
-  256 ps (window 200 to 250), the base top's own registers start at 477 ps and the
-  narrowed top's spare_01 flops reach 562 ps (plan 480 to 560). The top's tap delays
-  are set on placement estimates, and the routed east tap comes 23 to 37 ps late; the
-  trim stage's flavour swaps take back part of it.
+- The tracker's sign-off setup is +9.8 ps, under release 1.3's bar of +12.9 ps (the
+  base layers of 21db460 read +40.9), on the path from `survivor_ready` to the pass
+  sequencer's state, which flat timing reads at +30.0 ps at the base top; the path was
+  not traced further. Its sign-off hold, +12.4 ps, is under release 1.1's +14.4 ps, at
+  the ingest inputs, where the SDC helper picks a different reference register for
+  the router than for sign-off. The hold ECO from sign-off's timing is off in the
+  recorded layouts.
+- Clock windows missed by up to 3 ps (`signoff/pending`), in nominal arrivals: the
+  tracker's side-entry flops reach 253 ps (window 200 to 250), 8 of the tracker's flops
+  reach 560.5 ps at the base top and 46 of slice 3's reach 560.8 ps at the narrowed top
+  (plan 480 to 560).
 - Skew with the derates, common path pessimism removed, is over 100 ps at both tops:
-  127 ps (SS) and 113 ps (FF) at the base top, 123 and 122 ps at the narrowed top. At
-  SS the worst pairs part at the `clk` port, where the top's own tree and the trunk
-  to the partitions begin, so no pessimism is removed. Pairs within the trunk's
-  registers alone reach 103 ps (base) and 112 ps (narrowed) at SS.
-- The tracker's starting utilization is 54.6% at the outline kept from RTL freeze
-  (54%), since STALL_COUNT is now in its RTL.
+  127.5 ps (SS) and 118.1 ps (FF) at the base top, 117.2 and 127.0 ps at the narrowed
+  top. The worst pairs part at the `clk` port, where the top's own tree and the trunk
+  to the partitions begin, or at the trunk's first repeater, so little pessimism is
+  removed. The plan's window spans 80 ps of nominal arrivals, and the derates add about
+  5% of each register's unshared path on top of it: 100 ps needs about 50 ps of
+  nominal spread or a common trunk that carries most of the insertion.
+- The tracker's starting utilization is 55.4% at the outline kept from RTL freeze
+  (54%), and it has 20,302 cells at synthesis against the plan's estimate of 19,000,
+  with STALL_COUNT and the mends in its RTL. The outline goal of 13,150 um2 allows
+  55.1% at best, so the outline is kept (`signoff/pending`,
+  floorplan/tracker/utilization).
 - No metal-only ECO has been run on these base layers (`signoff/pending`,
   eco/metal_only).
-- The narrowed top's IR drop, 1.49%, is 0.01 points under 1.5% a level.
 - The kit's delay cells stay barred (`doc/spec.rst`, Delay cells): on the tracker they
   broke slew and capacitance limits once routed and went onto port buffers. Of the
   slice's 458 hold buffers of release 1.1, 247 are needed at sign-off, all on input
